@@ -140,8 +140,8 @@ Field            Meaning
 ===============  ============================================================
 
 The reconstruction unit sends every block of a CTU that a later CU of the same
-CTU may read, and at least one block for every CTU. Blocks may arrive in any order, and the first block of each CTU
-carries ``recon_first``. Block ``(bx, by)`` is stored in bank
+CTU may read, and at least one block for every CTU. Blocks may arrive in any
+order, and the first block of each CTU carries ``recon_first``. Block ``(bx, by)`` is stored in bank
 ``(bx + by) mod 4`` at word ``{by, bx[4:2]}``: bits 127:0 in the bank's
 256x128 macro and bits 159:128 in its 256x32 macro.
 
@@ -224,7 +224,10 @@ ready low, so a sender needs no knowledge of them beyond keeping its own order.
 6. CUs are fetched one at a time, in order, and their outputs leave in order.
 
 The first CTU after reset is CTU 1. Its CTU start, its first reconstructed
-block and its load's ``lb_last`` bring the counts to 1.
+block and its load's ``lb_last`` bring the counts to 1. The parser sends a CTU
+start before the first CU descriptor after reset. A CU descriptor ahead of it
+would belong to CTU 0, whose line buffers never fill, and is a fault of the
+sender.
 
 A CU waits forever for a block or word that its availability calls for and
 that its CTU's streams never send. That is a fault of the sender.
@@ -239,8 +242,12 @@ A fetch read and a reconstruction        The read goes first and the write
 write in the same bank in one cycle      waits. ``recon_ready`` stays low for
                                          that cycle. A fetch lasts at most 20
                                          cycles, which bounds the wait.
-A fetch read and a line-buffer write     The same: the read goes first and
-in the same macro                        ``lb_ready`` stays low.
+A fetch read and a line-buffer write     Cannot happen. A load's first word
+in the same macro                        waits for every fetch of the earlier
+                                         CTU (rule 2), and a CU reads the line
+                                         buffers only once its own load is
+                                         complete (rule 4). Should it happen,
+                                         the read would go first.
 Two writes to one block (or word) in     The later one replaces the earlier.
 the same CTU                             A fetch that reads the block after
                                          its bit is set sees whichever was

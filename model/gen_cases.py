@@ -1,0 +1,756 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+import textwrap
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import timd_model as model  # noqa: E402
+
+ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+FIXED_MODES = (2, 18, 34, 50, 66)
+SHAPES = [(w, h) for h in (4, 8, 16, 32) for w in (4, 8, 16, 32)]
+
+
+def require(condition, message):
+    if not condition:
+        raise SystemExit(f"gen_cases: {message}")
+
+
+# PICTURE CONTENT
+
+class Picture:
+    """Synthetic luma with margins, so that every line-buffer word has samples."""
+
+    LEFT = 8
+    TOP = 8
+    RIGHT = 64
+    BOTTOM = 8
+
+    def __init__(self, rng, ctus_wide, ctus_high, random_share=0.06):
+        self.rng = rng
+        self.width = 128 * ctus_wide
+        self.height = 128 * ctus_high
+        self.columns = self.width + self.LEFT + self.RIGHT
+        self.rows = self.height + self.TOP + self.BOTTOM
+        self.samples = [[0] * self.columns for _ in range(self.rows)]
+        self.patch_mode = {}
+        for region_y in range(-64, self.height + 64, 64):
+            for region_x in range(-64, self.width + 128, 64):
+                if rng.randrange(10) < 3:
+                    for sub_y in (0, 32):
+                        for sub_x in (0, 32):
+                            self.fill(region_x + sub_x, region_y + sub_y, 32, random_share)
+                else:
+                    self.fill(region_x, region_y, 64, random_share)
+
+    def fill(self, x_start, y_start, size, random_share):
+        rng = self.rng
+        choice = rng.random()
+        base = rng.randrange(150, 870)
+        slope_x = rng.randrange(-40, 41)
+        slope_y = rng.randrange(-40, 41)
+        noise = rng.choice((0, 1, 2, 4, 8, 16))
+        if choice < random_share:
+            kind = "random"
+        elif choice < random_share + 0.45:
+            kind = "stripes"
+        elif choice < random_share + 0.7:
+            kind = "edges"
+        elif choice < random_share + 0.9:
+            kind = "gradient"
+        else:
+            kind = "flat"
+            noise = rng.choice((0, 1, 2))
+
+        mode = rng.randrange(2, 67)
+        angle = model.ANGLE[mode]
+        period = rng.choice((3, 4, 6, 8, 12, 16))
+        amplitude = rng.randrange(100, 600)
+        edges = []
+        for _ in range(rng.randrange(1, 4)):
+            normal = (rng.randrange(-8, 9), rng.randrange(-8, 9))
+            if normal == (0, 0):
+                normal = (1, 0)
+            point = (x_start + rng.randrange(size), y_start + rng.randrange(size))
+            ramp = rng.randrange(1, 4) * (abs(normal[0]) + abs(normal[1]))
+            edges.append((normal, point, ramp, rng.randrange(-500, 501)))
+        if kind == "stripes":
+            for y in range(y_start, y_start + size, 4):
+                for x in range(x_start, x_start + size, 4):
+                    self.patch_mode[(x, y)] = mode
+
+        for y in range(y_start, y_start + size):
+            row_index = y + self.TOP
+            if not 0 <= row_index < self.rows:
+                continue
+            row = self.samples[row_index]
+            for x in range(x_start, x_start + size):
+                column_index = x + self.LEFT
+                if not 0 <= column_index < self.columns:
+                    continue
+                if kind == "random":
+                    row[column_index] = rng.randrange(1024)
+                    continue
+                value = base
+                if kind != "flat":
+                    value += (slope_x * (x - x_start) + slope_y * (y - y_start)) // 16
+                if kind == "stripes":
+                    along = 32 * x + angle * y if model.is_vertical(mode) else 32 * y + angle * x
+                    span = 32 * period
+                    value += amplitude * abs(along % span - span // 2) // (span // 2) - amplitude // 2
+                elif kind == "edges":
+                    for normal, point, ramp, step in edges:
+                        distance = normal[0] * (x - point[0]) + normal[1] * (y - point[1])
+                        value += step * min(max(distance + ramp, 0), 2 * ramp) // (2 * ramp)
+                if noise:
+                    value += rng.randrange(-noise, noise + 1)
+                row[column_index] = min(1023, max(0, value))
+
+    def paint(self, x_start, y_start, x_end, y_end, mode, period, amplitude, base, noise):
+        angle = model.ANGLE[mode]
+        span = 32 * period
+        for y in range(max(y_start, -self.TOP), min(y_end, self.height + self.BOTTOM)):
+            row = self.samples[y + self.TOP]
+            for x in range(max(x_start, -self.LEFT), min(x_end, self.width + self.RIGHT)):
+                along = 32 * x + angle * y if model.is_vertical(mode) else 32 * y + angle * x
+                value = base + amplitude * abs(along % span - span // 2) // (span // 2) - amplitude // 2
+                if noise:
+                    value += self.rng.randrange(-noise, noise + 1)
+                row[x + self.LEFT] = min(1023, max(0, value))
+                self.patch_mode[(x - x % 4, y - y % 4)] = mode
+
+    def get(self, x, y):
+        return self.samples[y + self.TOP][x + self.LEFT]
+
+    def mode_near(self, x, y):
+        return self.patch_mode.get((x - x % 4, y - y % 4))
+
+
+# CTU PLAN
+
+class Ctu:
+    def __init__(self, picture, column, row, placeholder=False):
+        self.picture = picture
+        self.column = column
+        self.row = row
+        self.origin = (128 * column, 128 * row)
+        self.placeholder = placeholder
+        self.items = []
+        self.rewrite_rounds = 0
+        self.late_blocks_for = None
+        self.lb_rewrites = 0
+        self.start_bits = 0
+
+    def sample(self, x, y):
+        return self.picture.get(self.origin[0] + x, self.origin[1] + y)
+
+    def block_data(self, bx, by):
+        data = 0
+        for i in range(16):
+            data |= self.sample(4 * bx + i % 4, 4 * by + i // 4) << (10 * i)
+        return data
+
+    def word_data(self, macro, word, filler=0):
+        data = filler << 40
+        for j, (x, y) in enumerate(model.lb_word_positions(macro, word)):
+            data |= self.sample(x, y) << (10 * j)
+        return data
+
+    def legal_cus(self):
+        return [item[1] for item in self.items if item[0] == "cu"]
+
+
+def depth_code(rng, distance, allow_three=True):
+    if distance <= 0:
+        return 0
+    if distance == 4:
+        return 1
+    return 3 if allow_three and rng.randrange(4) == 0 else 2
+
+
+# CASE BUILDER
+
+class Case:
+    def __init__(self, name, seed, summary):
+        self.name = name
+        self.summary = summary
+        self.rng = random.Random(seed)
+        self.ctus = []
+        self.noisy_bits = False
+        self.paint_share = 0.3
+
+    def picture(self, ctus_wide, ctus_high, random_share=0.06):
+        return Picture(self.rng, ctus_wide, ctus_high, random_share)
+
+    def ctu(self, picture, column, row, placeholder=None):
+        if placeholder is None:
+            placeholder = column == 0 and row == 0
+        ctu = Ctu(picture, column, row, placeholder)
+        if self.noisy_bits:
+            ctu.start_bits = self.rng.getrandbits(62)
+        self.ctus.append(ctu)
+        return ctu
+
+    def modes(self, count, include=(), ctu=None, x0=0, y0=0, duplicates=False):
+        rng = self.rng
+        modes = list(include)
+        if ctu is not None and rng.randrange(2):
+            near = ctu.picture.mode_near(ctu.origin[0] + x0, ctu.origin[1] + y0)
+            if near is not None and len(modes) < count:
+                modes.append(near)
+        while len(modes) < count:
+            mode = rng.randrange(2, 67)
+            if duplicates or mode not in modes:
+                modes.append(mode)
+        modes = modes[:count]
+        rng.shuffle(modes)
+        return modes
+
+    def cu(self, ctu, x0, y0, w, h, modes=None, ncand=None, flags=0, paint=None, **fields):
+        rng = self.rng
+        picture = ctu.picture
+        picture_x = ctu.origin[0] + x0
+        picture_y = ctu.origin[1] + y0
+        if paint is None:
+            paint = rng.random() < self.paint_share
+        if modes is None:
+            ncand = ncand or 8
+            if paint:
+                mode = rng.randrange(2, 67)
+                others = [other for other in range(2, 67) if abs(other - mode) > 6]
+                modes = [mode] + [rng.choice(others) for _ in range(ncand - 1)]
+                rng.shuffle(modes)
+            else:
+                modes = self.modes(ncand, ctu=ctu, x0=x0, y0=y0)
+        elif paint:
+            mode = modes[rng.randrange(ncand or len(modes))]
+        if paint:
+            reach = w + h + 8
+            picture.paint(picture_x - 8, picture_y - 8, picture_x + reach, picture_y + reach, mode,
+                          rng.choice((16, 24, 32, 48)), rng.randrange(200, 500), rng.randrange(300, 700),
+                          rng.choice((0, 1, 2)))
+        right_room = max(0, (picture.width - picture_x - w) // 4)
+        below_room = max(0, (picture.height - picture_y - h) // 4)
+        values = {
+            "top_rows": depth_code(rng, picture_y),
+            "left_cols": depth_code(rng, picture_x),
+            "right_units": rng.randrange(min(15, right_room) + 1),
+            "below_units": rng.randrange(min(15, below_room) + 1),
+        }
+        values.update(fields)
+        reserved = rng.getrandbits(32) if self.noisy_bits else 0
+        spare = rng.getrandbits(8) if self.noisy_bits else 0
+        cu = model.Cu.make(x0, y0, w, h, modes, ncand=ncand, reserved=reserved, spare=spare, **values)
+        if self.noisy_bits and len(modes) < 8:
+            for k in range(cu.ncand, 8):
+                cu.modes[k] = rng.randrange(128)
+        require(cu.illegal_reason() is None, f"{self.name}: CU {cu.describe()} is illegal")
+        ctu.items.append(("cu", cu, flags))
+        return cu
+
+    def illegal(self, ctu, cu):
+        require(cu.illegal_reason() is not None, f"{self.name}: CU {cu.describe()} is legal")
+        ctu.items.append(("illegal", cu, 0))
+
+    def table(self, ctu, table):
+        ctu.items.append(("table", table, 0))
+
+    def unknown(self, ctu):
+        ctu.items.append(("unknown", (3 << 62) | self.rng.getrandbits(62), 0))
+
+    # STREAMS
+
+    def streams(self):
+        rng = self.rng
+        desc = []
+        recon = []
+        lb = []
+        for ctu in self.ctus:
+            desc.append(((model.KIND_CTU << 62) | ctu.start_bits, 0))
+            for kind, item, flags in ctu.items:
+                if kind in ("cu", "illegal"):
+                    first, second = item.beats()
+                    desc += [(first, flags), (second, 0)]
+                elif kind == "table":
+                    header = (model.KIND_TABLE << 62) | (rng.getrandbits(62) if self.noisy_bits else 0)
+                    word = model.table_to_word(item)
+                    desc.append((header, flags))
+                    desc += [((word >> (64 * j)) & ((1 << 64) - 1), 0) for j in range(12)]
+                else:
+                    desc.append((item, flags))
+
+            blocks = set()
+            for cu in ctu.legal_cus():
+                for place in model.cu_reads(cu):
+                    if place[0] == "bank":
+                        blocks.add((place[1], place[2]))
+                    else:
+                        require(not ctu.placeholder,
+                                f"{self.name}: CU {cu.describe()} reads a line buffer in a placeholder CTU")
+            order = sorted(blocks)
+            rng.shuffle(order)
+            first = order[0] if order else (rng.randrange(32), rng.randrange(32))
+            order = [first] + order[1:]
+            if ctu.late_blocks_for is not None:
+                late = {(place[1], place[2]) for cu in ctu.late_blocks_for.legal_cus()
+                        for place in model.cu_reads(cu) if place[0] == "bank"}
+                order += sorted(late - blocks - {first})
+            for _ in range(ctu.rewrite_rounds):
+                again = sorted(blocks)
+                rng.shuffle(again)
+                order += again
+            for index, (bx, by) in enumerate(order):
+                recon.append((1 if index == 0 else 0, (by << 5) | bx, ctu.block_data(bx, by)))
+
+            if ctu.placeholder:
+                macro, word = rng.choice(model.LB_USED_WORDS)
+                lb.append((1, (macro << 8) | word, ctu.word_data(macro, word)))
+                continue
+            words = list(model.LB_USED_WORDS)
+            rng.shuffle(words)
+            for _ in range(ctu.lb_rewrites):
+                words.insert(rng.randrange(len(words)), rng.choice(model.LB_USED_WORDS))
+            for index, (macro, word) in enumerate(words):
+                filler = rng.getrandbits(24) if self.noisy_bits else 0
+                last = 1 if index == len(words) - 1 else 0
+                lb.append((last, (macro << 8) | word, ctu.word_data(macro, word, filler)))
+        return desc, recon, lb
+
+
+# CASE FILES
+
+def write_lines(path, values, digits):
+    with open(path, "w") as handle:
+        for value in values or [0]:
+            handle.write(f"{value:0{digits}x}\n")
+
+
+def write_case(case, directory):
+    desc, recon, lb = case.streams()
+    desc_values = [beat | (flags << 64) for beat, flags in desc]
+    recon_values = [(first << 170) | (addr << 160) | data for first, addr, data in recon]
+    lb_values = [(last << 73) | (addr << 64) | data for last, addr, data in lb]
+
+    events, beats = model.run_streams([beat for beat, _ in desc], recon, lb)
+    pred_values = [(int(last) << 80) | data for last, data in beats]
+
+    base = os.path.join(directory, case.name)
+    write_lines(base + ".desc.hex", desc_values, model.DESC_DIGITS)
+    write_lines(base + ".recon.hex", recon_values, model.RECON_DIGITS)
+    write_lines(base + ".lb.hex", lb_values, model.LB_DIGITS)
+    write_lines(base + ".pred.hex", pred_values, model.PRED_DIGITS)
+    write_lines(base + ".meta.hex", [len(desc), len(recon), len(lb), len(beats)], 8)
+
+    problems = model.check_case(directory, case.name)
+    require(not problems, f"{case.name}: files do not read back: {problems[:3]}")
+
+    results = [event.result for event in events if event.kind == "cu"]
+    stats = {
+        "name": case.name,
+        "summary": case.summary,
+        "ctus": len(case.ctus),
+        "cus": len(results),
+        "dropped": sum(1 for event in events if event.kind == "drop"),
+        "tables": sum(1 for event in events if event.kind == "table"),
+        "blended": sum(1 for result in results if result.selection.blend),
+        "pairs": len({(r.selection.b1, r.selection.b2) for r in results}),
+        "negative": sum(1 for r in results if min(model.ANGLE[r.cu.candidates[b]]
+                                                   for b in (r.selection.b1, r.selection.b2)
+                                                   if b is not None) < 0),
+        "desc": len(desc),
+        "recon": len(recon),
+        "lb": len(lb),
+        "beats": len(beats),
+        "results": results,
+        "events": events,
+    }
+    return stats
+
+
+# CASES
+
+def smoke():
+    case = Case("smoke", 101, "One CTU with six legal CUs of mixed shapes, including edge CUs.")
+    picture = case.picture(2, 2)
+    ctu = case.ctu(picture, 1, 1)
+    for x0, y0, w, h, ncand in ((32, 32, 8, 8, 4), (64, 16, 16, 16, 8), (0, 40, 4, 4, 3),
+                                (24, 0, 8, 4, 5), (100, 60, 4, 8, 2), (48, 96, 16, 8, 6)):
+        case.cu(ctu, x0, y0, w, h, ncand=ncand)
+    return case
+
+
+def random_position(rng, w, h, aligned=False):
+    if aligned:
+        return w * rng.randrange(128 // w), h * rng.randrange(128 // h)
+    return 4 * rng.randrange((128 - w) // 4 + 1), 4 * rng.randrange((128 - h) // 4 + 1)
+
+
+def shapes():
+    case = Case("shapes", 102, "Every CU shape from 4x4 to 32x32 with modes 2, 18, 34, 50 and 66 "
+                               "among eight candidates, pairs of fixed modes, and random CUs.")
+    rng = case.rng
+    picture = case.picture(2, 2)
+    ctus = [case.ctu(picture, 0, 1), case.ctu(picture, 1, 1)]
+    plan = []
+    for index, (w, h) in enumerate(SHAPES):
+        plan.append((w, h, case.modes(8, include=FIXED_MODES)))
+        pair = [FIXED_MODES[(2 * index) % 5], FIXED_MODES[(2 * index + 1) % 5]]
+        plan.append((w, h, pair))
+    for _ in range(8):
+        w, h = rng.choice(SHAPES)
+        plan.append((w, h, case.modes(rng.randrange(1, 9))))
+    for index, (w, h, modes) in enumerate(plan):
+        x0, y0 = random_position(rng, w, h, aligned=rng.randrange(2) == 0)
+        case.cu(ctus[index % 2], x0, y0, w, h, modes=modes)
+    return case
+
+
+def cands():
+    case = Case("cands", 103, "One to eight candidates with odd counts and duplicates, CUs on the "
+                              "picture's top and left edges and corner, and right_units and "
+                              "below_units of 0 and 15.")
+    case.noisy_bits = True
+    picture = case.picture(2, 2)
+    first = case.ctu(picture, 0, 0)
+    top = case.ctu(picture, 1, 0)
+    left = case.ctu(picture, 0, 1)
+    dup = dict(duplicates=True)
+    case.cu(first, 0, 0, 8, 8, modes=case.modes(1))
+    case.cu(first, 4, 0, 4, 4, modes=case.modes(3, **dup))
+    case.cu(first, 0, 4, 4, 8, modes=case.modes(5))
+    case.cu(first, 4, 4, 8, 8, modes=case.modes(7, include=(50, 50)))
+    case.cu(first, 8, 0, 8, 4, modes=[34, 34, 2, 66, 34, 18, 2, 66])
+    case.cu(first, 0, 8, 4, 4, modes=case.modes(2))
+    case.cu(first, 64, 64, 16, 16, modes=[10, 10, 10, 40, 40, 58, 58, 58], right_units=15, below_units=15)
+    case.cu(first, 40, 40, 8, 8, modes=case.modes(6), right_units=0, below_units=0)
+    case.cu(first, 96, 8, 32, 16, modes=case.modes(4), right_units=15, below_units=0)
+
+    case.cu(top, 0, 0, 16, 8, modes=case.modes(8, include=(20, 20)), right_units=0, below_units=15)
+    case.cu(top, 16, 0, 8, 8, modes=case.modes(3), right_units=15)
+    case.cu(top, 32, 4, 4, 4, modes=case.modes(5, include=(27, 27, 27)), right_units=15, below_units=15)
+    case.cu(top, 96, 4, 32, 4, modes=case.modes(1), right_units=15)
+    case.cu(top, 0, 4, 8, 16, modes=case.modes(7), right_units=3, below_units=15)
+
+    case.cu(left, 0, 0, 8, 8, modes=case.modes(8), right_units=15, below_units=15)
+    case.cu(left, 4, 16, 4, 16, modes=case.modes(3, include=(2, 2)), right_units=15, below_units=15)
+    case.cu(left, 0, 64, 16, 32, modes=case.modes(5), right_units=0, below_units=15)
+    case.cu(left, 96, 0, 32, 4, modes=case.modes(6), right_units=15, below_units=0)
+    case.cu(left, 0, 120, 8, 8, modes=case.modes(8, **dup), right_units=15, below_units=15)
+    case.cu(left, 4, 4, 4, 4, modes=case.modes(2, include=(66, 66)), right_units=0, below_units=0)
+    return case
+
+
+def ctu_case():
+    case = Case("ctu", 104, "Ten CTUs across five pictures. The only CU of one CTU is its first, and "
+                            "that CTU's stream then writes, with its own data, every block that the "
+                            "next CTU's CUs read. Corner CUs come at CTU start, picture starts have "
+                            "placeholder loads, and five CTUs in a row have no CUs.")
+    picture_a = case.picture(2, 2)
+    first = case.ctu(picture_a, 0, 0)
+    case.cu(first, 0, 0, 8, 8, ncand=4)
+    case.cu(first, 16, 16, 8, 8)
+    case.cu(first, 40, 8, 4, 4, ncand=5)
+    lonely = case.ctu(picture_a, 1, 0)
+    case.cu(lonely, 64, 64, 16, 16)
+    below = case.ctu(picture_a, 0, 1)
+    case.cu(below, 0, 0, 16, 16, ncand=6)
+    case.cu(below, 64, 64, 16, 16)
+    case.cu(below, 60, 68, 4, 8, ncand=3)
+    lonely.late_blocks_for = below
+    case.ctu(picture_a, 1, 1)
+    for wide in (1, 1, 2):
+        picture = case.picture(wide, 1)
+        for column in range(wide):
+            case.ctu(picture, column, 0)
+    picture_e = case.picture(2, 1)
+    start = case.ctu(picture_e, 0, 0)
+    case.cu(start, 0, 0, 8, 8)
+    case.cu(start, 8, 8, 8, 8, ncand=7)
+    second = case.ctu(picture_e, 1, 0)
+    case.cu(second, 0, 0, 8, 8)
+    case.cu(second, 0, 16, 4, 16, ncand=5)
+    case.cu(second, 64, 64, 16, 16)
+    return case
+
+
+def random_table(rng, normalized=True, near_fg=False):
+    table = []
+    for phase in range(32):
+        if near_fg:
+            taps = [min(63, max(0, tap + rng.randrange(-4, 5))) for tap in model.FG[phase]]
+            taps[1] = min(63, max(0, 64 - taps[0] - taps[2] - taps[3]))
+            taps = tuple(taps)
+        elif normalized:
+            while True:
+                cuts = sorted(rng.randrange(65) for _ in range(3))
+                taps = (cuts[0], cuts[1] - cuts[0], cuts[2] - cuts[1], 64 - cuts[2])
+                if max(taps) <= 63:
+                    break
+        else:
+            taps = tuple(rng.randrange(64) for _ in range(4))
+        table.append(taps)
+    return tuple(table)
+
+
+def filter_case():
+    case = Case("filter", 105, "Filter-table loads between CUs (random, clipping, zero and fG tables), "
+                               "illegal descriptors and unknown packets.")
+    case.noisy_bits = True
+    rng = case.rng
+    picture = case.picture(2, 2)
+    one = case.ctu(picture, 0, 1)
+    case.table(one, random_table(rng, near_fg=True))
+    case.cu(one, 32, 32, 8, 8)
+    case.cu(one, 0, 48, 16, 8, ncand=5)
+    case.unknown(one)
+    case.illegal(one, model.Cu.make(64, 64, 8, 8, [50], ncand=0))
+    case.cu(one, 64, 0, 8, 16, ncand=3, top_rows=3, left_cols=3)
+    case.table(one, random_table(rng, normalized=False))
+    for ncand in (9, 12, 15):
+        case.illegal(one, model.Cu.make(16, 16, 8, 8, case.modes(8), ncand=ncand))
+    for bad in (0, 1, 67, 100, 127):
+        modes = case.modes(6)
+        modes[rng.randrange(6)] = bad
+        case.illegal(one, model.Cu.make(16, 16, 4, 4, modes))
+    case.cu(one, 16, 16, 4, 4)
+    case.cu(one, 96, 96, 16, 16, ncand=6)
+    case.unknown(one)
+    case.cu(one, 40, 72, 8, 4, modes=case.modes(3) + [0, 1, 127, 67, 99], ncand=3)
+    case.table(one, tuple((0, 0, 0, 0) for _ in range(32)))
+    case.cu(one, 8, 8, 8, 8, ncand=4)
+    case.table(one, tuple((63, 63, 63, 63) for _ in range(32)))
+    case.table(one, random_table(rng))
+    case.illegal(one, model.Cu.make(124, 0, 8, 4, [18, 50]))
+    case.illegal(one, model.Cu.make(0, 120, 4, 16, [18, 50]))
+    case.illegal(one, model.Cu.make(112, 112, 32, 32, [34]))
+    case.cu(one, 100, 20, 16, 8)
+    case.cu(one, 0, 0, 4, 4, ncand=2)
+
+    two = case.ctu(picture, 1, 1)
+    case.table(two, random_table(rng, normalized=False))
+    case.cu(two, 48, 48, 16, 16)
+    case.unknown(two)
+    case.table(two, model.FG)
+    case.cu(two, 0, 96, 8, 8, ncand=7)
+    case.cu(two, 72, 0, 4, 8, ncand=5)
+    return case
+
+
+def stall():
+    case = Case("stall", 106, "16x16 and 32x32 CUs for runs with long pred_ready stalls.")
+    rng = case.rng
+    picture = case.picture(2, 2)
+    ctu = case.ctu(picture, 1, 1)
+    for index, (x0, y0, w) in enumerate(((0, 0, 32), (32, 0, 16), (48, 16, 16), (64, 32, 32), (0, 64, 16),
+                                         (96, 96, 32), (16, 96, 16), (32, 64, 32))):
+        case.cu(ctu, x0, y0, w, w, ncand=rng.choice((8, 8, 6, 4)), paint=index % 3 == 1)
+    return case
+
+
+def collide():
+    case = Case("collide", 107, "Two CTUs whose recon blocks are rewritten three more times and whose "
+                                "loads rewrite 120 words, all with identical data.")
+    rng = case.rng
+    picture = case.picture(2, 2)
+    for column in (0, 1):
+        ctu = case.ctu(picture, column, 1)
+        ctu.rewrite_rounds = 3
+        ctu.lb_rewrites = 120
+        for _ in range(8):
+            w, h = rng.choice(SHAPES)
+            x0, y0 = random_position(rng, w, h)
+            case.cu(ctu, x0, y0, w, h, ncand=rng.randrange(2, 9))
+    return case
+
+
+def latency():
+    case = Case("latency", 108, "4x4 CUs with eight candidates at interior, top-edge, left-edge, corner, "
+                                "x0 = 4 and y0 = 4 positions, each alone (QUIET and MEASURE).")
+    picture = case.picture(2, 2)
+    ctu = case.ctu(picture, 1, 1)
+    flags = (model.DESC_QUIET | model.DESC_MEASURE) >> 64
+    for x0, y0, paint in ((64, 64, False), (32, 0, True), (0, 32, False), (0, 0, False), (4, 64, True),
+                          (64, 4, False)):
+        case.cu(ctu, x0, y0, 4, 4, ncand=8, flags=flags, paint=paint, right_units=15, below_units=15)
+    return case
+
+
+def workload():
+    case = Case("workload", 109, "Sixteen 16x16 CUs with eight candidates in z-order over a 64x64 area "
+                                 "at the CTU's corner, with every block and word sent first.")
+    rng = case.rng
+    picture = case.picture(2, 2, random_share=0.05)
+    ctu = case.ctu(picture, 1, 1)
+    for index in range(16):
+        x0 = 16 * ((index & 1) | ((index >> 1) & 2))
+        y0 = 16 * (((index >> 1) & 1) | ((index >> 2) & 2))
+        flags = (model.DESC_QUIET >> 64) if index == 0 else 0
+        case.cu(ctu, x0, y0, 16, 16, ncand=8, flags=flags, paint=index % 4 == 2,
+                right_units=rng.randrange(5), below_units=rng.randrange(5))
+    return case
+
+
+def reset_a():
+    case = Case("reset_a", 110, "Two CTUs with twelve CUs, cut by a reset in mid-traffic.")
+    rng = case.rng
+    picture = case.picture(2, 2)
+    for column in (0, 1):
+        ctu = case.ctu(picture, column, 1)
+        for _ in range(6):
+            w, h = rng.choice(SHAPES[:12])
+            x0, y0 = random_position(rng, w, h)
+            case.cu(ctu, x0, y0, w, h, ncand=rng.randrange(1, 9))
+    return case
+
+
+def table_case(name, with_table):
+    summary = ("A random filter table, then six CUs predicted with it." if with_table else
+               "The CUs of table_a predicted with fG, which reset restores.")
+    case = Case(name, 111, summary)
+    rng = case.rng
+    picture = case.picture(2, 2)
+    ctu = case.ctu(picture, 1, 1)
+    table = random_table(rng, near_fg=True)
+    if with_table:
+        case.table(ctu, table)
+    for x0, y0, w, h, paint in ((8, 8, 8, 8, False), (32, 16, 16, 16, True), (0, 64, 4, 8, False),
+                                (64, 0, 16, 4, False), (80, 80, 8, 16, True), (100, 40, 4, 4, False)):
+        case.cu(ctu, x0, y0, w, h, ncand=8, paint=paint)
+    return case
+
+
+# CHECKS OF CASE CONTENT
+
+def check_contents(stats):
+    name = stats["name"]
+    results = stats["results"]
+    with_two = [r for r in results if r.cu.ncand >= 2]
+    if with_two:
+        require(any(r.selection.blend for r in with_two), f"{name}: no CU blends")
+        require(any(not r.selection.blend for r in with_two), f"{name}: every CU blends")
+    if name == "shapes":
+        seen = {}
+        for r in results:
+            seen.setdefault((r.cu.w, r.cu.h), set()).update(r.cu.candidates)
+        require(len(seen) == 16, f"shapes: {len(seen)} shapes")
+        for shape, modes in seen.items():
+            require(set(FIXED_MODES) <= modes, f"shapes: {shape} misses a fixed mode")
+        require(stats["negative"] > 0, "shapes: no negative angle among the best two")
+    if name == "cands":
+        require({r.cu.ncand for r in results} == set(range(1, 9)), "cands: not every ncand from 1 to 8")
+        require(any(len(set(r.cu.candidates)) < r.cu.ncand for r in results), "cands: no duplicates")
+    if name == "filter":
+        require(stats["dropped"] == 12, f"filter: {stats['dropped']} dropped descriptors")
+    if name == "workload":
+        require(len(results) >= 12 and all(r.cu.ncand == 8 and r.cu.w == 16 == r.cu.h for r in results),
+                "workload: not twelve 16x16 CUs of eight candidates")
+    require(stats["pairs"] > 1 or len(results) < 3, f"{name}: the same best two in every CU")
+
+
+# README
+
+README_HEAD = """Test cases
+==========
+
+Every ``.hex`` file in this folder is written by ``model/gen_cases.py`` from
+fixed seeds and must not be edited. To change a case, change the generator and
+run ``python3 model/gen_cases.py``, which rewrites the files and this page. The
+expected output comes from the reference model ``model/timd_model.py`` run on
+the case's own input streams, and ``python3 model/timd_model.py NAME --check``
+compares the two again.
+
+Files
+-----
+
+Each case ``NAME`` has five files with one beat a line, in hex digits only. The
+testbench reads them with ``$readmemh``.
+
+==============  ======  =======================================================
+File            Digits  Bits of a line
+==============  ======  =======================================================
+``NAME.desc``   17      65 ``MEASURE``, 64 ``QUIET``, 63:0 the descriptor beat
+``NAME.recon``  43      170 ``recon_first``, 169:160 ``recon_addr``, 159:0
+                        ``recon_data``
+``NAME.lb``     19      73 ``lb_last``, 72:64 ``lb_addr``, 63:0 ``lb_data``
+``NAME.pred``   21      80 ``pred_last``, 79:0 ``pred_data``, the expected
+                        output in order
+``NAME.meta``   8       four lines: the numbers of desc, recon, lb and pred
+                        lines
+==============  ======  =======================================================
+
+All higher bits are 0. An empty stream has a count of 0 and a file of one line
+of zeros, which is not read. ``QUIET`` asks the testbench to wait, before it
+offers the beat, until every earlier beat of the three input streams has been
+taken and every expected output beat so far has arrived, and then 20 idle
+cycles. ``MEASURE`` marks a beat from which the latency is counted. Only the
+first beat of a CU descriptor carries a flag, and only in single-CTU cases.
+
+The expected output does not depend on the timing of the streams. A block or
+word is never written twice with different data in one CTU, every block and
+word that a CU reads is sent in its CTU's stream, and every load is complete
+(words 0 to 223 of ``u_lb_a`` and all of ``u_lb_b``), except the one-word
+placeholder of a CTU that starts a picture. Ignored bits (reserved descriptor
+fields, modes from ``ncand`` on, the upper bits of ``lb_data``) are random in
+``cands`` and ``filter`` and 0 elsewhere.
+
+Cases
+-----
+
+"""
+
+
+def write_readme(all_stats, directory):
+    header = ("Case", "CTUs", "CUs", "Dropped", "Blended", "Beats", "Desc", "Recon", "LB")
+    rows = [(s["name"], s["ctus"], s["cus"], s["dropped"], s["blended"], s["beats"], s["desc"],
+             s["recon"], s["lb"]) for s in all_stats]
+    widths = [max(len(str(value)) for value in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(v).ljust(w) for v, w in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(str(v).ljust(w) for v, w in zip(row, widths)).rstrip())
+    lines.append(rule)
+    text = README_HEAD + "\n".join(lines) + "\n\n"
+    text += "Blended counts the CUs whose output fuses two predictions.\n\n"
+    for s in all_stats:
+        summary = textwrap.fill(s["summary"], width=75, initial_indent="    ", subsequent_indent="    ")
+        text += f"``{s['name']}``\n{summary}\n\n"
+    with open(os.path.join(directory, "README.rst"), "w") as handle:
+        handle.write(text.rstrip("\n") + "\n")
+
+
+# MAIN
+
+BUILDERS = [smoke, shapes, cands, ctu_case, filter_case, stall, collide, latency, workload, reset_a,
+            lambda: table_case("table_a", True), lambda: table_case("table_b", False)]
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="write the timd test cases")
+    parser.add_argument("--out", default=CASES)
+    args = parser.parse_args(argv)
+    os.makedirs(args.out, exist_ok=True)
+
+    all_stats = []
+    for builder in BUILDERS:
+        stats = write_case(builder(), args.out)
+        check_contents(stats)
+        all_stats.append(stats)
+        print(f"{stats['name']:9s} CTUs {stats['ctus']:2d}  CUs {stats['cus']:2d}  dropped {stats['dropped']:2d}"
+              f"  blended {stats['blended']:2d}  best-two pairs {stats['pairs']:2d}"
+              f"  negative angles {stats['negative']:2d}  beats {stats['beats']:4d}"
+              f"  desc {stats['desc']:3d}  recon {stats['recon']:4d}  lb {stats['lb']:4d}")
+
+    table_a = [r.beats for r in all_stats[-2]["results"]]
+    table_b = [r.beats for r in all_stats[-1]["results"]]
+    require(len(table_a) == len(table_b) and table_a != table_b,
+            "table_a and table_b do not differ in their output")
+    write_readme(all_stats, args.out)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
