@@ -1,0 +1,1004 @@
+// Neighbour fetch: reads banks and line buffers for one CU at a time, substitutes and fills a job slot.
+module timd_fetch (
+  input  logic                              clk,
+  input  logic                              rst,
+  input  logic                              scan_en,
+
+  // CU FROM THE DESCRIPTOR UNIT
+  input  logic                              cu_present,
+  input  logic                              cu_valid,
+  output logic                              cu_load,
+  output logic                              cu_take,
+  input  timd_pkg::job_t                    cu_job,
+  input  logic [4:0]                        cu_bx0,
+  input  logic [4:0]                        cu_by0,
+  input  logic [1:0]                        cu_tag,
+  input  logic [3:0][4:0]                   cu_lo,
+  input  logic [3:0][4:0]                   cu_hi,
+  input  timd_fetch_pkg::plan_t             cu_plan,
+  output logic                              busy,
+  output logic [1:0]                        busy_tag,
+
+  // MAPS
+  input  logic [1:0]                        recon_map_count,
+  input  logic [1023:0]                     written,        // bit {bank, word}
+  input  logic [1:0]                        lb_map_count,
+  input  logic [511:0]                      stored,         // bit {macro, word}
+
+  // READS
+  output logic [3:0]                        bank_read_en,
+  output logic [3:0][7:0]                   bank_read_addr,
+  input  logic [3:0][159:0]                 bank_rdata,
+  output logic [1:0]                        lb_read_en,
+  output logic [1:0][7:0]                   lb_read_addr,
+  input  logic [1:0][63:0]                  lb_rdata,
+
+  // TEMPLATE STORE WRITE
+  output logic                              tpl_slot,
+  output logic                              tpl_corner_we,
+  output logic [159:0]                      tpl_corner_data,
+  output logic [7:0]                        tpl_top_we,
+  output logic [159:0]                      tpl_top_data,
+  output logic [7:0]                        tpl_left_we,
+  output logic [159:0]                      tpl_left_data,
+
+  // JOB SLOTS
+  output logic [1:0]                        job_valid,
+  output timd_pkg::job_t [1:0]              job_info,
+  input  logic [1:0]                        job_release,
+
+  // REFERENCE LINES
+  input  logic                              tsel,
+  input  logic                              csel,
+  output timd_pkg::sample_t [74:0]          t_row,
+  output timd_pkg::sample_t [74:0]          t_col,
+  output timd_pkg::sample_t [66:0]          c_row,
+  output timd_pkg::sample_t [66:0]          c_col
+);
+
+  import timd_pkg::sample_t;
+  import timd_fetch_pkg::*;
+
+  // Line-buffer read destinations.
+  localparam logic [1:0] A_T_ROW = 2'd0;
+  localparam logic [1:0] A_C_ROW = 2'd1;
+  localparam logic [1:0] A_TPL = 2'd2;
+  localparam logic [1:0] B_T_CORNER = 2'd0;
+  localparam logic [1:0] B_T_COL = 2'd1;
+  localparam logic [1:0] B_C_COL = 2'd2;
+  localparam logic [1:0] B_TPL = 2'd3;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    RUN,
+    DRAIN,
+    FILL_ONE,
+    FILL_TWO
+  } state_t;
+
+  // ======================================================================================
+  // CONTROL
+  // ======================================================================================
+  state_t          state;
+  logic            work_slot;
+  logic            next_slot;
+  logic [1:0]      tag;
+  logic [4:0]      cu_x;
+  logic [4:0]      cu_y;
+  logic [1:0]      cu_w;
+  logic [1:0]      cu_h;
+  logic [3:0][4:0] line_lo;
+  logic [3:0][4:0] line_hi;
+  logic [3:0][4:0] bank_lo;
+  logic [3:0][4:0] bank_hi;
+  logic [4:0]      t_extent;
+  logic [4:0]      c_extent;
+  logic            corner_in_a;
+  logic            corner_in_b;
+  logic [A_SEGMENTS-1:0][5:0] a_count;
+  logic [A_SEGMENTS-1:0][7:0] a_start;
+  logic [A_SEGMENTS-1:0][5:0] a_first;
+  logic [B_SEGMENTS-1:0][5:0] b_count;
+  logic [B_SEGMENTS-1:0][7:0] b_start;
+  logic [B_SEGMENTS-1:0][5:0] b_first;
+  logic            engines_done;
+  logic [1:0]      drain_count;
+  logic            fill_one_needed;
+  logic            fill_two_needed;
+
+  // Every data register loads the offered CU whenever the fetch is free; only the few control
+  // registers below wait for the CU to prove legal, which keeps the mode check off the enables.
+  assign cu_load = cu_present && state == IDLE && !job_valid[next_slot];
+  assign cu_take = cu_load && cu_valid;
+  assign busy = state != IDLE;
+  assign busy_tag = tag;
+
+  always_ff @(posedge clk) begin
+    if (cu_load) begin
+      tag <= cu_tag;
+      cu_x <= cu_bx0;
+      cu_y <= cu_by0;
+      cu_w <= cu_job.wcode;
+      cu_h <= cu_job.hcode;
+      line_lo <= cu_lo;
+      line_hi <= cu_hi;
+      bank_lo <= cu_plan.bank_lo;
+      bank_hi <= cu_plan.bank_hi;
+      t_extent <= cu_plan.t_extent;
+      c_extent <= cu_plan.c_extent;
+      corner_in_a <= cu_plan.corner_in_a;
+      corner_in_b <= cu_plan.corner_in_b;
+      a_count <= cu_plan.a_count;
+      a_start <= cu_plan.a_addr;
+      a_first <= cu_plan.a_index;
+      b_count <= cu_plan.b_count;
+      b_start <= cu_plan.b_addr;
+      b_first <= cu_plan.b_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      work_slot <= 1'b0;
+      next_slot <= 1'b0;
+      drain_count <= 2'd0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (cu_take) begin
+            state <= RUN;
+            work_slot <= next_slot;
+            next_slot <= !next_slot;
+          end
+        end
+        RUN: begin
+          if (engines_done) begin
+            state <= DRAIN;
+            drain_count <= 2'd1;
+          end
+        end
+        DRAIN: begin
+          drain_count <= drain_count - 2'd1;
+          if (drain_count == 2'd0) begin
+            if (fill_one_needed) begin
+              state <= FILL_ONE;
+            end else if (fill_two_needed) begin
+              state <= FILL_TWO;
+            end else begin
+              state <= IDLE;
+            end
+          end
+        end
+        FILL_ONE: begin
+          if (fill_two_needed) begin
+            state <= FILL_TWO;
+          end else begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  logic finish;
+
+  assign finish = (state == DRAIN && drain_count == 2'd0 && !fill_one_needed && !fill_two_needed)
+               || (state == FILL_ONE && !fill_two_needed)
+               || state == FILL_TWO;
+
+  // JOB SLOTS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_valid <= 2'b00;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (finish && work_slot == 1'(s)) begin
+          job_valid[s] <= 1'b1;
+        end else if (job_release[s]) begin
+          job_valid[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (cu_load && next_slot == 1'(s)) begin
+        job_info[s] <= cu_job;
+      end
+    end
+  end
+
+  // ======================================================================================
+  // BANK ENGINE
+  // ======================================================================================
+  logic            bank_active;
+  logic [4:0]      tau;
+  logic [1:0]      rot;                       // bank of t_row item tau
+  logic [3:0][4:0] line_x;                    // block coordinates of each line's item at tau
+  logic [3:0][4:0] line_y;
+  logic [3:0]      line_valid;
+  logic [3:0]      cand_valid;                // per bank
+  logic [3:0][7:0] cand_addr;
+  logic            bank_count_ok;
+  logic            bank_step;
+
+  assign bank_count_ok = recon_map_count == tag;
+
+  always_comb begin
+    bank_step = bank_active;
+    for (int b = 0; b < 4; b++) begin
+      if (cand_valid[b] && !(bank_count_ok && written[{2'(b), cand_addr[b]}])) begin
+        bank_step = 1'b0;
+      end
+    end
+  end
+
+  // Next step: coordinates advance along each line and the bank view rotates by one.
+  logic [3:0][4:0] next_x;
+  logic [3:0][4:0] next_y;
+  logic [3:0]      next_valid;
+  logic [1:0]      next_rot;
+  logic [4:0]      next_tau;
+  logic            next_more;
+  logic [3:0]      next_cand_valid;
+  logic [3:0][7:0] next_cand_addr;
+
+  always_comb begin
+    next_tau = tau + 5'd1;
+    next_rot = rot + 2'd1;
+    next_x = line_x;
+    next_y = line_y;
+    next_x[T_ROW] = line_x[T_ROW] + 5'd1;
+    next_y[T_COL] = line_y[T_COL] + 5'd1;
+    next_x[C_ROW] = line_x[C_ROW] + 5'd1;
+    next_y[C_COL] = line_y[C_COL] + 5'd1;
+    next_more = 1'b0;
+    for (int l = 0; l < 4; l++) begin
+      next_valid[l] = bank_lo[l] <= next_tau && next_tau < bank_hi[l];
+      if (next_tau < bank_hi[l]) begin
+        next_more = 1'b1;
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      logic [1:0] l;
+      logic [4:0] column;
+      l = 2'(b) - next_rot;
+      column = next_x[l];
+      next_cand_valid[b] = next_valid[l];
+      next_cand_addr[b] = {next_y[l], column[4:2]};
+    end
+  end
+
+  // The engine always runs step 0, so a CU without bank reads spends one cycle here.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_active <= 1'b0;
+      cand_valid <= 4'd0;
+    end else if (cu_take) begin
+      bank_active <= 1'b1;
+      cand_valid <= cu_plan.cand_valid;
+    end else if (bank_step) begin
+      bank_active <= next_more;
+      cand_valid <= next_more ? next_cand_valid : 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cu_load) begin
+      tau <= 5'd0;
+      rot <= cu_plan.rot;
+      line_x <= cu_plan.line_x;
+      line_y <= cu_plan.line_y;
+      cand_addr <= cu_plan.cand_addr;
+    end else if (bank_step) begin
+      tau <= next_tau;
+      rot <= next_rot;
+      line_x <= next_x;
+      line_y <= next_y;
+      cand_addr <= next_cand_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cu_load) begin
+      line_valid <= cu_plan.line_valid;
+    end else if (bank_step) begin
+      line_valid <= next_valid;
+    end
+  end
+
+  // ======================================================================================
+  // LINE-BUFFER ENGINES
+  // ======================================================================================
+  logic       a_active;
+  logic [1:0] a_segment;
+  logic [5:0] a_left;
+  logic [7:0] a_addr;
+  logic [5:0] a_index;
+  logic       a_step;
+  logic       b_active;
+  logic [2:0] b_segment;
+  logic [5:0] b_left;
+  logic [7:0] b_addr;
+  logic [5:0] b_index;
+  logic       b_step;
+  logic       lb_count_ok;
+
+  assign lb_count_ok = lb_map_count == tag;
+  assign a_step = a_active && lb_count_ok && stored[{1'b0, a_addr}];
+  assign b_step = b_active && lb_count_ok && stored[{1'b1, b_addr}];
+
+  // The first non-empty segment after a given one.
+  function automatic logic [2:0] next_segment_a(logic [A_SEGMENTS-1:0][5:0] count, logic [1:0] after);
+    for (int s = 0; s < A_SEGMENTS; s++) begin
+      if (2'(s) > after && count[s] != 6'd0) begin
+        return {1'b1, 2'(s)};
+      end
+    end
+    return 3'd0;
+  endfunction
+
+  function automatic logic [3:0] next_segment_b(logic [B_SEGMENTS-1:0][5:0] count, logic [2:0] after);
+    for (int s = 0; s < B_SEGMENTS; s++) begin
+      if (3'(s) > after && count[s] != 6'd0) begin
+        return {1'b1, 3'(s)};
+      end
+    end
+    return 4'd0;
+  endfunction
+
+  logic [2:0] a_next_pick;
+  logic [3:0] b_next_pick;
+
+  assign a_next_pick = next_segment_a(a_count, a_segment);
+  assign b_next_pick = next_segment_b(b_count, b_segment);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a_active <= 1'b0;
+      b_active <= 1'b0;
+    end else if (cu_take) begin
+      a_active <= cu_plan.a_any;
+      b_active <= cu_plan.b_any;
+    end else begin
+      if (a_step && a_left == 6'd1) begin
+        a_active <= a_next_pick[2];
+      end
+      if (b_step && b_left == 6'd1) begin
+        b_active <= b_next_pick[3];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cu_load) begin
+      a_segment <= cu_plan.a_first;
+      a_left <= cu_plan.a_first_count;
+      a_addr <= cu_plan.a_first_addr;
+      a_index <= cu_plan.a_first_index;
+    end else if (a_step) begin
+      if (a_left == 6'd1) begin
+        a_segment <= a_next_pick[1:0];
+        a_left <= a_count[a_next_pick[1:0]];
+        a_addr <= a_start[a_next_pick[1:0]];
+        a_index <= a_first[a_next_pick[1:0]];
+      end else begin
+        a_left <= a_left - 6'd1;
+        a_addr <= a_addr + 8'd1;
+        a_index <= a_index + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cu_load) begin
+      b_segment <= cu_plan.b_first;
+      b_left <= cu_plan.b_first_count;
+      b_addr <= cu_plan.b_first_addr;
+      b_index <= cu_plan.b_first_index;
+    end else if (b_step) begin
+      if (b_left == 6'd1) begin
+        b_segment <= b_next_pick[2:0];
+        b_left <= b_count[b_next_pick[2:0]];
+        b_addr <= b_start[b_next_pick[2:0]];
+        b_index <= b_first[b_next_pick[2:0]];
+      end else begin
+        b_left <= b_left - 6'd1;
+        b_addr <= b_addr + 8'd1;
+        b_index <= b_index + 6'd1;
+      end
+    end
+  end
+
+  assign engines_done = state == RUN && !bank_active && !a_active && !b_active;
+
+  // ======================================================================================
+  // READ ISSUE AND DATA CAPTURE
+  // ======================================================================================
+  // Issue, macro read, data register, then the write stage: a line register is written three
+  // edges after its read is issued.
+  logic       bank_issue_any;
+  logic [3:0] bank_issue_valid;
+  logic [4:0] bank_issue_tau;
+  logic [1:0] bank_issue_rot;
+  logic       a_issue;
+  logic [1:0] a_issue_dest;
+  logic [5:0] a_issue_index;
+  logic       b_issue;
+  logic [1:0] b_issue_dest;
+  logic [5:0] b_issue_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_read_en <= 4'd0;
+      lb_read_en <= 2'd0;
+      bank_issue_any <= 1'b0;
+      a_issue <= 1'b0;
+      b_issue <= 1'b0;
+    end else begin
+      bank_read_en <= bank_step ? cand_valid : 4'd0;
+      lb_read_en <= {b_step, a_step};
+      bank_issue_any <= bank_step;
+      a_issue <= a_step;
+      b_issue <= b_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_read_addr <= cand_addr;
+    lb_read_addr <= {b_addr, a_addr};
+    bank_issue_valid <= line_valid;
+    bank_issue_tau <= tau;
+    bank_issue_rot <= rot;
+    a_issue_dest <= a_segment;
+    a_issue_index <= a_index;
+    b_issue_dest <= (b_segment == 3'd0) ? B_T_CORNER
+                  : (b_segment <= 3'd2) ? B_T_COL
+                  : (b_segment == 3'd3) ? B_C_COL
+                  : B_TPL;
+    b_issue_index <= b_index;
+  end
+
+  // in the macro
+  logic [3:0] bank_pending;
+  logic [1:0] lb_pending;
+  logic       bank_read_any;
+  logic [3:0] bank_read_valid;
+  logic [4:0] bank_read_tau;
+  logic [1:0] bank_read_rot;
+  logic       a_read;
+  logic [1:0] a_read_dest;
+  logic [5:0] a_read_index;
+  logic       b_read;
+  logic [1:0] b_read_dest;
+  logic [5:0] b_read_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_pending <= 4'd0;
+      lb_pending <= 2'd0;
+      bank_read_any <= 1'b0;
+      a_read <= 1'b0;
+      b_read <= 1'b0;
+    end else begin
+      bank_pending <= bank_read_en;
+      lb_pending <= lb_read_en;
+      bank_read_any <= bank_issue_any;
+      a_read <= a_issue;
+      b_read <= b_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_read_valid <= bank_issue_valid;
+    bank_read_tau <= bank_issue_tau;
+    bank_read_rot <= bank_issue_rot;
+    a_read_dest <= a_issue_dest;
+    a_read_index <= a_issue_index;
+    b_read_dest <= b_issue_dest;
+    b_read_index <= b_issue_index;
+  end
+
+  // data registers right after the macros
+  logic [3:0][159:0] bank_data;
+  logic [1:0][39:0]  lb_data;
+  logic              bank_write;
+  logic [3:0]        bank_write_valid;
+  logic [4:0]        bank_write_tau;
+  logic [1:0]        bank_write_rot;
+  logic              a_write;
+  logic [1:0]        a_write_dest;
+  logic [5:0]        a_write_index;
+  logic              b_write;
+  logic [1:0]        b_write_dest;
+  logic [5:0]        b_write_index;
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank_data
+    logic         capture_clk;
+    logic [159:0] data_q;
+
+    timd_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (bank_pending[b] || rst),
+      .scan_en (scan_en),
+      .gclk    (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      data_q <= bank_rdata[b];
+    end
+
+    assign bank_data[b] = data_q;
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_lb_data
+    logic        capture_clk;
+    logic [39:0] data_q;
+
+    timd_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (lb_pending[m] || rst),
+      .scan_en (scan_en),
+      .gclk    (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      data_q <= lb_rdata[m][39:0];
+    end
+
+    assign lb_data[m] = data_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_write <= 1'b0;
+      a_write <= 1'b0;
+      b_write <= 1'b0;
+    end else begin
+      bank_write <= bank_read_any;
+      a_write <= a_read;
+      b_write <= b_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_write_valid <= bank_read_valid;
+    bank_write_tau <= bank_read_tau;
+    bank_write_rot <= bank_read_rot;
+    a_write_dest <= a_read_dest;
+    a_write_index <= a_read_index;
+    b_write_dest <= b_read_dest;
+    b_write_index <= b_read_index;
+  end
+
+  // ======================================================================================
+  // WRITE STAGE
+  // ======================================================================================
+  // row 3 of a block is samples 12..15, column 3 samples 3, 7, 11 and 15
+  sample_t [3:0][3:0] bank_row3;
+  sample_t [3:0][3:0] bank_col3;
+
+  for (genvar b = 0; b < 4; b++) begin : g_slice
+    for (genvar e = 0; e < 4; e++) begin : g_sample
+      assign bank_row3[b][e] = bank_data[b][10 * (12 + e) +: 10];
+      assign bank_col3[b][e] = bank_data[b][10 * (4 * e + 3) +: 10];
+    end
+  end
+
+  logic [159:0]       c_row_block;
+  logic [159:0]       c_col_block;
+  sample_t [3:0]      t_row_slice;
+  sample_t [3:0]      t_col_slice;
+  sample_t [3:0]      c_row_slice;
+  sample_t [3:0]      c_col_slice;
+  sample_t [3:0]      lb_a_word;
+  sample_t [3:0]      lb_b_word;
+
+  assign c_row_block = bank_data[bank_write_rot + 2'd2];
+  assign c_col_block = bank_data[bank_write_rot + 2'd3];
+  assign t_row_slice = bank_row3[bank_write_rot];
+  assign t_col_slice = bank_col3[bank_write_rot + 2'd1];
+  assign c_row_slice = bank_row3[bank_write_rot + 2'd2];
+  assign c_col_slice = bank_col3[bank_write_rot + 2'd3];
+  assign lb_a_word = lb_data[0];
+  assign lb_b_word = lb_data[1];
+
+  // Static source of each line for this CU: all from a line buffer, or from the banks with at most
+  // the corner and group 0 from a line buffer.
+  logic t_row_from_lb;
+  logic t_col_from_lb;
+  logic c_row_from_lb;
+  logic c_col_from_lb;
+
+  assign t_row_from_lb = cu_y <= 5'd1;
+  assign t_col_from_lb = cu_x <= 5'd1;
+  assign c_row_from_lb = cu_y == 5'd0;
+  assign c_col_from_lb = cu_x == 5'd0;
+
+  // line write events
+  logic [3:0]         event_we;               // on the line bus
+  logic [3:0][4:0]    event_item;
+  logic               t_row_alt_we;           // t_row group 0 from u_lb_a
+  logic               t_col_alt_we;           // t_col group 0 from u_lb_b
+  logic               t_corner_from_a;
+  logic               t_corner_from_b;
+  logic               c_corner_from_a;
+
+  always_comb begin
+    event_we = '0;
+    event_item = '0;
+    t_row_alt_we = 1'b0;
+    t_col_alt_we = 1'b0;
+    t_corner_from_a = 1'b0;
+    t_corner_from_b = 1'b0;
+    c_corner_from_a = 1'b0;
+
+    // banks
+    if (bank_write) begin
+      event_we = bank_write_valid;
+      event_item[T_ROW] = bank_write_tau;
+      event_item[T_COL] = bank_write_tau + 5'd1;
+      event_item[C_ROW] = bank_write_tau;
+      event_item[C_COL] = bank_write_tau + 5'd1;
+    end
+
+    // u_lb_a
+    if (a_write) begin
+      case (a_write_dest)
+        A_T_ROW: begin
+          if (t_row_from_lb) begin
+            event_we[T_ROW] = 1'b1;
+            event_item[T_ROW] = a_write_index[4:0];
+          end else if (a_write_index == 6'd0) begin
+            t_corner_from_a = 1'b1;
+          end else begin
+            t_row_alt_we = 1'b1;
+          end
+        end
+        A_C_ROW: begin
+          if (c_row_from_lb) begin
+            event_we[C_ROW] = 1'b1;
+            event_item[C_ROW] = a_write_index[4:0];
+          end else begin
+            c_corner_from_a = 1'b1;
+          end
+        end
+        default: ;
+      endcase
+    end
+
+    // u_lb_b
+    if (b_write) begin
+      case (b_write_dest)
+        B_T_CORNER: begin
+          t_corner_from_b = 1'b1;
+        end
+        B_T_COL: begin
+          if (t_col_from_lb) begin
+            event_we[T_COL] = 1'b1;
+            event_item[T_COL] = b_write_index[4:0];
+          end else begin
+            t_col_alt_we = 1'b1;
+          end
+        end
+        B_C_COL: begin
+          event_we[C_COL] = 1'b1;
+          event_item[C_COL] = b_write_index[4:0];
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // line bus data before fill
+  sample_t [3:0][3:0] event_data;
+
+  assign event_data[T_ROW] = t_row_from_lb ? lb_a_word : t_row_slice;
+  assign event_data[T_COL] = t_col_from_lb ? lb_b_word : t_col_slice;
+  assign event_data[C_ROW] = c_row_from_lb ? lb_a_word : c_row_slice;
+  assign event_data[C_COL] = c_col_from_lb ? lb_b_word : c_col_slice;
+
+  // ======================================================================================
+  // SUBSTITUTION
+  // ======================================================================================
+  // Availability along each pair is one interval of the sequence from the column's far end through
+  // the corner to the row's far end. Samples before it copy its first sample and samples after it
+  // its last, so the fill values come from two known reads and are written in one or two cycles
+  // after the reads: FILL_ONE puts the head value on the columns and the tail value on the rows,
+  // FILL_TWO the other way round (only when a row or column has nothing of its own).
+  logic [1:0]         pair_row_present;
+  logic [1:0]         pair_col_present;
+  sample_t [1:0]      head_value;
+  sample_t [1:0]      tail_value;
+
+  for (genvar p = 0; p < 2; p++) begin : g_fill_value
+    localparam int ROW = 2 * p;
+    localparam int COL = 2 * p + 1;
+
+    assign pair_row_present[p] = line_lo[ROW] < line_hi[ROW];
+    assign pair_col_present[p] = line_lo[COL] < line_hi[COL];
+
+    // head: far end of the column, else the first row sample; tail: far end of the row, else
+    // the column sample next to the corner
+    logic       head_on_col;
+    logic [4:0] head_item;
+    logic       tail_on_row;
+    logic [4:0] tail_item;
+
+    assign head_on_col = pair_col_present[p];
+    assign head_item = head_on_col ? line_hi[COL] - 5'd1 : line_lo[ROW];
+    assign tail_on_row = pair_row_present[p];
+    assign tail_item = tail_on_row ? line_hi[ROW] - 5'd1 : line_lo[COL];
+
+    logic head_hit_col;
+    logic head_hit_row;
+    logic head_hit_row_alt;
+    logic tail_hit_row;
+    logic tail_hit_col;
+    logic tail_hit_col_alt;
+
+    assign head_hit_col = head_on_col && event_we[COL] && event_item[COL] == head_item;
+    assign head_hit_row = !head_on_col && event_we[ROW] && event_item[ROW] == head_item;
+    assign tail_hit_row = tail_on_row && event_we[ROW] && event_item[ROW] == tail_item;
+    assign tail_hit_col = !tail_on_row && event_we[COL] && event_item[COL] == tail_item;
+
+    if (p == 0) begin : g_alt
+      assign head_hit_row_alt = !head_on_col && t_row_alt_we && head_item == 5'd1;
+      assign tail_hit_col_alt = !tail_on_row && t_col_alt_we && tail_item == 5'd1;
+    end else begin : g_no_alt
+      assign head_hit_row_alt = 1'b0;
+      assign tail_hit_col_alt = 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (cu_load) begin
+        head_value[p] <= 10'd512;
+        tail_value[p] <= 10'd512;
+      end else begin
+        if (head_hit_col) begin
+          head_value[p] <= event_data[COL][3];
+        end else if (head_hit_row) begin
+          head_value[p] <= event_data[ROW][0];
+        end else if (head_hit_row_alt) begin
+          head_value[p] <= lb_a_word[0];
+        end
+        if (tail_hit_row) begin
+          tail_value[p] <= event_data[ROW][3];
+        end else if (tail_hit_col) begin
+          tail_value[p] <= event_data[COL][0];
+        end else if (tail_hit_col_alt) begin
+          tail_value[p] <= lb_b_word[0];
+        end
+      end
+    end
+  end
+
+  // fill cycles needed
+  always_comb begin
+    fill_one_needed = 1'b0;
+    fill_two_needed = 1'b0;
+    for (int p = 0; p < 2; p++) begin
+      logic [4:0] extent;
+      extent = (p == 0) ? t_extent : c_extent;
+      if (!pair_row_present[p] || line_hi[2 * p] < extent) begin
+        fill_one_needed = 1'b1;
+      end
+      if (!pair_col_present[p] || line_hi[2 * p + 1] < extent) begin
+        fill_one_needed = 1'b1;
+      end
+      if (pair_row_present[p] && !pair_col_present[p]) begin
+        fill_two_needed = 1'b1;
+      end
+      if (pair_col_present[p] && !pair_row_present[p] && line_lo[2 * p + 1] > 5'd1) begin
+        fill_two_needed = 1'b1;
+      end
+    end
+  end
+
+  logic fill_one;
+  logic fill_two;
+
+  assign fill_one = state == FILL_ONE;
+  assign fill_two = state == FILL_TWO;
+
+  // ======================================================================================
+  // LINE STORAGE
+  // ======================================================================================
+  sample_t [3:0][3:0]  bus;
+  logic [18:0]         t_row_we;
+  logic [18:0]         t_col_we;
+  logic [16:0]         c_row_we;
+  logic [16:0]         c_col_we;
+  logic [1:0]          corner_we;
+  sample_t [1:0]       corner_data;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      if (fill_one) begin
+        bus[2 * p] = {4{tail_value[p]}};
+        bus[2 * p + 1] = {4{head_value[p]}};
+      end else if (fill_two) begin
+        bus[2 * p] = {4{head_value[p]}};
+        bus[2 * p + 1] = {4{tail_value[p]}};
+      end else begin
+        bus[2 * p] = event_data[2 * p];
+        bus[2 * p + 1] = event_data[2 * p + 1];
+      end
+    end
+  end
+
+  // group g of a row holds item g + 1, group g of a column item g + 1
+  function automatic logic group_fill(int g, logic fill_one_cycle, logic fill_two_cycle,
+                                      logic own_present, logic other_present,
+                                      logic [4:0] lo, logic [4:0] hi);
+    logic after_own;
+    logic before_own;
+    after_own = !own_present || 5'(g + 1) >= hi;
+    before_own = own_present && !other_present && 5'(g + 1) < lo;
+    return (fill_one_cycle && after_own) || (fill_two_cycle && before_own);
+  endfunction
+
+  always_comb begin
+    for (int g = 0; g < 19; g++) begin
+      t_row_we[g] = (event_we[T_ROW] && event_item[T_ROW] == 5'(g + 1))
+                 || (g == 0 && t_row_alt_we)
+                 || group_fill(g, fill_one, fill_two, pair_row_present[0], pair_col_present[0],
+                               line_lo[T_ROW], line_hi[T_ROW]);
+      t_col_we[g] = (event_we[T_COL] && event_item[T_COL] == 5'(g + 1))
+                 || (g == 0 && t_col_alt_we)
+                 || group_fill(g, fill_one, fill_two, pair_col_present[0], pair_row_present[0],
+                               line_lo[T_COL], line_hi[T_COL]);
+    end
+    for (int g = 0; g < 17; g++) begin
+      c_row_we[g] = (event_we[C_ROW] && event_item[C_ROW] == 5'(g + 1))
+                 || group_fill(g, fill_one, fill_two, pair_row_present[1], pair_col_present[1],
+                               line_lo[C_ROW], line_hi[C_ROW]);
+      c_col_we[g] = (event_we[C_COL] && event_item[C_COL] == 5'(g + 1))
+                 || group_fill(g, fill_one, fill_two, pair_col_present[1], pair_row_present[1],
+                               line_lo[C_COL], line_hi[C_COL]);
+    end
+  end
+
+  // corners: item 0 of the row on the row bus, or a corner word read from a line buffer
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      corner_we[p] = (event_we[2 * p] && event_item[2 * p] == 5'd0)
+                  || (fill_one && !pair_row_present[p])
+                  || (fill_two && pair_row_present[p] && !pair_col_present[p]);
+    end
+    corner_we[0] = corner_we[0] || t_corner_from_a || t_corner_from_b;
+    corner_we[1] = corner_we[1] || c_corner_from_a;
+    corner_data[0] = t_corner_from_b ? lb_b_word[3] : t_corner_from_a ? lb_a_word[3] : bus[T_ROW][3];
+    corner_data[1] = c_corner_from_a ? lb_a_word[3] : bus[C_ROW][3];
+  end
+
+  timd_fetch_lines #(
+    .LENGTH (75)
+  ) u_t_lines (
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .wr_slot      (work_slot),
+    .row_we       (t_row_we),
+    .row_bus      (bus[T_ROW]),
+    .row_alt      (t_row_alt_we),
+    .row_alt_data (lb_a_word),
+    .col_we       (t_col_we),
+    .col_bus      (bus[T_COL]),
+    .col_alt      (t_col_alt_we),
+    .col_alt_data (lb_b_word),
+    .corner_we    (corner_we[0]),
+    .corner_data  (corner_data[0]),
+    .show_slot    (tsel),
+    .row_out      (t_row),
+    .col_out      (t_col)
+  );
+
+  timd_fetch_lines #(
+    .LENGTH (67)
+  ) u_c_lines (
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .wr_slot      (work_slot),
+    .row_we       (c_row_we),
+    .row_bus      (bus[C_ROW]),
+    .row_alt      (1'b0),
+    .row_alt_data ('0),
+    .col_we       (c_col_we),
+    .col_bus      (bus[C_COL]),
+    .col_alt      (1'b0),
+    .col_alt_data ('0),
+    .corner_we    (corner_we[1]),
+    .corner_data  (corner_data[1]),
+    .show_slot    (csel),
+    .row_out      (c_row),
+    .col_out      (c_col)
+  );
+
+  // ======================================================================================
+  // TEMPLATE
+  // ======================================================================================
+  // Blocks inside the CTU come whole from the c_row and c_col reads. Blocks in a line buffer are
+  // assembled from four words: rows from u_lb_a, columns from u_lb_b.
+  logic [2:0][39:0] rows_held;
+  logic [2:0][39:0] cols_held;
+  logic [159:0]     rows_block;
+  logic [159:0]     cols_block;
+  logic             a_tpl;
+  logic             b_tpl;
+  logic [3:0]       a_block;
+  logic [3:0]       b_block;
+
+  assign a_tpl = a_write && a_write_dest == A_TPL;
+  assign b_tpl = b_write && b_write_dest == B_TPL;
+  assign a_block = 4'(a_write_index[5:2]) + (corner_in_a ? 4'd0 : 4'd1);
+  assign b_block = 4'(b_write_index[5:2]) + (corner_in_b ? 4'd0 : 4'd1);
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 3; r++) begin
+      if (a_tpl && a_write_index[1:0] == 2'(r)) begin
+        rows_held[r] <= lb_data[0];
+      end
+      if (b_tpl && b_write_index[1:0] == 2'(r)) begin
+        cols_held[r] <= lb_data[1];
+      end
+    end
+  end
+
+  assign rows_block = {lb_data[0], rows_held[2], rows_held[1], rows_held[0]};
+
+  for (genvar r = 0; r < 4; r++) begin : g_column_row
+    for (genvar c = 0; c < 3; c++) begin : g_held
+      assign cols_block[10 * (4 * r + c) +: 10] = cols_held[c][10 * r +: 10];
+    end
+    assign cols_block[10 * (4 * r + 3) +: 10] = lb_data[1][10 * r +: 10];
+  end
+
+  logic a_block_done;
+  logic b_block_done;
+
+  assign a_block_done = a_tpl && a_write_index[1:0] == 2'd3;
+  assign b_block_done = b_tpl && b_write_index[1:0] == 2'd3;
+
+  always_comb begin
+    tpl_corner_we = 1'b0;
+    tpl_top_we = '0;
+    tpl_left_we = '0;
+    if (bank_write && bank_write_valid[C_ROW]) begin
+      if (bank_write_tau == 5'd0) begin
+        tpl_corner_we = 1'b1;
+      end else if (bank_write_tau <= 5'd8 && bank_write_tau <= (5'd1 << cu_w)) begin
+        tpl_top_we[3'(bank_write_tau - 5'd1)] = 1'b1;
+      end
+    end
+    if (bank_write && bank_write_valid[C_COL] && bank_write_tau < (5'd1 << cu_h)) begin
+      tpl_left_we[bank_write_tau[2:0]] = 1'b1;
+    end
+    if (a_block_done) begin
+      if (a_block == 4'd0) begin
+        tpl_corner_we = 1'b1;
+      end else begin
+        tpl_left_we[3'(a_block - 4'd1)] = 1'b1;
+      end
+    end
+    if (b_block_done) begin
+      if (b_block == 4'd0) begin
+        tpl_corner_we = 1'b1;
+      end else begin
+        tpl_top_we[3'(b_block - 4'd1)] = 1'b1;
+      end
+    end
+  end
+
+  assign tpl_slot = work_slot;
+  assign tpl_corner_data = corner_in_b ? cols_block : corner_in_a ? rows_block : c_row_block;
+  assign tpl_top_data = (cu_y == 5'd0) ? cols_block : c_row_block;
+  assign tpl_left_data = (cu_x == 5'd0) ? rows_block : c_col_block;
+
+endmodule

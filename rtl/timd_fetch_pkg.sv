@@ -1,0 +1,256 @@
+// Read plan of one CU's neighbour fetch, worked out when its descriptor is decoded.
+package timd_fetch_pkg;
+
+  // Lines: 0 t_row, 1 t_col, 2 c_row, 3 c_col. Row items count from the unit of four samples that
+  // holds the corner (item 0), column items from the first unit below it (item 1).
+  localparam int T_ROW = 0;
+  localparam int T_COL = 1;
+  localparam int C_ROW = 2;
+  localparam int C_COL = 3;
+
+  localparam int A_SEGMENTS = 3;       // u_lb_a: t_row words, c_row words, template rows
+  localparam int B_SEGMENTS = 5;       // u_lb_b: t corner, t_col above, t_col left, c_col, template columns
+
+  typedef struct packed {
+    // bank engine: step tau reads t_row item tau, t_col item tau+1, c_row item tau and c_col
+    // item tau+1, always in four different banks
+    logic [3:0][4:0]              bank_lo;        // steps with a bank read, per line
+    logic [3:0][4:0]              bank_hi;
+    logic [1:0]                   rot;            // bank of t_row item 0
+    logic [3:0][4:0]              line_x;         // block of each line's item at step 0
+    logic [3:0][4:0]              line_y;
+    logic [3:0]                   line_valid;     // per line at step 0
+    logic [3:0]                   cand_valid;     // per bank at step 0
+    logic [3:0][7:0]              cand_addr;
+
+    // line-buffer engines: segments of consecutive words
+    logic [A_SEGMENTS-1:0][5:0]   a_count;
+    logic [A_SEGMENTS-1:0][7:0]   a_addr;
+    logic [A_SEGMENTS-1:0][5:0]   a_index;
+    logic                         a_any;
+    logic [1:0]                   a_first;
+    logic [5:0]                   a_first_count;
+    logic [7:0]                   a_first_addr;
+    logic [5:0]                   a_first_index;
+    logic [B_SEGMENTS-1:0][5:0]   b_count;
+    logic [B_SEGMENTS-1:0][7:0]   b_addr;
+    logic [B_SEGMENTS-1:0][5:0]   b_index;
+    logic                         b_any;
+    logic [2:0]                   b_first;
+    logic [5:0]                   b_first_count;
+    logic [7:0]                   b_first_addr;
+    logic [5:0]                   b_first_index;
+
+    // template blocks assembled from line-buffer words
+    logic                         corner_in_a;
+    logic                         corner_in_b;
+
+    // line lengths in items, for the substitution
+    logic [4:0]                   t_extent;
+    logic [4:0]                   c_extent;
+  } plan_t;
+
+  function automatic plan_t make_plan(
+    logic [4:0]      bx0,
+    logic [4:0]      by0,
+    logic [1:0]      wcode,
+    logic [1:0]      hcode,
+    logic [1:0]      top_depth,
+    logic [1:0]      left_depth,
+    logic [3:0][4:0] lo,
+    logic [3:0][4:0] hi
+  );
+    plan_t           plan;
+    logic [5:0]      width_units;
+    logic [5:0]      height_units;
+    logic [3:0]      present;
+    logic [3:0]      in_banks;
+    logic [3:0][4:0] first_bank_item;
+    logic [4:0]      start;
+    logic [4:0]      col_start;
+    logic [1:0]      line;
+    logic [4:0]      column;
+    logic [3:0][4:0] bank_lo;
+    logic [3:0][4:0] bank_hi;
+    logic [3:0][4:0] line_x;
+    logic [3:0][4:0] line_y;
+    logic [3:0]      cand_valid;
+    logic [3:0][7:0] cand_addr;
+    logic [A_SEGMENTS-1:0][5:0] a_count;
+    logic [A_SEGMENTS-1:0][7:0] a_addr;
+    logic [A_SEGMENTS-1:0][5:0] a_index;
+    logic [B_SEGMENTS-1:0][5:0] b_count;
+    logic [B_SEGMENTS-1:0][7:0] b_addr;
+    logic [B_SEGMENTS-1:0][5:0] b_index;
+    logic [3:0]      line_valid;
+
+    plan = '0;
+    width_units = 6'd1 << wcode;
+    height_units = 6'd1 << hcode;
+    for (int l = 0; l < 4; l++) begin
+      present[l] = lo[l] < hi[l];
+    end
+
+    // BANK RANGES
+    in_banks[T_ROW] = by0 >= 5'd2;
+    in_banks[T_COL] = bx0 >= 5'd2;
+    in_banks[C_ROW] = by0 >= 5'd1;
+    in_banks[C_COL] = bx0 >= 5'd1;
+    first_bank_item[T_ROW] = (bx0 >= 5'd2) ? 5'd0 : 5'd2 - bx0;
+    first_bank_item[T_COL] = (by0 == 5'd0) ? 5'd2 : 5'd1;
+    first_bank_item[C_ROW] = (bx0 == 5'd0) ? 5'd1 : 5'd0;
+    first_bank_item[C_COL] = 5'd1;
+    bank_lo = '0;
+    bank_hi = '0;
+    for (int l = 0; l < 4; l++) begin
+      start = (lo[l] > first_bank_item[l]) ? lo[l] : first_bank_item[l];
+      if (in_banks[l] && start < hi[l]) begin
+        if (l == T_COL || l == C_COL) begin
+          bank_lo[l] = start - 5'd1;
+          bank_hi[l] = hi[l] - 5'd1;
+        end else begin
+          bank_lo[l] = start;
+          bank_hi[l] = hi[l];
+        end
+      end
+    end
+    plan.bank_lo = bank_lo;
+    plan.bank_hi = bank_hi;
+    for (int l = 0; l < 4; l++) begin
+      line_valid[l] = bank_lo[l] == 5'd0 && bank_hi[l] != 5'd0;
+    end
+    plan.line_valid = line_valid;
+
+    // STEP 0
+    plan.rot = 2'(bx0 + by0);
+    line_x[T_ROW] = bx0 - 5'd2;
+    line_y[T_ROW] = by0 - 5'd2;
+    line_x[T_COL] = bx0 - 5'd2;
+    line_y[T_COL] = by0 - 5'd1;
+    line_x[C_ROW] = bx0 - 5'd1;
+    line_y[C_ROW] = by0 - 5'd1;
+    line_x[C_COL] = bx0 - 5'd1;
+    line_y[C_COL] = by0;
+    for (int b = 0; b < 4; b++) begin
+      line = 2'(b) - plan.rot;
+      column = line_x[line];
+      cand_valid[b] = line_valid[line];
+      cand_addr[b] = {line_y[line], column[4:2]};
+    end
+    plan.line_x = line_x;
+    plan.line_y = line_y;
+    plan.cand_valid = cand_valid;
+    plan.cand_addr = cand_addr;
+
+    // U_LB_A SEGMENTS
+    plan.corner_in_a = (bx0 == 5'd0) && (by0 != 5'd0) && (top_depth != 2'd0) && (left_depth != 2'd0);
+    plan.corner_in_b = (by0 == 5'd0) && (top_depth != 2'd0) && (left_depth != 2'd0);
+
+    // t_row: row -5 above the CTU, packed row -1, or the left columns at y0 - 5
+    if (present[T_ROW]) begin
+      if (by0 == 5'd0) begin
+        plan.a_count[0] = 6'(hi[T_ROW] - lo[T_ROW]);
+        plan.a_addr[0] = 8'(bx0) + 8'(lo[T_ROW]);
+        plan.a_index[0] = 6'(lo[T_ROW]);
+      end else if (by0 == 5'd1) begin
+        plan.a_count[0] = 6'(hi[T_ROW] - lo[T_ROW]);
+        plan.a_addr[0] = 8'd176 + 8'(bx0) + 8'(lo[T_ROW]);
+        plan.a_index[0] = 6'(lo[T_ROW]);
+      end else if (bx0 == 5'd1 && lo[T_ROW] == 5'd0) begin
+        plan.a_count[0] = 6'd1;
+        plan.a_addr[0] = 8'd43 + {1'b0, by0, 2'b00};
+        plan.a_index[0] = 6'd0;
+      end else if (bx0 == 5'd0 && lo[T_ROW] <= 5'd1) begin
+        plan.a_count[0] = 6'd1;
+        plan.a_addr[0] = 8'd43 + {1'b0, by0, 2'b00};
+        plan.a_index[0] = 6'd1;
+      end
+    end
+
+    // c_row: packed row -1 above the CTU, or the left columns at y0 - 1 for its corner
+    if (present[C_ROW]) begin
+      if (by0 == 5'd0) begin
+        plan.a_count[1] = 6'(hi[C_ROW] - lo[C_ROW]);
+        plan.a_addr[1] = 8'd177 + 8'(bx0) + 8'(lo[C_ROW]);
+        plan.a_index[1] = 6'(lo[C_ROW]);
+      end else if (bx0 == 5'd0 && lo[C_ROW] == 5'd0) begin
+        plan.a_count[1] = 6'd1;
+        plan.a_addr[1] = 8'd47 + {1'b0, by0, 2'b00};
+        plan.a_index[1] = 6'd0;
+      end
+    end
+
+    // template rows left of the CTU: the corner block when it lies there, then the left blocks
+    if (bx0 == 5'd0 && left_depth != 2'd0) begin
+      plan.a_count[2] = {height_units[3:0], 2'b00} + (plan.corner_in_a ? 6'd4 : 6'd0);
+      plan.a_addr[2] = 8'd48 + {1'b0, by0, 2'b00} - (plan.corner_in_a ? 8'd4 : 8'd0);
+    end
+
+    // U_LB_B SEGMENTS
+    // t corner from column -5 at y0 - 5
+    if (present[T_ROW] && bx0 == 5'd0 && by0 >= 5'd2 && lo[T_ROW] == 5'd0) begin
+      plan.b_count[0] = 6'd1;
+      plan.b_addr[0] = 8'(by0) - 8'd2;
+    end
+
+    // t_col rows -4..-1 above the CTU
+    if (present[T_COL] && by0 == 5'd0 && lo[T_COL] <= 5'd1) begin
+      plan.b_count[1] = 6'd1;
+      plan.b_addr[1] = {1'b0, bx0, 2'b00} + 8'd35;
+      plan.b_index[1] = 6'd1;
+    end
+
+    // t_col in column -5 or the packed column -1 left of the CTU
+    col_start = (by0 >= 5'd2) ? lo[T_COL] : ((lo[T_COL] > 5'd2 - by0) ? lo[T_COL] : 5'd2 - by0);
+    if (present[T_COL] && bx0 <= 5'd1 && col_start < hi[T_COL]) begin
+      plan.b_count[2] = 6'(hi[T_COL] - col_start);
+      plan.b_addr[2] = ((bx0 == 5'd0) ? 8'd0 : 8'd224) + 8'(by0) + 8'(col_start) - 8'd2;
+      plan.b_index[2] = 6'(col_start);
+    end
+
+    // c_col in the packed column -1
+    if (present[C_COL] && bx0 == 5'd0) begin
+      plan.b_count[3] = 6'(hi[C_COL] - lo[C_COL]);
+      plan.b_addr[3] = 8'd223 + 8'(by0) + 8'(lo[C_COL]);
+      plan.b_index[3] = 6'(lo[C_COL]);
+    end
+
+    // template columns above the CTU: the corner block when it lies there, then the top blocks
+    if (by0 == 5'd0 && top_depth != 2'd0) begin
+      plan.b_count[4] = {width_units[3:0], 2'b00} + (plan.corner_in_b ? 6'd4 : 6'd0);
+      plan.b_addr[4] = {1'b0, bx0, 2'b00} + 8'd40 - (plan.corner_in_b ? 8'd4 : 8'd0);
+    end
+
+    // first non-empty segments
+    a_count = plan.a_count;
+    a_addr = plan.a_addr;
+    a_index = plan.a_index;
+    b_count = plan.b_count;
+    b_addr = plan.b_addr;
+    b_index = plan.b_index;
+    for (int s = A_SEGMENTS - 1; s >= 0; s--) begin
+      if (a_count[s] != 6'd0) begin
+        plan.a_any = 1'b1;
+        plan.a_first = 2'(s);
+        plan.a_first_count = a_count[s];
+        plan.a_first_addr = a_addr[s];
+        plan.a_first_index = a_index[s];
+      end
+    end
+    for (int s = B_SEGMENTS - 1; s >= 0; s--) begin
+      if (b_count[s] != 6'd0) begin
+        plan.b_any = 1'b1;
+        plan.b_first = 3'(s);
+        plan.b_first_count = b_count[s];
+        plan.b_first_addr = b_addr[s];
+        plan.b_first_index = b_index[s];
+      end
+    end
+
+    // LENGTHS
+    plan.t_extent = 5'(width_units + height_units + 6'd4);
+    plan.c_extent = 5'(width_units + height_units + 6'd2);
+    return plan;
+  endfunction
+
+endpackage
