@@ -23,10 +23,11 @@ fi
 
 # BUILD
 mkdir -p build/tb
-rtl=(rtl/timd_pkg.sv $(ls rtl/*.sv | grep -v '/timd_pkg.sv$'))
+rtl=($(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+bench=($(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
 verilator --binary --timing -Wno-fatal -Wno-INITIALDLY -j 2 --timescale 1ns/1ps \
   --top-module timd_tb -Mdir build/tb/obj \
-  "${rtl[@]}" tb/models/*.sv tb/timd_tb.sv > build/tb/verilator.log 2>&1 \
+  "${rtl[@]}" tb/models/*.sv "${bench[@]}" > build/tb/verilator.log 2>&1 \
   || { tail -n 30 build/tb/verilator.log; exit 1; }
 
 # RUNS

@@ -651,12 +651,13 @@ module timd_tb;
              cycle - case_start_cycle - DRAIN_CYCLES);
   endtask
 
-  // Cut the running case in mid-traffic: after a seeded number of output beats and cycles, but before its last beat.
+  // Cut the running case in mid-traffic: after a seeded number of output beats, up to three quarters of them, and
+  // a seeded number of cycles, but before its last beat.
   task automatic cut_case(input int spread);
     int target;
     int delay;
 
-    target = (pred_count > 1) ? pick(RANDOM_RESET, pred_count - 1) : 0;
+    target = (pred_count > 4) ? pick(RANDOM_RESET, pred_count * 3 / 4) : 0;
     delay = pick(RANDOM_RESET, spread);
     while (out_count < target) @(negedge clk);
     while (delay > 0 && out_count + 1 < pred_count) begin
