@@ -1,0 +1,101 @@
+FLOW_BUILD := build/flow
+FLOW_THREADS := 4
+ORFS_WORK := $(abspath $(FLOW_BUILD)/orfs)
+ORFS_NETLIST := $(ORFS_WORK)/results/asap7/timd/base/1_2_yosys.v
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+
+# The platform sets DONT_USE_CELLS with '=', so the list is given on the command line.
+# DFFHQx4 has no scan twin, so every flop maps to DFFHQN.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(SYNTH_DONT_USE)"
+OPENROAD_RUN = TIMD_BUILD=$(FLOW_BUILD) openroad -no_init -exit -threads $(FLOW_THREADS)
+
+# CONTENT STAMPS
+# A stage runs again only when the hash of its inputs changes. The stamp is rewritten
+# only then, so a checkout that lays the same files anew rebuilds nothing.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@echo "openroad $(1) > $(FLOW_BUILD)/$(1).log"
+	@$(OPENROAD_RUN) flow/$(1).tcl > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -40 $(FLOW_BUILD)/$(1).log; exit 1; }
+endef
+
+.PHONY: synth floorplan pdn scan global-place place check-floorplan check-floorplan-fault early flow-stamps
+flow-stamps:
+
+$(FLOW_BUILD)/synth.hash: flow-stamps
+	$(call stamp,$(RTL_FILES) flow/config.mk constraints/timd_func.sdc,$(SYNTH_DONT_USE))
+$(FLOW_BUILD)/floorplan.hash: $(FLOW_BUILD)/synth.hash flow-stamps
+	$(call stamp,$< flow/setup.tcl flow/floorplan.tcl constraints/timd_func.sdc,$(TIMD_BOX_WIDTH))
+$(FLOW_BUILD)/pdn.hash: $(FLOW_BUILD)/floorplan.hash flow-stamps
+	$(call stamp,$< flow/pdn.tcl)
+$(FLOW_BUILD)/scan_swap.hash: $(FLOW_BUILD)/pdn.hash flow-stamps
+	$(call stamp,$< flow/scan_swap.tcl)
+$(FLOW_BUILD)/global_place.hash: $(FLOW_BUILD)/scan_swap.hash flow-stamps
+	$(call stamp,$< flow/global_place.tcl,$(TIMD_PLACE_DENSITY))
+$(FLOW_BUILD)/clone.hash: $(FLOW_BUILD)/global_place.hash flow-stamps
+	$(call stamp,$< flow/clone.tcl)
+$(FLOW_BUILD)/scan_stitch.hash: $(FLOW_BUILD)/clone.hash flow-stamps
+	$(call stamp,$< flow/scan_stitch.tcl)
+$(FLOW_BUILD)/place_repair.hash: $(FLOW_BUILD)/scan_stitch.hash flow-stamps
+	$(call stamp,$< flow/place_repair.tcl)
+$(FLOW_BUILD)/detail_place.hash: $(FLOW_BUILD)/place_repair.hash flow-stamps
+	$(call stamp,$< flow/detail_place.tcl)
+
+# SYNTHESIS
+# ORFS keeps its own results, so they are cleared whenever the inputs change.
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.hash
+	rm -rf $(ORFS_WORK)
+	$(ORFS_MAKE) $(ORFS_NETLIST) > $(FLOW_BUILD)/synth.log 2>&1 || { tail -40 $(FLOW_BUILD)/synth.log; exit 1; }
+	mkdir -p $(FLOW_BUILD)/reports
+	cp $(ORFS_WORK)/reports/asap7/timd/base/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt
+	cp $(ORFS_NETLIST) $@
+
+# PHYSICAL STAGES
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.hash $(FLOW_BUILD)/synth.v
+	$(call run_stage,floorplan)
+$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pdn.hash $(FLOW_BUILD)/floorplan.odb
+	$(call run_stage,pdn)
+$(FLOW_BUILD)/scan_swap.odb: $(FLOW_BUILD)/scan_swap.hash $(FLOW_BUILD)/pdn.odb
+	$(call run_stage,scan_swap)
+$(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/global_place.hash $(FLOW_BUILD)/scan_swap.odb
+	$(call run_stage,global_place)
+$(FLOW_BUILD)/clone.odb: $(FLOW_BUILD)/clone.hash $(FLOW_BUILD)/global_place.odb
+	$(call run_stage,clone)
+$(FLOW_BUILD)/scan_stitch.odb: $(FLOW_BUILD)/scan_stitch.hash $(FLOW_BUILD)/clone.odb
+	$(call run_stage,scan_stitch)
+$(FLOW_BUILD)/place_repair.odb: $(FLOW_BUILD)/place_repair.hash $(FLOW_BUILD)/scan_stitch.odb
+	$(call run_stage,place_repair)
+$(FLOW_BUILD)/detail_place.odb: $(FLOW_BUILD)/detail_place.hash $(FLOW_BUILD)/place_repair.odb
+	$(call run_stage,detail_place)
+
+synth: $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/floorplan.odb
+pdn: $(FLOW_BUILD)/pdn.odb
+scan: $(FLOW_BUILD)/scan_swap.odb
+global-place: $(FLOW_BUILD)/global_place.odb
+place: $(FLOW_BUILD)/detail_place.odb
+
+# CHECKS
+check-floorplan: $(FLOW_BUILD)/detail_place.odb $(FLOW_BUILD)/floorplan.odb
+	$(OPENROAD_RUN) flow/check_floorplan.tcl
+
+# Each planted fault must make the check fail.
+check-floorplan-fault: $(FLOW_BUILD)/detail_place.odb $(FLOW_BUILD)/floorplan.odb
+	@for fault in macro notch; do \
+		TIMD_FAULT=$$fault $(OPENROAD_RUN) flow/check_floorplan_fault.tcl > $(FLOW_BUILD)/fault_$$fault.log 2>&1 || exit 1; \
+		if TIMD_PLACED=$(FLOW_BUILD)/faults/$$fault.odb $(OPENROAD_RUN) flow/check_floorplan.tcl > $(FLOW_BUILD)/check_$$fault.log 2>&1; then \
+			echo "check_floorplan passed a design with a $$fault fault"; exit 1; \
+		fi; \
+		grep -m 3 MISS $(FLOW_BUILD)/check_$$fault.log; \
+		echo "check_floorplan failed on the $$fault fault, as it must"; \
+	done
+
+early: $(FLOW_BUILD)/detail_place.odb
+	signoff run signoff/timd.toml --early $(FLOW_BUILD)/detail_place.odb

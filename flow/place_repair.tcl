@@ -1,0 +1,18 @@
+source flow/setup.tcl
+load_stage scan_stitch
+read_constraints $func_sdc
+setup_parasitics
+estimate_parasitics -placement
+
+# REPAIR
+# Both corners are loaded, so setup repair answers to the slow one.
+repair_design -slew_margin 10 -cap_margin 10
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+estimate_parasitics -placement
+
+# CHECKS
+check_constrained
+report_stage_timing place_repair
+
+write_db $build_dir/place_repair.odb
