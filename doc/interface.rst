@@ -141,8 +141,8 @@ Field            Meaning
 
 The reconstruction unit sends every block of a CTU that a later CU of the same
 CTU may read, and at least one block for every CTU. Blocks may arrive in any
-order, and the first block of each CTU carries ``recon_first``. Block ``(bx, by)`` is stored in bank
-``(bx + by) mod 4`` at word ``{by, bx[4:2]}``: bits 127:0 in the bank's
+order, and the first block of each CTU carries ``recon_first``. Block
+``(bx, by)`` is stored in bank ``(bx + by) mod 4`` at word ``{by, bx[4:2]}``: bits 127:0 in the bank's
 256x128 macro and bits 159:128 in its 256x32 macro.
 
 Line-buffer stream

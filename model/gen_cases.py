@@ -182,6 +182,7 @@ class Case:
         self.ctus = []
         self.noisy_bits = False
         self.paint_share = 0.3
+        self.focus = []            # parts of the datapath each legal CU must show, in descriptor order
 
     def picture(self, ctus_wide, ctus_high, random_share=0.06):
         return Picture(self.rng, ctus_wide, ctus_high, random_share)
@@ -210,13 +211,14 @@ class Case:
         rng.shuffle(modes)
         return modes
 
-    def cu(self, ctu, x0, y0, w, h, modes=None, ncand=None, flags=0, paint=None, **fields):
+    def cu(self, ctu, x0, y0, w, h, modes=None, ncand=None, flags=0, paint=None, paint_mode=None,
+           paint_base=None, focus=(), **fields):
         rng = self.rng
         picture = ctu.picture
         picture_x = ctu.origin[0] + x0
         picture_y = ctu.origin[1] + y0
         if paint is None:
-            paint = rng.random() < self.paint_share
+            paint = paint_mode is not None or rng.random() < self.paint_share
         if modes is None:
             ncand = ncand or 8
             if paint:
@@ -228,11 +230,18 @@ class Case:
                 modes = self.modes(ncand, ctu=ctu, x0=x0, y0=y0)
         elif paint:
             mode = modes[rng.randrange(ncand or len(modes))]
+        if paint_mode is not None:
+            mode = paint_mode
         if paint:
             reach = w + h + 8
+            period = rng.choice((16, 24, 32, 48))
+            amplitude = rng.randrange(200, 500)
+            base = rng.randrange(300, 700)
+            noise = rng.choice((0, 1, 2))
+            if paint_base is not None:
+                period, amplitude, base, noise = 8, 40, paint_base, 6
             picture.paint(picture_x - 8, picture_y - 8, picture_x + reach, picture_y + reach, mode,
-                          rng.choice((16, 24, 32, 48)), rng.randrange(200, 500), rng.randrange(300, 700),
-                          rng.choice((0, 1, 2)))
+                          period, amplitude, base, noise)
         right_room = max(0, (picture.width - picture_x - w) // 4)
         below_room = max(0, (picture.height - picture_y - h) // 4)
         values = {
@@ -250,6 +259,7 @@ class Case:
                 cu.modes[k] = rng.randrange(128)
         require(cu.illegal_reason() is None, f"{self.name}: CU {cu.describe()} is illegal")
         ctu.items.append(("cu", cu, flags))
+        self.focus.append(tuple(focus))
         return cu
 
     def illegal(self, ctu, cu):
@@ -367,8 +377,56 @@ def write_case(case, directory):
         "beats": len(beats),
         "results": results,
         "events": events,
+        "focus": case.focus,
     }
     return stats
+
+
+# SENSITIVITY
+# A CU aimed at one part of the datapath must show that part in its output: the part is disturbed in a
+# copy of the model's lines or template and the output has to change. Parts:
+#   ("c_col", first, last), ("c_row", first, last)   samples of the CU's reference lines, mirrored
+#   ("t_col_512",)                                    the template column as if nothing were available
+#   ("block", name)                                   one reconstructed template block, mirrored
+
+def disturbed(result, part):
+    t_row, t_col, c_row, c_col = (list(line) for line in result.lines)
+    blocks = list(result.blocks)
+    kind = part[0]
+    if kind in ("c_col", "c_row"):
+        line = c_col if kind == "c_col" else c_row
+        require(part[2] < len(line), f"{part} is beyond a line of {len(line)} samples")
+        for k in range(part[1], part[2] + 1):
+            line[k] = 1023 - line[k]
+    elif kind == "t_col_512":
+        t_col[1:] = [512] * (len(t_col) - 1)
+    elif kind == "block":
+        names = [block[0] for block in blocks]
+        require(part[1] in names, f"{part} is not a used template block ({names})")
+        index = names.index(part[1])
+        name, x, y, rows = blocks[index]
+        blocks[index] = (name, x, y, [[1023 - value for value in row] for row in rows])
+    else:
+        raise SystemExit(f"gen_cases: unknown part {part}")
+    changed = model.predict_from(result.cu, (t_row, t_col, c_row, c_col), blocks, result.table)
+    return changed.beats != result.beats
+
+
+def check_focus(stats):
+    """Every focused part shows in its CU's output, and each kind of part in both job slots. A run starts
+    from reset with slot 0, and every legal CU takes the next slot."""
+    name = stats["name"]
+    results = stats["results"]
+    focus = stats["focus"]
+    require(len(focus) == len(results), f"{name}: {len(focus)} focus entries for {len(results)} CUs")
+    slots = {}
+    for index, (result, parts) in enumerate(zip(results, focus)):
+        for part in parts:
+            require(disturbed(result, part),
+                    f"{name}: CU {index} ({result.cu.describe()}) does not show {part} in its output")
+            slots.setdefault(part[0], set()).add(index % 2)
+    for kind, seen in slots.items():
+        require(seen == {0, 1}, f"{name}: {kind} is shown in job slot {sorted(seen)} only")
 
 
 # CASES
@@ -406,6 +464,23 @@ def shapes():
     for index, (w, h, modes) in enumerate(plan):
         x0, y0 = random_position(rng, w, h, aligned=rng.randrange(2) == 0)
         case.cu(ctus[index % 2], x0, y0, w, h, modes=modes)
+
+    # Large CUs painted along a steep mode that only it and its neighbours among the candidates follow,
+    # so that the far ends of the CU's reference lines reach the output. They alternate between the job
+    # slots, and the corner CU and the CU at x0 = 0 take their lines from the line buffers. A later paint
+    # may cover the far end of an earlier CU's line, never its template.
+    across = [2, 3, 4, 5, 18, 50, 34, 10]
+    down = [66, 65, 64, 63, 18, 50, 34, 58]
+    for ctu, x0, y0, w, h, mode, part in ((0, 8, 0, 32, 32, 66, ("c_row", 61, 66)),
+                                          (0, 80, 8, 16, 32, 2, ("c_col", 45, 50)),
+                                          (0, 8, 56, 32, 32, 2, ("c_col", 61, 66)),
+                                          (0, 64, 80, 16, 32, 65, ("c_row", 45, 50)),
+                                          (1, 0, 0, 32, 32, 2, ("c_col", 61, 66)),
+                                          (1, 64, 0, 32, 16, 66, ("c_row", 45, 50)),
+                                          (1, 0, 56, 32, 16, 3, ("c_col", 45, 50)),
+                                          (1, 64, 48, 32, 32, 2, ("c_col", 61, 66))):
+        case.cu(ctus[ctu], x0, y0, w, h, modes=across if part[0] == "c_col" else down, paint_mode=mode,
+                focus=[part], right_units=15, below_units=15)
     return case
 
 
@@ -441,6 +516,23 @@ def cands():
     case.cu(left, 96, 0, 32, 4, modes=case.modes(6), right_units=15, below_units=0)
     case.cu(left, 0, 120, 8, 8, modes=case.modes(8, **dup), right_units=15, below_units=15)
     case.cu(left, 4, 4, 4, 4, modes=case.modes(2, include=(66, 66)), right_units=0, below_units=0)
+
+    # Template corner from u_lb_a with exactly four rows above, in both job slots.
+    for x0, y0, w, h in ((0, 4, 8, 8), (0, 4, 16, 16), (0, 4, 4, 8)):
+        case.cu(top, x0, y0, w, h, modes=case.modes(3), paint_mode=case.rng.randrange(2, 67),
+                focus=[("block", "corner")], right_units=15, below_units=15)
+
+    # left_cols = 1 at x0 = 0: the template column has nothing available and takes the first sample
+    # of the template row, which comes from u_lb_a.
+    for x0, y0, w, h, modes in ((0, 16, 8, 8, [18, 50]), (0, 40, 16, 8, [10, 18, 26, 50]),
+                                (0, 64, 4, 8, [18, 34])):
+        case.cu(top, x0, y0, w, h, modes=modes, paint_mode=18, paint_base=150, focus=[("t_col_512",)],
+                left_cols=1, top_rows=2, right_units=15, below_units=15)
+
+    # Top template blocks from u_lb_b at y0 = 0, wide enough for a third top block.
+    for x0, w, h in ((32, 16, 8), (64, 32, 8), (96, 16, 16)):
+        case.cu(left, x0, 0, w, h, modes=case.modes(4), paint_mode=case.rng.randrange(2, 67),
+                focus=[("block", "top2")], right_units=15, below_units=15)
     return case
 
 
@@ -738,6 +830,7 @@ def main(argv=None):
     for builder in BUILDERS:
         stats = write_case(builder(), args.out)
         check_contents(stats)
+        check_focus(stats)
         all_stats.append(stats)
         print(f"{stats['name']:9s} CTUs {stats['ctus']:2d}  CUs {stats['cus']:2d}  dropped {stats['dropped']:2d}"
               f"  blended {stats['blended']:2d}  best-two pairs {stats['pairs']:2d}"

@@ -515,12 +515,9 @@ class CuResult:
     table: tuple = field(repr=False, default=FG)
 
 
-def predict_cu(cu, env, table=FG, ctu=0):
-    reason = cu.illegal_reason()
-    if reason:
-        raise ModelError(f"illegal descriptor: {reason}")
-    t_row, t_col, c_row, c_col = ref_lines(cu, env)
-    blocks = template_blocks(cu, env)
+def predict_from(cu, lines, blocks, table=FG, ctu=0):
+    """The CU's result from its substituted lines (t_row, t_col, c_row, c_col) and used template blocks."""
+    t_row, t_col, c_row, c_col = lines
     cost_list = costs(cu, (t_row, t_col), blocks, table)
     chosen = select(cost_list)
     modes = cu.candidates
@@ -531,6 +528,13 @@ def predict_cu(cu, env, table=FG, ctu=0):
     output = blend(p1, p2, chosen.w1, chosen.w2) if chosen.blend else p1
     return CuResult(cu, ctu, (t_row, t_col, c_row, c_col), blocks, cost_list, chosen, p1, p2,
                     output, pack_beats(output), table)
+
+
+def predict_cu(cu, env, table=FG, ctu=0):
+    reason = cu.illegal_reason()
+    if reason:
+        raise ModelError(f"illegal descriptor: {reason}")
+    return predict_from(cu, ref_lines(cu, env), template_blocks(cu, env), table, ctu)
 
 
 # STREAMS

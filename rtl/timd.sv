@@ -39,9 +39,7 @@ module timd (
   // Chains are stitched after placement.
   assign scan_out = '0;
 
-  // ======================================================================================
   // RESET
-  // ======================================================================================
   logic rst_sync_n;
 
   timd_reset_sync u_reset_sync (
@@ -89,9 +87,7 @@ module timd (
     port_open <= rst_sync_n && open_delay[2];
   end
 
-  // ======================================================================================
   // PORT UNITS
-  // ======================================================================================
   logic [1:0]       ctu_count;
   logic [1:0]       recon_count;
   logic [1:0]       lb_count;
@@ -110,6 +106,11 @@ module timd (
   logic [3:0][4:0]  cu_lo;
   logic [3:0][4:0]  cu_hi;
   timd_fetch_pkg::plan_t cu_plan;
+  logic             cu_staged;
+  timd_fetch_pkg::first_reads_t cu_first;
+  timd_fetch_pkg::first_reads_t staged_first;
+  logic [1:0]       staged_tag;
+  timd_fetch_pkg::after_first_t cu_after;
   logic             fetch_busy;
   logic [1:0]       fetch_tag;
 
@@ -137,7 +138,12 @@ module timd (
     .cu_tag        (cu_tag),
     .cu_lo         (cu_lo),
     .cu_hi         (cu_hi),
-    .cu_plan       (cu_plan)
+    .cu_plan       (cu_plan),
+    .cu_staged     (cu_staged),
+    .cu_first      (cu_first),
+    .staged_first  (staged_first),
+    .staged_tag    (staged_tag),
+    .cu_after      (cu_after)
   );
 
   logic [1:0]            recon_map_count;
@@ -208,9 +214,7 @@ module timd (
     .lb_wdata    (lb_wdata)
   );
 
-  // ======================================================================================
   // MEMORIES
-  // ======================================================================================
   timd_bank u_bank [3:0] (
     .clk   (clk),
     .ce    (bank_ce),
@@ -238,9 +242,7 @@ module timd (
     .rdata (lb_rdata[1])
   );
 
-  // ======================================================================================
   // FETCH AND TEMPLATE STORE
-  // ======================================================================================
   logic [1:0]            job_valid;
   job_t [1:0]            job_info;
   logic [1:0]            job_release;
@@ -278,6 +280,11 @@ module timd (
     .cu_lo           (cu_lo),
     .cu_hi           (cu_hi),
     .cu_plan         (cu_plan),
+    .cu_staged       (cu_staged),
+    .cu_first        (cu_first),
+    .staged_first    (staged_first),
+    .staged_tag      (staged_tag),
+    .cu_after        (cu_after),
     .busy            (fetch_busy),
     .busy_tag        (fetch_tag),
     .recon_map_count (recon_map_count),
@@ -328,9 +335,7 @@ module timd (
 
   assign back_idle = !fetch_busy && job_valid == 2'b00 && dp_idle;
 
-  // ======================================================================================
   // FILTER TABLE
-  // ======================================================================================
   logic [31:0][3:0][5:0] coef;
 
   timd_filter_table u_filter_table (
@@ -342,9 +347,7 @@ module timd (
     .coef    (coef)
   );
 
-  // ======================================================================================
   // DATAPATH
-  // ======================================================================================
   logic        pred_valid_q;
   logic        pred_ready_g;
   logic [79:0] pred_data_q;
@@ -441,6 +444,20 @@ module timd (
     .step_param_b      (step_param[1])
   );
 
+  // LINES OF THE PHASE
+  sample_t [66:0] phase_row;
+  sample_t [66:0] phase_col;
+
+  timd_line_select u_line_select (
+    .cu    (step_cu),
+    .t_row (t_row),
+    .t_col (t_col),
+    .c_row (c_row),
+    .c_col (c_col),
+    .row   (phase_row),
+    .col   (phase_col)
+  );
+
   // BANKS A AND B
   logic [1:0][1:0]           beat_valid;
   sample_t [1:0][1:0][7:0]   beat_data;
@@ -456,7 +473,8 @@ module timd (
   logic [1:0]                out_pair_last;
   logic [1:0]                out_second;
   logic [1:0]                cost_valid;
-  logic [1:0][23:0]          cost;
+  logic [1:0][23:0]          cost_sum;
+  logic [1:0][16:0]          cost_block;
   logic [1:0]                cost_slot;
   logic [1:0][1:0]           cost_pair;
   logic [1:0]                cost_pair_first;
@@ -476,10 +494,8 @@ module timd (
       .param       (step_param[b]),
       .wcode       (step_wcode),
       .hcode       (step_hcode),
-      .t_row       (t_row),
-      .t_col       (t_col),
-      .c_row       (c_row),
-      .c_col       (c_col),
+      .row         (phase_row),
+      .col         (phase_col),
       .window_base (window_base),
       .window      (window)
     );
@@ -544,7 +560,8 @@ module timd (
       .recon_entry     (recon_entry),
       .recon_data      (tpl_rd_data),
       .cost_valid      (cost_valid[b]),
-      .cost            (cost[b]),
+      .cost_sum        (cost_sum[b]),
+      .cost_block      (cost_block[b]),
       .cost_slot       (cost_slot[b]),
       .cost_pair       (cost_pair[b]),
       .cost_pair_first (cost_pair_first[b]),
@@ -564,8 +581,10 @@ module timd (
     .cost_pair_first (cost_pair_first[0]),
     .cost_pair_last  (cost_pair_last[0]),
     .cost_second     (cost_second[0]),
-    .cost_a          (cost[0]),
-    .cost_b          (cost[1]),
+    .sum_a           (cost_sum[0]),
+    .block_a         (cost_block[0]),
+    .sum_b           (cost_sum[1]),
+    .block_b         (cost_block[1]),
     .param1          (best_param1),
     .param2          (best_param2),
     .second          (best_second),

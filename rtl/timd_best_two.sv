@@ -13,8 +13,10 @@ module timd_best_two
   input  logic            cost_pair_first,
   input  logic            cost_pair_last,
   input  logic            cost_second,    // bank B held candidate 2 * cost_pair + 1
-  input  logic [23:0]     cost_a,
-  input  logic [23:0]     cost_b,
+  input  logic [23:0]     sum_a,          // cost of candidate A is sum_a + block_a
+  input  logic [16:0]     block_a,
+  input  logic [23:0]     sum_b,
+  input  logic [16:0]     block_b,
 
   // SELECTION PER SLOT
   output logic [1:0][7:0] param1,
@@ -57,19 +59,37 @@ module timd_best_two
   logic        has_next;
 
   // COMPARISONS
-  // Earlier candidates have lower indices than both new ones, and candidate A than B, so a
-  // new cost displaces an old one only when it is strictly lower.
-  logic b_below_a;
-  logic a_below_best;
-  logic b_below_best;
-  logic a_below_next;
-  logic b_below_next;
+  // The last block of each candidate is added here, so every comparison is the sign of one
+  // multi-operand difference. Earlier candidates have lower indices than both new ones, and
+  // candidate A than B, so a new cost displaces an old one only when it is strictly lower.
+  logic [23:0] cost_a;
+  logic [23:0] cost_b;
+  // Only the sign of each difference is used.
+  // verilator lint_off UNUSEDSIGNAL
+  logic [25:0] b_minus_a;
+  logic [25:0] a_minus_best;
+  logic [25:0] b_minus_best;
+  logic [25:0] a_minus_next;
+  logic [25:0] b_minus_next;
+  // verilator lint_on UNUSEDSIGNAL
+  logic        b_below_a;
+  logic        a_below_best;
+  logic        b_below_best;
+  logic        a_below_next;
+  logic        b_below_next;
 
-  assign b_below_a = cost_second && cost_b < cost_a;
-  assign a_below_best = cost_a < best_cost;
-  assign b_below_best = cost_b < best_cost;
-  assign a_below_next = !has_next || cost_a < next_cost;
-  assign b_below_next = !has_next || cost_b < next_cost;
+  assign cost_a = sum_a + 24'(block_a);
+  assign cost_b = sum_b + 24'(block_b);
+  assign b_minus_a = 26'(sum_b) + 26'(block_b) - 26'(sum_a) - 26'(block_a);
+  assign a_minus_best = 26'(sum_a) + 26'(block_a) - 26'(best_cost);
+  assign b_minus_best = 26'(sum_b) + 26'(block_b) - 26'(best_cost);
+  assign a_minus_next = 26'(sum_a) + 26'(block_a) - 26'(next_cost);
+  assign b_minus_next = 26'(sum_b) + 26'(block_b) - 26'(next_cost);
+  assign b_below_a = cost_second && b_minus_a[25];
+  assign a_below_best = a_minus_best[25];
+  assign b_below_best = b_minus_best[25];
+  assign a_below_next = !has_next || a_minus_next[25];
+  assign b_below_next = !has_next || b_minus_next[25];
 
   logic [23:0] low_cost;
   logic [7:0]  low_param;

@@ -1,4 +1,4 @@
-// Descriptor port: packet decode, CTU count, filter-table payload and the CU queue of two.
+// Descriptor port with packet decode, CTU count and the CU queue of two.
 module timd_desc_in (
   input  logic                clk,
   input  logic                rst,
@@ -31,7 +31,12 @@ module timd_desc_in (
   output logic [1:0]          cu_tag,
   output logic [3:0][4:0]     cu_lo,          // read range per line: t_row, t_col, c_row, c_col
   output logic [3:0][4:0]     cu_hi,
-  output timd_fetch_pkg::plan_t cu_plan
+  output timd_fetch_pkg::plan_t cu_plan,
+  output logic                cu_staged,      // the offered CU has not been queued
+  output timd_fetch_pkg::first_reads_t cu_first,
+  output timd_fetch_pkg::first_reads_t staged_first,   // header register copy of cu_first
+  output logic [1:0]          staged_tag,              // header register copy of cu_tag
+  output timd_fetch_pkg::after_first_t cu_after
 );
 
   typedef enum logic [2:0] {
@@ -56,6 +61,11 @@ module timd_desc_in (
     logic [1:0]             tag;
     logic [3:0][4:0]        lo;
     logic [3:0][4:0]        hi;
+    timd_fetch_pkg::first_reads_t first;
+  } header_t;
+
+  typedef struct packed {
+    header_t                header;
     timd_fetch_pkg::plan_t  plan;
   } cu_record_t;
 
@@ -229,7 +239,7 @@ module timd_desc_in (
   // HEADER REGISTER
   logic            header_valid;
   logic            header_ok;
-  cu_record_t      header;
+  header_t         header;
   logic [1:0]      header_top;
   logic [1:0]      header_left;
   logic [1:0]      ctu_count_q;
@@ -259,7 +269,7 @@ module timd_desc_in (
       header.tag <= ctu_count_q;
       header.lo <= range_lo;
       header.hi <= range_hi;
-      header.plan <= '0;
+      header.first <= timd_fetch_pkg::first_reads(head_bx0, head_by0, top_depth, left_depth);
       header_top <= top_depth;
       header_left <= left_depth;
     end
@@ -283,8 +293,8 @@ module timd_desc_in (
 
   // The fetch plan depends on the first beat alone, so it is worked out while the second arrives.
   always_comb begin
-    staged = header;
-    staged.job.modes = beat_data[55:0];
+    staged.header = header;
+    staged.header.job.modes = beat_data[55:0];
     staged.plan = timd_fetch_pkg::make_plan(header.bx0, header.by0, header.job.wcode, header.job.hcode,
                                             header_top, header_left, header.lo, header.hi);
   end
@@ -332,13 +342,18 @@ module timd_desc_in (
   cu_record_t out_record;
 
   assign out_record = (queue_count != 2'd0) ? queue[read_pointer] : staged;
-  assign cu_job = out_record.job;
-  assign cu_bx0 = out_record.bx0;
-  assign cu_by0 = out_record.by0;
-  assign cu_tag = out_record.tag;
-  assign cu_lo = out_record.lo;
-  assign cu_hi = out_record.hi;
+  assign cu_job = out_record.header.job;
+  assign cu_bx0 = out_record.header.bx0;
+  assign cu_by0 = out_record.header.by0;
+  assign cu_tag = out_record.header.tag;
+  assign cu_lo = out_record.header.lo;
+  assign cu_hi = out_record.header.hi;
   assign cu_plan = out_record.plan;
+  assign cu_first = out_record.header.first;
+  assign cu_staged = queue_count == 2'd0;
+  assign staged_first = header.first;
+  assign staged_tag = header.tag;
+  assign cu_after = timd_fetch_pkg::after_first(header.bx0, header.by0, header.lo, header.hi);
 
   always_comb begin
     held_ctus = '0;
@@ -346,10 +361,10 @@ module timd_desc_in (
       held_ctus[header.tag] = 1'b1;
     end
     if (queue_count != 2'd0) begin
-      held_ctus[queue[read_pointer].tag] = 1'b1;
+      held_ctus[queue[read_pointer].header.tag] = 1'b1;
     end
     if (queue_count == 2'd2) begin
-      held_ctus[queue[!read_pointer].tag] = 1'b1;
+      held_ctus[queue[!read_pointer].header.tag] = 1'b1;
     end
   end
 

@@ -1,4 +1,4 @@
-// Neighbour fetch: reads banks and line buffers for one CU at a time, substitutes and fills a job slot.
+// Neighbor fetch of one CU at a time into a job slot, with substitution.
 module timd_fetch (
   input  logic                              clk,
   input  logic                              rst,
@@ -16,6 +16,11 @@ module timd_fetch (
   input  logic [3:0][4:0]                   cu_lo,
   input  logic [3:0][4:0]                   cu_hi,
   input  timd_fetch_pkg::plan_t             cu_plan,
+  input  logic                              cu_staged,
+  input  timd_fetch_pkg::first_reads_t      cu_first,
+  input  timd_fetch_pkg::first_reads_t      staged_first,
+  input  logic [1:0]                        staged_tag,
+  input  timd_fetch_pkg::after_first_t      cu_after,
   output logic                              busy,
   output logic [1:0]                        busy_tag,
 
@@ -59,7 +64,7 @@ module timd_fetch (
   import timd_pkg::sample_t;
   import timd_fetch_pkg::*;
 
-  // Line-buffer read destinations.
+  // line-buffer read destinations
   localparam logic [1:0] A_T_ROW = 2'd0;
   localparam logic [1:0] A_C_ROW = 2'd1;
   localparam logic [1:0] A_TPL = 2'd2;
@@ -76,9 +81,7 @@ module timd_fetch (
     FILL_TWO
   } state_t;
 
-  // ======================================================================================
   // CONTROL
-  // ======================================================================================
   state_t          state;
   logic            work_slot;
   logic            next_slot;
@@ -106,8 +109,8 @@ module timd_fetch (
   logic            fill_one_needed;
   logic            fill_two_needed;
 
-  // Every data register loads the offered CU whenever the fetch is free; only the few control
-  // registers below wait for the CU to prove legal, which keeps the mode check off the enables.
+  // Every data register loads the offered CU whenever the fetch is free. Only the few control
+  // registers wait for the CU to prove legal, which keeps the mode check off the enables.
   assign cu_load = cu_present && state == IDLE && !job_valid[next_slot];
   assign cu_take = cu_load && cu_valid;
   assign busy = state != IDLE;
@@ -213,9 +216,7 @@ module timd_fetch (
     end
   end
 
-  // ======================================================================================
   // BANK ENGINE
-  // ======================================================================================
   logic            bank_active;
   logic [4:0]      tau;
   logic [1:0]      rot;                       // bank of t_row item tau
@@ -227,16 +228,31 @@ module timd_fetch (
   logic            bank_count_ok;
   logic            bank_step;
 
-  assign bank_count_ok = recon_map_count == tag;
+  // While idle the map check looks at step 0 of the offered CU. When that CU has just been
+  // decoded and every block of step 0 is present, step 0 is read in the cycle the CU is taken,
+  // one cycle ahead of the engine.
+  logic            idle;
+  logic [3:0]      check_valid;
+  logic [3:0][7:0] check_addr;
+  logic            check_ok;
+  logic            early;
+
+  assign idle = state == IDLE;
+  assign check_valid = idle ? staged_first.valid : cand_valid;
+  assign check_addr = idle ? staged_first.addr : cand_addr;
+  assign bank_count_ok = recon_map_count == (idle ? staged_tag : tag);
 
   always_comb begin
-    bank_step = bank_active;
+    check_ok = 1'b1;
     for (int b = 0; b < 4; b++) begin
-      if (cand_valid[b] && !(bank_count_ok && written[{2'(b), cand_addr[b]}])) begin
-        bank_step = 1'b0;
+      if (check_valid[b] && !(bank_count_ok && written[{2'(b), check_addr[b]}])) begin
+        check_ok = 1'b0;
       end
     end
   end
+
+  assign bank_step = bank_active && check_ok;
+  assign early = cu_take && cu_staged && check_ok;
 
   // Next step: coordinates advance along each line and the bank view rotates by one.
   logic [3:0][4:0] next_x;
@@ -266,11 +282,11 @@ module timd_fetch (
     end
     for (int b = 0; b < 4; b++) begin
       logic [1:0] l;
-      logic [4:0] column;
+      logic [2:0] unit;
       l = 2'(b) - next_rot;
-      column = next_x[l];
+      unit = 3'(next_x[l] >> 2);
       next_cand_valid[b] = next_valid[l];
-      next_cand_addr[b] = {next_y[l], column[4:2]};
+      next_cand_addr[b] = {next_y[l], unit};
     end
   end
 
@@ -279,9 +295,12 @@ module timd_fetch (
     if (rst) begin
       bank_active <= 1'b0;
       cand_valid <= 4'd0;
+    end else if (early) begin
+      bank_active <= cu_after.more;
+      cand_valid <= cu_after.more ? cu_after.cand_valid : 4'd0;
     end else if (cu_take) begin
       bank_active <= 1'b1;
-      cand_valid <= cu_plan.cand_valid;
+      cand_valid <= cu_first.valid;
     end else if (bank_step) begin
       bank_active <= next_more;
       cand_valid <= next_more ? next_cand_valid : 4'd0;
@@ -289,12 +308,18 @@ module timd_fetch (
   end
 
   always_ff @(posedge clk) begin
-    if (cu_load) begin
+    if (early) begin
+      tau <= 5'd1;
+      rot <= cu_after.rot;
+      line_x <= cu_after.line_x;
+      line_y <= cu_after.line_y;
+      cand_addr <= cu_after.cand_addr;
+    end else if (cu_load) begin
       tau <= 5'd0;
       rot <= cu_plan.rot;
       line_x <= cu_plan.line_x;
       line_y <= cu_plan.line_y;
-      cand_addr <= cu_plan.cand_addr;
+      cand_addr <= cu_first.addr;
     end else if (bank_step) begin
       tau <= next_tau;
       rot <= next_rot;
@@ -305,16 +330,16 @@ module timd_fetch (
   end
 
   always_ff @(posedge clk) begin
-    if (cu_load) begin
+    if (early) begin
+      line_valid <= cu_after.line_valid;
+    end else if (cu_load) begin
       line_valid <= cu_plan.line_valid;
     end else if (bank_step) begin
       line_valid <= next_valid;
     end
   end
 
-  // ======================================================================================
   // LINE-BUFFER ENGINES
-  // ======================================================================================
   logic       a_active;
   logic [1:0] a_segment;
   logic [5:0] a_left;
@@ -333,7 +358,7 @@ module timd_fetch (
   assign a_step = a_active && lb_count_ok && stored[{1'b0, a_addr}];
   assign b_step = b_active && lb_count_ok && stored[{1'b1, b_addr}];
 
-  // The first non-empty segment after a given one.
+  // first non-empty segment after another
   function automatic logic [2:0] next_segment_a(logic [A_SEGMENTS-1:0][5:0] count, logic [1:0] after);
     for (int s = 0; s < A_SEGMENTS; s++) begin
       if (2'(s) > after && count[s] != 6'd0) begin
@@ -417,9 +442,7 @@ module timd_fetch (
 
   assign engines_done = state == RUN && !bank_active && !a_active && !b_active;
 
-  // ======================================================================================
   // READ ISSUE AND DATA CAPTURE
-  // ======================================================================================
   // Issue, macro read, data register, then the write stage: a line register is written three
   // edges after its read is issued.
   logic       bank_issue_any;
@@ -441,20 +464,20 @@ module timd_fetch (
       a_issue <= 1'b0;
       b_issue <= 1'b0;
     end else begin
-      bank_read_en <= bank_step ? cand_valid : 4'd0;
+      bank_read_en <= (bank_step || early) ? check_valid : 4'd0;
       lb_read_en <= {b_step, a_step};
-      bank_issue_any <= bank_step;
+      bank_issue_any <= bank_step || early;
       a_issue <= a_step;
       b_issue <= b_step;
     end
   end
 
   always_ff @(posedge clk) begin
-    bank_read_addr <= cand_addr;
+    bank_read_addr <= check_addr;
     lb_read_addr <= {b_addr, a_addr};
-    bank_issue_valid <= line_valid;
-    bank_issue_tau <= tau;
-    bank_issue_rot <= rot;
+    bank_issue_valid <= idle ? cu_plan.line_valid : line_valid;
+    bank_issue_tau <= idle ? 5'd0 : tau;
+    bank_issue_rot <= idle ? cu_plan.rot : rot;
     a_issue_dest <= a_segment;
     a_issue_index <= a_index;
     b_issue_dest <= (b_segment == 3'd0) ? B_T_CORNER
@@ -576,9 +599,7 @@ module timd_fetch (
     b_write_index <= b_read_index;
   end
 
-  // ======================================================================================
   // WRITE STAGE
-  // ======================================================================================
   // row 3 of a block is samples 12..15, column 3 samples 3, 7, 11 and 15
   sample_t [3:0][3:0] bank_row3;
   sample_t [3:0][3:0] bank_col3;
@@ -703,9 +724,7 @@ module timd_fetch (
   assign event_data[C_ROW] = c_row_from_lb ? lb_a_word : c_row_slice;
   assign event_data[C_COL] = c_col_from_lb ? lb_b_word : c_col_slice;
 
-  // ======================================================================================
   // SUBSTITUTION
-  // ======================================================================================
   // Availability along each pair is one interval of the sequence from the column's far end through
   // the corner to the row's far end. Samples before it copy its first sample and samples after it
   // its last, so the fill values come from two known reads and are written in one or two cycles
@@ -806,9 +825,7 @@ module timd_fetch (
   assign fill_one = state == FILL_ONE;
   assign fill_two = state == FILL_TWO;
 
-  // ======================================================================================
   // LINE STORAGE
-  // ======================================================================================
   sample_t [3:0][3:0]  bus;
   logic [18:0]         t_row_we;
   logic [18:0]         t_col_we;
@@ -921,9 +938,7 @@ module timd_fetch (
     .col_out      (c_col)
   );
 
-  // ======================================================================================
   // TEMPLATE
-  // ======================================================================================
   // Blocks inside the CTU come whole from the c_row and c_col reads. Blocks in a line buffer are
   // assembled from four words: rows from u_lb_a, columns from u_lb_b.
   logic [2:0][39:0] rows_held;

@@ -20,8 +20,6 @@ package timd_fetch_pkg;
     logic [3:0][4:0]              line_x;         // block of each line's item at step 0
     logic [3:0][4:0]              line_y;
     logic [3:0]                   line_valid;     // per line at step 0
-    logic [3:0]                   cand_valid;     // per bank at step 0
-    logic [3:0][7:0]              cand_addr;
 
     // line-buffer engines: segments of consecutive words
     logic [A_SEGMENTS-1:0][5:0]   a_count;
@@ -50,48 +48,74 @@ package timd_fetch_pkg;
     logic [4:0]                   c_extent;
   } plan_t;
 
-  function automatic plan_t make_plan(
+  // Bank reads of step 0, per bank, from the first beat alone.
+  typedef struct packed {
+    logic [3:0]      valid;
+    logic [3:0][7:0] addr;
+  } first_reads_t;
+
+  // Bank engine state after step 0, for a CU whose step 0 is read while it is taken.
+  typedef struct packed {
+    logic            more;            // a later step reads a bank
+    logic [1:0]      rot;
+    logic [3:0][4:0] line_x;
+    logic [3:0][4:0] line_y;
+    logic [3:0]      line_valid;
+    logic [3:0]      cand_valid;
+    logic [3:0][7:0] cand_addr;
+  } after_first_t;
+
+  // Line items at step tau: t_row tau, t_col tau + 1, c_row tau, c_col tau + 1.
+  function automatic logic [3:0][9:0] line_blocks(logic [4:0] bx0, logic [4:0] by0, logic [4:0] tau);
+    logic [3:0][9:0] blocks;
+    blocks[T_ROW] = {by0 - 5'd2, bx0 - 5'd2 + tau};
+    blocks[T_COL] = {by0 - 5'd1 + tau, bx0 - 5'd2};
+    blocks[C_ROW] = {by0 - 5'd1, bx0 - 5'd1 + tau};
+    blocks[C_COL] = {by0 + tau, bx0 - 5'd1};
+    return blocks;
+  endfunction
+
+  function automatic first_reads_t first_reads(
+    logic [4:0] bx0,
+    logic [4:0] by0,
+    logic [1:0] top_depth,
+    logic [1:0] left_depth
+  );
+    first_reads_t    reads;
+    logic [3:0]      valid;
+    logic [3:0][9:0] blocks;
+    logic [9:0]      block;
+    logic [1:0]      line;
+    logic [3:0]      bank_valid;
+    logic [3:0][7:0] bank_addr;
+    valid[T_ROW] = top_depth == 2'd2 && left_depth == 2'd2 && by0 >= 5'd2 && bx0 >= 5'd2;
+    valid[T_COL] = left_depth == 2'd2 && top_depth != 2'd0 && bx0 >= 5'd2 && by0 >= 5'd1;
+    valid[C_ROW] = top_depth != 2'd0 && left_depth != 2'd0 && by0 >= 5'd1 && bx0 >= 5'd1;
+    valid[C_COL] = left_depth != 2'd0 && bx0 >= 5'd1;
+    blocks = line_blocks(bx0, by0, 5'd0);
+    for (int b = 0; b < 4; b++) begin
+      line = 2'(b) - 2'(bx0 + by0);
+      block = blocks[line];
+      bank_valid[b] = valid[line];
+      bank_addr[b] = 8'(block >> 2);
+    end
+    reads.valid = bank_valid;
+    reads.addr = bank_addr;
+    return reads;
+  endfunction
+
+  // Steps with a bank read, per line, as {lo, hi}.
+  function automatic logic [39:0] bank_ranges(
     logic [4:0]      bx0,
     logic [4:0]      by0,
-    logic [1:0]      wcode,
-    logic [1:0]      hcode,
-    logic [1:0]      top_depth,
-    logic [1:0]      left_depth,
     logic [3:0][4:0] lo,
     logic [3:0][4:0] hi
   );
-    plan_t           plan;
-    logic [5:0]      width_units;
-    logic [5:0]      height_units;
-    logic [3:0]      present;
     logic [3:0]      in_banks;
     logic [3:0][4:0] first_bank_item;
     logic [4:0]      start;
-    logic [4:0]      col_start;
-    logic [1:0]      line;
-    logic [4:0]      column;
     logic [3:0][4:0] bank_lo;
     logic [3:0][4:0] bank_hi;
-    logic [3:0][4:0] line_x;
-    logic [3:0][4:0] line_y;
-    logic [3:0]      cand_valid;
-    logic [3:0][7:0] cand_addr;
-    logic [A_SEGMENTS-1:0][5:0] a_count;
-    logic [A_SEGMENTS-1:0][7:0] a_addr;
-    logic [A_SEGMENTS-1:0][5:0] a_index;
-    logic [B_SEGMENTS-1:0][5:0] b_count;
-    logic [B_SEGMENTS-1:0][7:0] b_addr;
-    logic [B_SEGMENTS-1:0][5:0] b_index;
-    logic [3:0]      line_valid;
-
-    plan = '0;
-    width_units = 6'd1 << wcode;
-    height_units = 6'd1 << hcode;
-    for (int l = 0; l < 4; l++) begin
-      present[l] = lo[l] < hi[l];
-    end
-
-    // BANK RANGES
     in_banks[T_ROW] = by0 >= 5'd2;
     in_banks[T_COL] = bx0 >= 5'd2;
     in_banks[C_ROW] = by0 >= 5'd1;
@@ -114,6 +138,45 @@ package timd_fetch_pkg;
         end
       end
     end
+    return {bank_lo, bank_hi};
+  endfunction
+
+  function automatic plan_t make_plan(
+    logic [4:0]      bx0,
+    logic [4:0]      by0,
+    logic [1:0]      wcode,
+    logic [1:0]      hcode,
+    logic [1:0]      top_depth,
+    logic [1:0]      left_depth,
+    logic [3:0][4:0] lo,
+    logic [3:0][4:0] hi
+  );
+    plan_t           plan;
+    logic [5:0]      width_units;
+    logic [5:0]      height_units;
+    logic [3:0]      present;
+    logic [4:0]      col_start;
+    logic [3:0][4:0] bank_lo;
+    logic [3:0][4:0] bank_hi;
+    logic [3:0][4:0] line_x;
+    logic [3:0][4:0] line_y;
+    logic [A_SEGMENTS-1:0][5:0] a_count;
+    logic [A_SEGMENTS-1:0][7:0] a_addr;
+    logic [A_SEGMENTS-1:0][5:0] a_index;
+    logic [B_SEGMENTS-1:0][5:0] b_count;
+    logic [B_SEGMENTS-1:0][7:0] b_addr;
+    logic [B_SEGMENTS-1:0][5:0] b_index;
+    logic [3:0]      line_valid;
+
+    plan = '0;
+    width_units = 6'd1 << wcode;
+    height_units = 6'd1 << hcode;
+    for (int l = 0; l < 4; l++) begin
+      present[l] = lo[l] < hi[l];
+    end
+
+    // BANK RANGES
+    {bank_lo, bank_hi} = bank_ranges(bx0, by0, lo, hi);
     plan.bank_lo = bank_lo;
     plan.bank_hi = bank_hi;
     for (int l = 0; l < 4; l++) begin
@@ -131,16 +194,8 @@ package timd_fetch_pkg;
     line_y[C_ROW] = by0 - 5'd1;
     line_x[C_COL] = bx0 - 5'd1;
     line_y[C_COL] = by0;
-    for (int b = 0; b < 4; b++) begin
-      line = 2'(b) - plan.rot;
-      column = line_x[line];
-      cand_valid[b] = line_valid[line];
-      cand_addr[b] = {line_y[line], column[4:2]};
-    end
     plan.line_x = line_x;
     plan.line_y = line_y;
-    plan.cand_valid = cand_valid;
-    plan.cand_addr = cand_addr;
 
     // U_LB_A SEGMENTS
     plan.corner_in_a = (bx0 == 5'd0) && (by0 != 5'd0) && (top_depth != 2'd0) && (left_depth != 2'd0);
@@ -251,6 +306,52 @@ package timd_fetch_pkg;
     plan.t_extent = 5'(width_units + height_units + 6'd4);
     plan.c_extent = 5'(width_units + height_units + 6'd2);
     return plan;
+  endfunction
+
+  function automatic after_first_t after_first(
+    logic [4:0]      bx0,
+    logic [4:0]      by0,
+    logic [3:0][4:0] lo,
+    logic [3:0][4:0] hi
+  );
+    after_first_t    state;
+    logic [3:0][4:0] bank_lo;
+    logic [3:0][4:0] bank_hi;
+    logic [3:0][9:0] blocks;
+    logic [9:0]      block;
+    logic [1:0]      line;
+    logic [3:0]      line_valid;
+    logic [3:0][4:0] line_x;
+    logic [3:0][4:0] line_y;
+    logic [3:0]      cand_valid;
+    logic [3:0][7:0] cand_addr;
+    {bank_lo, bank_hi} = bank_ranges(bx0, by0, lo, hi);
+    state.more = 1'b0;
+    for (int l = 0; l < 4; l++) begin
+      line_valid[l] = bank_lo[l] <= 5'd1 && 5'd1 < bank_hi[l];
+      if (5'd1 < bank_hi[l]) begin
+        state.more = 1'b1;
+      end
+    end
+    state.rot = 2'(bx0 + by0) + 2'd1;
+    blocks = line_blocks(bx0, by0, 5'd1);
+    for (int l = 0; l < 4; l++) begin
+      block = blocks[l];
+      line_x[l] = block[4:0];
+      line_y[l] = block[9:5];
+    end
+    for (int b = 0; b < 4; b++) begin
+      line = 2'(b) - state.rot;
+      block = blocks[line];
+      cand_valid[b] = line_valid[line];
+      cand_addr[b] = 8'(block >> 2);
+    end
+    state.line_valid = line_valid;
+    state.line_x = line_x;
+    state.line_y = line_y;
+    state.cand_valid = cand_valid;
+    state.cand_addr = cand_addr;
+    return state;
   endfunction
 
 endpackage

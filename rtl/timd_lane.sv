@@ -12,14 +12,14 @@ module timd_lane
   logic [16:0] sum_high;
   logic [11:0] rounded;
 
-  // PRODUCTS
+  // PRODUCTS AND ROUNDING CONSTANT
   always_ff @(posedge clk) begin
-    sum_low <= 17'(taps[0]) * 17'(samples[0]) + 17'(taps[1]) * 17'(samples[1]);
+    sum_low <= 17'(taps[0]) * 17'(samples[0]) + 17'(taps[1]) * 17'(samples[1]) + 17'd32;
     sum_high <= 17'(taps[2]) * 17'(samples[2]) + 17'(taps[3]) * 17'(samples[3]);
   end
 
-  // SUM, ROUND AND CLIP
-  assign rounded = 12'((18'(sum_low) + 18'(sum_high) + 18'd32) >> 6);
+  // SUM AND CLIP
+  assign rounded = 12'((18'(sum_low) + 18'(sum_high)) >> 6);
   assign prediction = (rounded > 12'd1023) ? 10'd1023 : rounded[9:0];
 
 endmodule

@@ -128,7 +128,7 @@ module timd_lb_in (
   end
 
   // LINE-BUFFER MAP
-  // Cleared by the first word of a load as it is written; the count follows the last word.
+  // The first word of a load clears the map as it is written, and the last word advances the count.
   always_ff @(posedge clk) begin
     if (rst) begin
       stored <= '0;

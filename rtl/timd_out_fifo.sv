@@ -102,6 +102,10 @@ module timd_out_fifo (
   end
 
   // PORT REGISTER
+  logic [80:0] head_beat;
+
+  assign head_beat = store[head];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pred_valid_q <= 1'b0;
@@ -110,8 +114,8 @@ module timd_out_fifo (
     end else if (refill) begin
       if (from_store) begin
         pred_valid_q <= 1'b1;
-        pred_last_q <= store[head][80];
-        pred_data_q <= store[head][79:0];
+        pred_last_q <= head_beat[80];
+        pred_data_q <= head_beat[79:0];
       end else begin
         pred_valid_q <= in_valid[0];
         pred_last_q <= in_valid[0] && in_beat[0][80];

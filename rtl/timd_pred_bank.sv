@@ -52,27 +52,34 @@ module timd_pred_bank
   localparam int ENTRIES = (PAIRS == 4) ? 1 : 2;
 
   // GEOMETRY
-  logic              vertical;
-  logic signed [6:0] angle;
+  // Row b of a block sits at depth b + 1 below the reference. Its integer offset is
+  // floor(depth A / 32) and its phase depth A mod 32, taken here as magnitude and sign.
+  logic       vertical;
+  logic       negative;
+  logic [5:0] magnitude;
 
   assign vertical = param[7];
-  assign angle = param[6] ? -$signed({1'b0, param[5:0]}) : $signed({1'b0, param[5:0]});
+  assign negative = param[6];
+  assign magnitude = param[5:0];
 
   logic [WINDOWS-1:0][6:0]      base_next;
   logic [WINDOWS-1:0]           complete_next;
   logic [WINDOWS-1:0][1:0]      beat_next;       // {second block, second half}
-  logic [WINDOWS-1:0][3:0][7:0] offset_of;       // integer offset of the four rows from the first
+  logic [WINDOWS-1:0][3:0][1:0] whole_of;        // floor(depth |A| / 32), low bits
+  logic [WINDOWS-1:0][3:0][1:0] ceiling_of;      // ceil(depth |A| / 32), low bits
   logic [WINDOWS-1:0][3:0][4:0] phase_of;
-  logic [WINDOWS-1:0][7:0]      lowest;
 
   for (genvar w = 0; w < WINDOWS; w++) begin : g_geometry
-    logic [1:0] beat;
-    logic [5:0] x;
-    logic [5:0] y;
-    logic [5:0] a0;
-    logic [5:0] b0;
-    logic [5:0] row;
-    logic [3:0] last_task;
+    logic [1:0]         beat;
+    logic [5:0]         x;
+    logic [5:0]         y;
+    logic [5:0]         a0;
+    logic [5:0]         b0;
+    logic [5:0]         row;
+    logic [6:0]         anchor;
+    logic signed [7:0]  reach;
+    logic signed [13:0] scaled;
+    logic [3:0]         last_task;
 
     assign beat = 2'(step_task[2]) + 2'(w);
     assign x = beat[1] ? step_x1 : step_x0;
@@ -82,15 +89,21 @@ module timd_pred_bank
     assign row = vertical ? b0 + {4'd0, beat[0], 1'b0} : b0;
 
     for (genvar d = 0; d < 4; d++) begin : g_row
-      logic signed [13:0] position;
+      logic [6:0] product;        // low bits of depth |A|
 
-      assign position = $signed({1'b0, 7'(row) + 7'(d + 1)}) * angle;
-      assign offset_of[w][d] = 8'(position >>> 5);
-      assign phase_of[w][d] = position[4:0];
+      assign product = 7'(row + 6'(d + 1)) * 7'(magnitude);
+      assign whole_of[w][d] = product[6:5];
+      assign ceiling_of[w][d] = product[6:5] + 2'(product[4:0] != 5'd0);
+      assign phase_of[w][d] = negative ? 5'(-product[4:0]) : product[4:0];
     end
 
-    assign lowest[w] = param[6] ? (vertical ? offset_of[w][1] : offset_of[w][3]) : offset_of[w][0];
-    assign base_next[w] = 7'(8'(a0) + (vertical ? 8'd0 : {6'd0, beat[0], 1'b0}) + lowest[w] + 8'd36);
+    // The window starts at the lowest offset of its rows: the first row for a positive angle,
+    // the last for a negative one. With that row at depth r, the start is
+    // floor((32 anchor +- r |A|) / 32), one multiply-add.
+    assign anchor = 7'(a0) + (vertical ? 7'd0 : {5'd0, beat[0], 1'b0}) + 7'd36;
+    assign reach = negative ? 8'(~{2'b00, row}) + (vertical ? -8'sd1 : -8'sd3) : 8'(row) + 8'sd1;
+    assign scaled = $signed({2'b00, anchor, 5'b00000}) + reach * $signed({2'b00, magnitude});
+    assign base_next[w] = 7'(scaled >>> 5);
     assign last_task = {beat, 2'b11};
     assign complete_next[w] = last_task >= 4'(step_task) && last_task < 4'(step_task) + 4'(step_count);
     assign beat_next[w] = beat;
@@ -104,21 +117,28 @@ module timd_pred_bank
   logic [PAIRS-1:0][1:0] pair_column_next;       // task inside its beat
 
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair_geometry
-    logic [2:0] task_index;
-    logic       select;
-    logic [1:0] column;
-    logic [1:0] d;
-    logic [1:0] delta;
+    logic [2:0]      task_index;
+    logic            select;
+    logic [1:0]      column;
+    logic [1:0]      d;
+    logic [3:0][1:0] whole;
+    logic [3:0][1:0] ceiling;
+    logic [3:0][4:0] phase;
+    logic [1:0]      delta;
 
     assign task_index = step_task + 3'(p);
     assign select = (WINDOWS == 1) ? 1'b0 : task_index[2] ^ step_task[2];
     assign column = task_index[1:0];
     assign d = vertical ? {1'b0, column[1]} : column;
-    assign delta = 2'(offset_of[select][d] - lowest[select]) + (vertical ? {column[0], 1'b0} : 2'd0);
+    assign whole = select ? whole_of[WINDOWS - 1] : whole_of[0];
+    assign ceiling = select ? ceiling_of[WINDOWS - 1] : ceiling_of[0];
+    assign phase = select ? phase_of[WINDOWS - 1] : phase_of[0];
+    assign delta = (negative ? ceiling[vertical ? 1 : 3] - ceiling[d] : whole[d] - whole[0])
+                 + (vertical ? {column[0], 1'b0} : 2'd0);
     assign pair_valid_next[p] = step_valid && step_enable && 3'(p) < step_count;
     assign pair_window_next[p] = select;
     assign pair_offset_next[p] = delta;
-    assign pair_phase_next[p] = phase_of[select][d];
+    assign pair_phase_next[p] = phase[d];
     assign pair_half_next[p] = task_index[2];
     assign pair_column_next[p] = column;
   end
@@ -177,15 +197,13 @@ module timd_pred_bank
     p1_pair_column <= pair_column_next;
   end
 
-  for (genvar w = 0; w < 2; w++) begin : g_base
-    if (w < WINDOWS) begin : g_used
-      always_ff @(posedge clk) begin
-        window_base[w] <= base_next[w];
-      end
-    end else begin : g_unused
-      assign window_base[w] = 7'd0;
-    end
+  logic [WINDOWS-1:0][6:0] base;
+
+  always_ff @(posedge clk) begin
+    base <= base_next;
   end
+
+  assign window_base = 14'(base);
 
   // P2: OPERANDS AND COEFFICIENTS
   function automatic sample_t [4:0] pick(sample_t [7:0] samples, logic [1:0] offset);
@@ -347,20 +365,31 @@ module timd_pred_bank
   );
 
   if (ENTRIES == 1) begin : g_single
-    always_ff @(posedge buffer_clock) begin
-      for (int q = 0; q < 8; q++) begin
+    for (genvar q = 0; q < 8; q++) begin : g_sample
+      always_ff @(posedge buffer_clock) begin
         buffer[0][q] <= p3_vertical ? prediction[q >> 1][q & 1] : prediction[q & 3][q >> 2];
       end
     end
   end else begin : g_double
-    always_ff @(posedge buffer_clock) begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        for (int q = 0; q < 8; q++) begin
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+      for (genvar q = 0; q < 8; q++) begin : g_sample
+        logic    write;
+        sample_t value;
+
+        always_comb begin
+          write = 1'b0;
+          value = prediction[0][0];
           for (int p = 0; p < PAIRS; p++) begin
-            if (p3_pair_valid[p] && 32'(p3_pair_half[p]) == e
-                && p3_pair_column[p] == (p3_vertical ? 2'(q >> 1) : 2'(q & 3))) begin
-              buffer[e][q] <= prediction[p][p3_vertical ? (q & 1) : (q >> 2)];
+            if (p3_pair_valid[p] && p3_pair_half[p] == 1'(e) && p3_pair_column[p] == 2'(p3_vertical ? q >> 1 : q & 3)) begin
+              write = 1'b1;
+              value = p3_vertical ? prediction[p][q & 1] : prediction[p][q >> 2];
             end
+          end
+        end
+
+        always_ff @(posedge buffer_clock) begin
+          if (write) begin
+            buffer[e][q] <= value;
           end
         end
       end
@@ -378,35 +407,45 @@ module timd_pred_bank
     end
   end
 
-  for (genvar o = 0; o < 2; o++) begin : g_beat
-    if (o < BEATS) begin : g_used
-      logic later;
+  logic [BEATS-1:0] out_beat_valid;
+  logic [BEATS-1:0] out_beat_last;
+  logic [BEATS-1:0] out_beat_half;
+  logic [BEATS-1:0] out_beat_parity;
 
-      assign later = (32'(source[o]) < WINDOWS - 1) ? p3_complete[WINDOWS - 1] : 1'b0;
+  for (genvar o = 0; o < BEATS; o++) begin : g_beat
+    logic       complete;
+    logic [1:0] beat;
+    logic       later;
 
-      always_ff @(posedge clk) begin
-        if (rst) begin
-          beat_valid[o] <= 1'b0;
-          beat_last[o] <= 1'b0;
-        end else begin
-          beat_valid[o] <= p3_valid && p3_enable && p3_complete[source[o]];
-          beat_last[o] <= p3_last && p3_complete[source[o]] && !later;
-        end
+    assign complete = source[o] ? p3_complete[WINDOWS - 1] : p3_complete[0];
+    assign beat = source[o] ? p3_beat[WINDOWS - 1] : p3_beat[0];
+    assign later = (WINDOWS > 1 && !source[o]) ? p3_complete[WINDOWS - 1] : 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        out_beat_valid[o] <= 1'b0;
+        out_beat_last[o] <= 1'b0;
+      end else begin
+        out_beat_valid[o] <= p3_valid && p3_enable && complete;
+        out_beat_last[o] <= p3_last && complete && !later;
       end
-
-      always_ff @(posedge clk) begin
-        beat_half[o] <= p3_beat[source[o]][0];
-        beat_parity[o] <= p3_parity ^ p3_beat[source[o]][1];
-      end
-
-      assign beat_data[o] = buffer[(ENTRIES == 1) ? 0 : 32'(beat_half[o])];
-    end else begin : g_unused
-      assign beat_valid[o] = 1'b0;
-      assign beat_last[o] = 1'b0;
-      assign beat_half[o] = 1'b0;
-      assign beat_parity[o] = 1'b0;
-      assign beat_data[o] = '0;
     end
+
+    always_ff @(posedge clk) begin
+      out_beat_half[o] <= beat[0];
+      out_beat_parity[o] <= p3_parity ^ beat[1];
+    end
+
+    assign beat_data[o] = (ENTRIES == 1 || !out_beat_half[o]) ? buffer[0] : buffer[ENTRIES - 1];
+  end
+
+  assign beat_valid = 2'(out_beat_valid);
+  assign beat_last = 2'(out_beat_last);
+  assign beat_half = 2'(out_beat_half);
+  assign beat_parity = 2'(out_beat_parity);
+
+  if (BEATS == 1) begin : g_one_beat
+    assign beat_data[1] = '0;
   end
 
   // STEP AT THE BEAT STAGE

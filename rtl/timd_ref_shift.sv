@@ -10,10 +10,8 @@ module timd_ref_shift
   input  logic [7:0]          param,
   input  logic [1:0]          wcode,
   input  logic [1:0]          hcode,
-  input  sample_t [TLINE-1:0] t_row,
-  input  sample_t [TLINE-1:0] t_col,
-  input  sample_t [CLINE-1:0] c_row,
-  input  sample_t [CLINE-1:0] c_col,
+  input  sample_t [CLINE-1:0] row,           // lines of the phase, from timd_line_select
+  input  sample_t [CLINE-1:0] col,
   // The window buses are two wide at every LANES, and one window is used at eight lanes.
   // verilator lint_off UNUSEDSIGNAL
   input  logic [1:0][6:0]     window_base,   // reference index of sample 0, offset by SIDE
@@ -24,15 +22,51 @@ module timd_ref_shift
   localparam int WINDOWS = (PAIRS == 4) ? 1 : 2;
   localparam int SIDE = 36;                  // deepest projected sample, s = H + 4 of a template
   localparam int REACH = CLINE - 1;          // last main sample of a CU, n + s + 2
-  localparam int TEMPLATE_REACH = 42;        // last main sample a template block reads
   localparam int SPAN = SIDE + REACH + 1;
   localparam int PADDED = SPAN + 7;
 
-  localparam int MAGNITUDES [16] = '{32, 29, 26, 23, 20, 18, 16, 14, 12, 10, 8, 6, 4, 3, 2, 1};
-  localparam int INVERSE [16] = '{512, 565, 630, 712, 819, 910, 1024, 1170, 1365, 1638, 2048, 2731, 4096, 5461, 8192, 16384};
-  localparam int SIDES [7] = '{4, 8, 12, 16, 20, 32, 36};
+
+  // ANGLES AND SIDES
+  function automatic int magnitude_of(int angle);
+    case (angle)
+      0:       return 32;
+      1:       return 29;
+      2:       return 26;
+      3:       return 23;
+      4:       return 20;
+      5:       return 18;
+      6:       return 16;
+      7:       return 14;
+      8:       return 12;
+      9:       return 10;
+      10:      return 8;
+      11:      return 6;
+      12:      return 4;
+      13:      return 3;
+      14:      return 2;
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic int inverse_of(int angle);
+    return (16384 + magnitude_of(angle) / 2) / magnitude_of(angle);
+  endfunction
+
+  function automatic int side_of(int index);
+    case (index)
+      0:       return 4;
+      1:       return 8;
+      2:       return 12;
+      3:       return 16;
+      4:       return 20;
+      5:       return 32;
+      default: return 36;
+    endcase
+  endfunction
 
   // PROJECTION TABLES
+  // For a negative angle, position -depth of the main reference takes side sample
+  // min((depth V + 256) >> 9, s). These functions list the samples each depth can take.
   function automatic int projection(int depth, int inverse);
     return (depth * inverse + 256) >> 9;
   endfunction
@@ -40,7 +74,7 @@ module timd_ref_shift
   function automatic logic [15:0] lands_on(int depth, int index);
     logic [15:0] mask;
     for (int angle = 0; angle < 16; angle++) begin
-      mask[angle] = projection(depth, INVERSE[angle]) == index;
+      mask[angle] = projection(depth, inverse_of(angle)) == index;
     end
     return mask;
   endfunction
@@ -48,7 +82,7 @@ module timd_ref_shift
   function automatic logic [15:0] passes(int depth, int index);
     logic [15:0] mask;
     for (int angle = 0; angle < 16; angle++) begin
-      mask[angle] = projection(depth, INVERSE[angle]) >= index;
+      mask[angle] = projection(depth, inverse_of(angle)) >= index;
     end
     return mask;
   endfunction
@@ -56,7 +90,7 @@ module timd_ref_shift
   function automatic logic [6:0] sides_beyond(int depth, int index);
     logic [6:0] mask;
     for (int side = 0; side < 7; side++) begin
-      mask[side] = SIDES[side] > index && SIDES[side] >= depth;
+      mask[side] = side_of(side) > index && side_of(side) >= depth;
     end
     return mask;
   endfunction
@@ -64,7 +98,7 @@ module timd_ref_shift
   function automatic logic [6:0] sides_at(int depth, int index);
     logic [6:0] mask;
     for (int side = 0; side < 7; side++) begin
-      mask[side] = SIDES[side] == index && SIDES[side] >= depth;
+      mask[side] = side_of(side) == index && side_of(side) >= depth;
     end
     return mask;
   endfunction
@@ -93,10 +127,10 @@ module timd_ref_shift
 
   always_comb begin
     for (int angle = 0; angle < 16; angle++) begin
-      angle_select[angle] = negative && magnitude == 6'(MAGNITUDES[angle]);
+      angle_select[angle] = negative && magnitude == 6'(magnitude_of(angle));
     end
     for (int index = 0; index < 7; index++) begin
-      side_select[index] = side == 6'(SIDES[index]);
+      side_select[index] = side == 6'(side_of(index));
     end
   end
 
@@ -106,50 +140,43 @@ module timd_ref_shift
 
   always_comb begin
     for (int k = 1; k <= SIDE; k++) begin
-      if (cu) begin
-        side_line[k] = vertical ? c_col[k] : c_row[k];
-      end else begin
-        side_line[k] = vertical ? t_col[k] : t_row[k];
-      end
+      side_line[k] = vertical ? col[k] : row[k];
     end
   end
 
   // PROJECTED SIDE SAMPLES
   // Only the side samples that some angle and side length can select are wired, about
   // eight per projected position instead of all 37.
-  sample_t [SIDE:1][SIDE:1] term;
+  sample_t [SPAN-1:0] built;
 
   for (genvar depth = 1; depth <= SIDE; depth++) begin : g_depth
+    sample_t [SIDE:1] term;
+    sample_t          gathered;
+
     for (genvar index = 1; index <= SIDE; index++) begin : g_index
       if (reachable(depth, index)) begin : g_term
         logic chosen;
         assign chosen = (|(angle_select & lands_on(depth, index)) && |(side_select & sides_beyond(depth, index)))
                      || (|(angle_select & passes(depth, index)) && |(side_select & sides_at(depth, index)));
-        assign term[depth][index] = chosen ? side_line[index] : '0;
+        assign term[index] = chosen ? side_line[index] : '0;
       end else begin : g_none
-        assign term[depth][index] = '0;
+        assign term[index] = '0;
       end
     end
+
+    always_comb begin
+      gathered = '0;
+      for (int index = 1; index <= SIDE; index++) begin
+        gathered = gathered | term[index];
+      end
+    end
+
+    assign built[SIDE - depth] = gathered;
   end
 
-
-  // EXTENDED REFERENCE
-  sample_t [SPAN-1:0] built;
-
-  always_comb begin
-    for (int depth = 1; depth <= SIDE; depth++) begin
-      built[SIDE - depth] = '0;
-      for (int index = 1; index <= SIDE; index++) begin
-        built[SIDE - depth] = built[SIDE - depth] | term[depth][index];
-      end
-    end
-    for (int k = 0; k <= REACH; k++) begin
-      if (!cu && k <= TEMPLATE_REACH) begin
-        built[SIDE + k] = vertical ? t_row[k] : t_col[k];
-      end else begin
-        built[SIDE + k] = vertical ? c_row[k] : c_col[k];
-      end
-    end
+  // MAIN SAMPLES
+  for (genvar k = 0; k <= REACH; k++) begin : g_main
+    assign built[SIDE + k] = vertical ? row[k] : col[k];
   end
 
   // REFERENCE REGISTER
@@ -181,6 +208,8 @@ module timd_ref_shift
     return level[7:0];
   endfunction
 
+  // Seven zero samples above the reference keep every window inside the shifter. A window
+  // can reach past the last sample a candidate reads, never past the padding.
   sample_t [PADDED-1:0] padded;
 
   assign padded = {70'd0, reference};

@@ -28,9 +28,10 @@ module timd_satd
   input  logic               recon_entry,
   input  logic [159:0]       recon_data,
 
-  // COST
+  // COST: cost_sum + cost_block when cost_valid
   output logic               cost_valid,
-  output logic [23:0]        cost,
+  output logic [23:0]        cost_sum,
+  output logic [16:0]        cost_block,
   output logic               cost_slot,
   output logic [1:0]         cost_pair,
   output logic               cost_pair_first,
@@ -50,7 +51,7 @@ module timd_satd
 
     timd_clock_gate u_recon_gate (
       .clk     (clk),
-      .enable  ((recon_we && (ENTRIES == 1 || 32'(recon_entry) == e)) || rst),
+      .enable  ((recon_we && (ENTRIES == 1 || recon_entry == 1'(e))) || rst),
       .scan_en (scan_en),
       .gclk    (recon_clock)
     );
@@ -62,32 +63,16 @@ module timd_satd
     assign recon[e] = entry;
   end
 
-  // E1: RESIDUAL AND ROW TRANSFORM
+  // E1: RESIDUAL AND FIRST ROW BUTTERFLY
   // Each beat holds two rows of the block in raster order. The cost is transpose-invariant,
   // so rows are transformed first whatever the orientation of the bank.
-  function automatic logic [3:0][12:0] row_transform(logic [39:0] recon_row, sample_t [3:0] predicted);
-    logic signed [12:0] r0;
-    logic signed [12:0] r1;
-    logic signed [12:0] r2;
-    logic signed [12:0] r3;
-    logic signed [12:0] p0;
-    logic signed [12:0] p1;
-    logic signed [12:0] p2;
-    logic signed [12:0] p3;
-    logic [3:0][12:0]   z;
-    r0 = 13'(recon_row[9:0]);
-    r1 = 13'(recon_row[19:10]);
-    r2 = 13'(recon_row[29:20]);
-    r3 = 13'(recon_row[39:30]);
-    p0 = 13'(predicted[0]);
-    p1 = 13'(predicted[1]);
-    p2 = 13'(predicted[2]);
-    p3 = 13'(predicted[3]);
-    z[0] = r0 + r1 + r2 + r3 - p0 - p1 - p2 - p3;
-    z[1] = r0 + r1 - r2 - r3 - p0 - p1 + p2 + p3;
-    z[2] = r0 - r1 - r2 + r3 - p0 + p1 + p2 - p3;
-    z[3] = r0 - r1 + r2 - r3 - p0 + p1 - p2 + p3;
-    return z;
+  function automatic logic [3:0][11:0] row_butterfly(logic [39:0] recon_row, sample_t [3:0] predicted);
+    logic [3:0][11:0] u;
+    u[0] = 12'(recon_row[9:0]) + 12'(recon_row[19:10]) - 12'(predicted[0]) - 12'(predicted[1]);
+    u[1] = 12'(recon_row[9:0]) - 12'(recon_row[19:10]) - 12'(predicted[0]) + 12'(predicted[1]);
+    u[2] = 12'(recon_row[29:20]) + 12'(recon_row[39:30]) - 12'(predicted[2]) - 12'(predicted[3]);
+    u[3] = 12'(recon_row[29:20]) - 12'(recon_row[39:30]) - 12'(predicted[2]) + 12'(predicted[3]);
+    return u;
   endfunction
 
   logic [BEATS-1:0] take;
@@ -104,20 +89,20 @@ module timd_satd
     .gclk    (row_clock)
   );
 
-  logic [BEATS-1:0]              e1_valid;
-  logic [BEATS-1:0]              e1_half;
-  logic [BEATS-1:0][1:0][3:0][12:0] e1_rows;
+  logic [BEATS-1:0]                 e1_valid;
+  logic [BEATS-1:0]                 e1_half;
+  logic [BEATS-1:0][1:0][3:0][11:0] e1_rows;
 
   for (genvar o = 0; o < BEATS; o++) begin : g_row
     logic [159:0] block;
     logic [79:0]  half_rows;
 
-    assign block = recon[(ENTRIES == 1) ? 0 : 32'(beat_parity[o])];
+    assign block = (ENTRIES == 1 || !beat_parity[o]) ? recon[0] : recon[ENTRIES - 1];
     assign half_rows = beat_half[o] ? block[159:80] : block[79:0];
 
     always_ff @(posedge row_clock) begin
-      e1_rows[o][0] <= row_transform(half_rows[39:0], beat_data[o][3:0]);
-      e1_rows[o][1] <= row_transform(half_rows[79:40], beat_data[o][7:4]);
+      e1_rows[o][0] <= row_butterfly(half_rows[39:0], beat_data[o][3:0]);
+      e1_rows[o][1] <= row_butterfly(half_rows[79:40], beat_data[o][7:4]);
     end
 
     always_ff @(posedge clk) begin
@@ -156,38 +141,122 @@ module timd_satd
     e1_second <= step_second;
   end
 
-  // E2: COLUMN TRANSFORM
+  // E2: SECOND ROW BUTTERFLY AND ROW PAIRS
+  // The two rows of a beat are combined at once into their column sums and differences.
+  function automatic logic [1:0][3:0][13:0] row_pairs(logic [1:0][3:0][11:0] u);
+    logic signed [13:0] a0;
+    logic signed [13:0] a1;
+    logic signed [13:0] a2;
+    logic signed [13:0] a3;
+    logic signed [13:0] b0;
+    logic signed [13:0] b1;
+    logic signed [13:0] b2;
+    logic signed [13:0] b3;
+    logic [1:0][3:0][13:0] pairs;
+    a0 = 14'($signed(u[0][0]));
+    a1 = 14'($signed(u[0][1]));
+    a2 = 14'($signed(u[0][2]));
+    a3 = 14'($signed(u[0][3]));
+    b0 = 14'($signed(u[1][0]));
+    b1 = 14'($signed(u[1][1]));
+    b2 = 14'($signed(u[1][2]));
+    b3 = 14'($signed(u[1][3]));
+    pairs[0][0] = a0 + a2 + b0 + b2;
+    pairs[0][1] = a0 - a2 + b0 - b2;
+    pairs[0][2] = a1 - a3 + b1 - b3;
+    pairs[0][3] = a1 + a3 + b1 + b3;
+    pairs[1][0] = a0 + a2 - b0 - b2;
+    pairs[1][1] = a0 - a2 - b0 + b2;
+    pairs[1][2] = a1 - a3 - b1 + b3;
+    pairs[1][3] = a1 + a3 - b1 - b3;
+    return pairs;
+  endfunction
+
+  logic                              pair_clock;
+  logic [BEATS-1:0]                  e2_valid;
+  logic [BEATS-1:0]                  e2_half;
+  logic [BEATS-1:0][1:0][3:0][13:0]  e2_pairs;     // sums, differences
+
+  timd_clock_gate u_pair_gate (
+    .clk     (clk),
+    .enable  (|e1_valid || rst),
+    .scan_en (scan_en),
+    .gclk    (pair_clock)
+  );
+
+  always_ff @(posedge pair_clock) begin
+    for (int o = 0; o < BEATS; o++) begin
+      e2_pairs[o] <= row_pairs(e1_rows[o]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      e2_valid <= '0;
+    end else begin
+      e2_valid <= e1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e2_half <= e1_half;
+  end
+
+  logic       e2_tok;
+  logic       e2_slot;
+  logic [1:0] e2_pair;
+  logic       e2_pair_first;
+  logic       e2_pair_last;
+  logic       e2_second;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      e2_tok <= 1'b0;
+    end else begin
+      e2_tok <= e1_tok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e2_slot <= e1_slot;
+    e2_pair <= e1_pair;
+    e2_pair_first <= e1_pair_first;
+    e2_pair_last <= e1_pair_last;
+    e2_second <= e1_second;
+  end
+
+  // E3: COLUMN TRANSFORM
   // Rows 0 and 1 wait in the upper-half register until rows 2 and 3 of the same block arrive.
-  logic [1:0][3:0][12:0] upper;
-  logic [1:0][3:0][12:0] upper_next;
+  logic [1:0][3:0][13:0] upper;
+  logic [1:0][3:0][13:0] upper_next;
   logic                  upper_write;
-  logic [1:0][3:0][12:0] top;
-  logic [1:0][3:0][12:0] bottom;
+  logic [1:0][3:0][13:0] top;
+  logic [1:0][3:0][13:0] bottom;
   logic                  block_done;
   logic                  upper_clock;
 
   if (BEATS == 1) begin : g_one_beat
-    assign block_done = e1_valid[0] && e1_half[0];
-    assign upper_write = e1_valid[0] && !e1_half[0];
-    assign upper_next = e1_rows[0];
+    assign block_done = e2_valid[0] && e2_half[0];
+    assign upper_write = e2_valid[0] && !e2_half[0];
+    assign upper_next = e2_pairs[0];
     assign top = upper;
-    assign bottom = e1_rows[0];
+    assign bottom = e2_pairs[0];
   end else begin : g_two_beats
     always_comb begin
       block_done = 1'b0;
       top = upper;
-      bottom = e1_rows[0];
-      if (e1_valid[1] && e1_half[1]) begin
+      bottom = e2_pairs[0];
+      if (e2_valid[1] && e2_half[1]) begin
         block_done = 1'b1;
-        bottom = e1_rows[1];
-        if (e1_valid[0] && !e1_half[0]) begin
-          top = e1_rows[0];
+        bottom = e2_pairs[1];
+        if (e2_valid[0] && !e2_half[0]) begin
+          top = e2_pairs[0];
         end
-      end else if (e1_valid[0] && e1_half[0]) begin
+      end else if (e2_valid[0] && e2_half[0]) begin
         block_done = 1'b1;
       end
-      upper_write = (e1_valid[1] && !e1_half[1]) || (e1_valid[0] && !e1_half[0]);
-      upper_next = (e1_valid[1] && !e1_half[1]) ? e1_rows[1] : e1_rows[0];
+      upper_write = (e2_valid[1] && !e2_half[1]) || (e2_valid[0] && !e2_half[0]);
+      upper_next = (e2_valid[1] && !e2_half[1]) ? e2_pairs[1] : e2_pairs[0];
     end
   end
 
@@ -202,10 +271,31 @@ module timd_satd
     upper <= upper_next;
   end
 
-  logic                  column_clock;
-  logic [15:0][14:0]     e2_folded;      // coefficient xor its sign
-  logic [15:0]           e2_sign;
-  logic                  e2_block;
+  logic [15:0][14:0] folded;
+  logic [15:0]       sign;
+
+  for (genvar k = 0; k < 2; k++) begin : g_kind
+    for (genvar c = 0; c < 4; c++) begin : g_column
+      logic signed [15:0] high;
+      logic signed [15:0] low;
+      logic signed [15:0] plus;
+      logic signed [15:0] minus;
+
+      assign high = 16'($signed(top[k][c]));
+      assign low = 16'($signed(bottom[k][c]));
+      assign plus = high + low;
+      assign minus = high - low;
+      assign folded[8 * k + c] = 15'(plus ^ {16{plus[15]}});
+      assign sign[8 * k + c] = plus[15];
+      assign folded[8 * k + 4 + c] = 15'(minus ^ {16{minus[15]}});
+      assign sign[8 * k + 4 + c] = minus[15];
+    end
+  end
+
+  logic              column_clock;
+  logic [15:0][14:0] e3_folded;      // coefficient xor its sign
+  logic [15:0]       e3_sign;
+  logic              e3_block;
 
   timd_clock_gate u_column_gate (
     .clk     (clk),
@@ -215,76 +305,8 @@ module timd_satd
   );
 
   always_ff @(posedge column_clock) begin
-    for (int c = 0; c < 4; c++) begin
-      logic signed [15:0] z0;
-      logic signed [15:0] z1;
-      logic signed [15:0] z2;
-      logic signed [15:0] z3;
-      logic signed [15:0] y [4];
-      z0 = 16'($signed(top[0][c]));
-      z1 = 16'($signed(top[1][c]));
-      z2 = 16'($signed(bottom[0][c]));
-      z3 = 16'($signed(bottom[1][c]));
-      y[0] = z0 + z1 + z2 + z3;
-      y[1] = z0 + z1 - z2 - z3;
-      y[2] = z0 - z1 - z2 + z3;
-      y[3] = z0 - z1 + z2 - z3;
-      for (int r = 0; r < 4; r++) begin
-        e2_folded[4 * r + c] <= 15'(y[r] ^ {16{y[r][15]}});
-        e2_sign[4 * r + c] <= y[r][15];
-      end
-    end
-  end
-
-  logic       e2_tok;
-  logic       e2_slot;
-  logic [1:0] e2_pair;
-  logic       e2_pair_first;
-  logic       e2_pair_last;
-  logic       e2_second;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      e2_block <= 1'b0;
-      e2_tok <= 1'b0;
-    end else begin
-      e2_block <= block_done;
-      e2_tok <= e1_tok;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    e2_slot <= e1_slot;
-    e2_pair <= e1_pair;
-    e2_pair_first <= e1_pair_first;
-    e2_pair_last <= e1_pair_last;
-    e2_second <= e1_second;
-  end
-
-  // E3: ABSOLUTE SUM
-  // All 16 coefficients share the parity of the residual sum, so S is even and (S + 1) >> 1
-  // equals S >> 1.
-  logic        sum_clock;
-  logic [17:0] total;
-  logic [16:0] e3_half;
-  logic        e3_block;
-
-  always_comb begin
-    total = '0;
-    for (int k = 0; k < 16; k++) begin
-      total = total + 18'(e2_folded[k]) + 18'(e2_sign[k]);
-    end
-  end
-
-  timd_clock_gate u_sum_gate (
-    .clk     (clk),
-    .enable  (e2_block || rst),
-    .scan_en (scan_en),
-    .gclk    (sum_clock)
-  );
-
-  always_ff @(posedge sum_clock) begin
-    e3_half <= total[17:1];
+    e3_folded <= folded;
+    e3_sign <= sign;
   end
 
   logic       e3_tok;
@@ -299,7 +321,7 @@ module timd_satd
       e3_block <= 1'b0;
       e3_tok <= 1'b0;
     end else begin
-      e3_block <= e2_block;
+      e3_block <= block_done;
       e3_tok <= e2_tok;
     end
   end
@@ -312,25 +334,25 @@ module timd_satd
     e3_second <= e2_second;
   end
 
-  // E4: ACCUMULATION
-  logic [23:0] accumulator;
-  logic [23:0] sum;
+  // E4: ABSOLUTE SUM
+  // All 16 coefficients share the parity of the residual sum, so S is even and (S + 1) >> 1
+  // equals S >> 1.
+  logic [17:0] total;
 
-  assign sum = accumulator + (e3_block ? 24'(e3_half) : 24'd0);
+  always_comb begin
+    total = '0;
+    for (int k = 0; k < 16; k++) begin
+      total = total + 18'(e3_folded[k]) + 18'(e3_sign[k]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      accumulator <= 24'd0;
       cost_valid <= 1'b0;
-      cost <= 24'd0;
+      cost_block <= 17'd0;
     end else begin
       cost_valid <= e3_tok;
-      if (e3_tok) begin
-        accumulator <= 24'd0;
-        cost <= sum;
-      end else if (e3_block) begin
-        accumulator <= sum;
-      end
+      cost_block <= e3_block ? total[17:1] : 17'd0;
     end
   end
 
@@ -340,6 +362,18 @@ module timd_satd
     cost_pair_first <= e3_pair_first;
     cost_pair_last <= e3_pair_last;
     cost_second <= e3_second;
+  end
+
+  // ACCUMULATION
+  // The selector adds the last block of a candidate to the accumulator in its own stage.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cost_sum <= 24'd0;
+    end else if (cost_valid) begin
+      cost_sum <= 24'd0;
+    end else begin
+      cost_sum <= cost_sum + 24'(cost_block);
+    end
   end
 
 endmodule

@@ -95,8 +95,9 @@ module timd_seq
   logic       tpl_read;
   logic [4:0] tpl_read_index;
   logic       tpl_read_parity;
-  logic [6:0] mode_a;
-  logic [6:0] mode_b;
+  logic [7:0][6:0] tpl_modes;
+  logic [6:0]      mode_a;
+  logic [6:0]      mode_b;
   logic [7:0] decoded_a;
   logic [7:0] decoded_b;
 
@@ -152,8 +153,9 @@ module timd_seq
   assign tpl_read_parity = (issue_task == 3'd0) ? issue_block[0] : !issue_block[0];
 
   // CANDIDATE MODES
-  assign mode_a = tpl_job.modes[{issue_pair, 1'b0}];
-  assign mode_b = tpl_job.modes[{issue_pair, 1'b1}];
+  assign tpl_modes = tpl_job.modes;
+  assign mode_a = tpl_modes[{issue_pair, 1'b0}];
+  assign mode_b = tpl_modes[{issue_pair, 1'b1}];
 
   timd_mode_decode u_decode_a (
     .mode  (mode_a),

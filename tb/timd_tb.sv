@@ -14,7 +14,7 @@ module timd_tb;
   // TIMING OF THE BENCH
   localparam int RESET_EDGES = 8;          // rst_n low for exactly this many rising edges
   localparam int GATE_EDGE = 4;            // handshakes are closed from this edge after the fall
-  localparam int RELEASE_EDGES = 8;        // a waiting descriptor beat is taken within this many edges after the rise
+  localparam int OPEN_EDGE = 7;            // first edge after the rise at which a handshake can complete
   localparam int QUIET_CYCLES = 20;
   localparam int DRAIN_CYCLES = 256;
   localparam int WATCHDOG_DEFAULT = 5000;  // cycles without any transfer
@@ -118,6 +118,8 @@ module timd_tb;
   int          cycle;
   int          case_start_cycle;
   int          low_edges;
+  int          high_edges;
+  bit          release_watch;
   bit          reset_seen;
   int          idle_cycles;
   int          desc_moved;
@@ -366,7 +368,9 @@ module timd_tb;
     cycle++;
     moved = 0;
     low_edges = rst_n ? 0 : low_edges + 1;
+    high_edges = rst_n ? high_edges + 1 : 0;
     if (low_edges >= GATE_EDGE) reset_seen = 1;
+    if (low_edges >= RESET_EDGES) release_watch = 1;
 
     // handshake outputs
     if (reset_seen && $isunknown({desc_ready, recon_ready, lb_ready, pred_valid}))
@@ -375,6 +379,19 @@ module timd_tb;
     if (low_edges >= GATE_EDGE && {desc_ready, recon_ready, lb_ready, pred_valid} != 4'b0000)
       fail($sformatf("handshake open at rising edge %0d after rst_n fell: desc_ready %b recon_ready %b lb_ready %b pred_valid %b",
                      low_edges, desc_ready, recon_ready, lb_ready, pred_valid));
+
+    // Release: measured edge, held exactly (Reset in the interface specification). The first descriptor beat of
+    // every case is a CTU start, offered before rst_n rises, which nothing but the port gate holds back.
+    if (release_watch && rst_n && high_edges < OPEN_EDGE && {desc_ready, recon_ready, lb_ready, pred_valid} != 4'b0000)
+      fail($sformatf("handshake open at rising edge %0d after rst_n rose, expected from edge %0d: desc_ready %b recon_ready %b lb_ready %b pred_valid %b",
+                     high_edges, OPEN_EDGE, desc_ready, recon_ready, lb_ready, pred_valid));
+    if (release_watch && rst_n && high_edges == OPEN_EDGE) begin
+      if (desc_valid !== 1'b1)
+        fail($sformatf("case %s: no descriptor beat waiting at rising edge %0d after rst_n rose", case_name, OPEN_EDGE));
+      if (desc_ready !== 1'b1)
+        fail($sformatf("case %s: waiting descriptor beat not taken at rising edge %0d after rst_n rose", case_name, OPEN_EDGE));
+      release_watch = 0;
+    end
 
     // held output beat
     if (pred_waiting && rst_n) begin
@@ -479,7 +496,6 @@ module timd_tb;
 
   task automatic drive_desc(input int run);
     int index;
-    int waited;
     bit measured;
     bit moved;
     logic [67:0] beat;
@@ -509,15 +525,10 @@ module timd_tb;
 
       desc_valid = 1'b1;
       desc_data = beat[63:0];
-      waited = 0;
       do begin
         to_sample_point();
         if (run != generation) return;
         moved = desc_ready === 1'b1;
-        waited++;
-        if (index == 0 && !beat[64] && waited == RELEASE_EDGES && !moved)
-          fail($sformatf("case %s: first descriptor beat not taken by the %0dth rising edge after reset",
-                         case_name, RELEASE_EDGES));
         @(negedge clk);
         if (run != generation) return;
       end while (!moved);
@@ -711,6 +722,8 @@ module timd_tb;
     cycle = 0;
     case_start_cycle = 0;
     low_edges = 0;
+    high_edges = 0;
+    release_watch = 0;
     reset_seen = 0;
     idle_cycles = 0;
     desc_moved = 0;
