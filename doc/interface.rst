@@ -239,9 +239,11 @@ Requests that meet
 Meeting                                 Outcome
 ======================================  =======================================
 A fetch read and a reconstruction        The read goes first and the write
-write in the same bank in one cycle      waits. ``recon_ready`` stays low for
-                                         that cycle. A fetch lasts at most 20
-                                         cycles, which bounds the wait.
+write in the same bank in one cycle      waits in the port's two-entry queue.
+                                         ``recon_ready`` falls only when that
+                                         queue is full. A fetch lasts at most
+                                         76 cycles (a 32x32 CU at the CTU's
+                                         corner), which bounds the wait.
 A fetch read and a line-buffer write     Cannot happen. A load's first word
 in the same macro                        waits for every fetch of the earlier
                                          CTU (rule 2), and a CU reads the line
@@ -295,9 +297,10 @@ Reset
   the two-stage synchronizer, the three register levels of the reset tree, the
   clock gates' enable registers and the port's gate register.
 * After ``rst_n`` rises, the handshake outputs stay low until the reset tree
-  has released every register. They rise no later than the eighth rising edge
-  after ``rst_n`` rises, and a transfer can complete in the first cycle in
-  which a ready is high.
+  has released every register. The port gate opens at the sixth rising edge
+  of ``clk`` after ``rst_n`` rises, or the seventh when the synchronizer
+  resolves late, and a transfer can complete in the first cycle in which a
+  ready is high.
 * Reset clears the three CTU counts, both maps, the CU queue, every CU in
   progress and the output FIFO, and it loads the filter table with the H.266
   smoothing filter fG (`Filter table`_). The contents of the SRAMs survive

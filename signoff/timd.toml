@@ -35,3 +35,8 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset from outside, released through timd_reset_sync"
+
+[[allow]]
+what = "unread_input"
+names = ["lb_data[40]", "lb_data[41]", "lb_data[42]", "lb_data[43]", "lb_data[44]", "lb_data[45]", "lb_data[46]", "lb_data[47]", "lb_data[48]", "lb_data[49]", "lb_data[50]", "lb_data[51]", "lb_data[52]", "lb_data[53]", "lb_data[54]", "lb_data[55]", "lb_data[56]", "lb_data[57]", "lb_data[58]", "lb_data[59]", "lb_data[60]", "lb_data[61]", "lb_data[62]", "lb_data[63]"]
+reason = "bits 63:40 of a line-buffer word carry no samples and are ignored by the specification"
