@@ -14,6 +14,7 @@
     "rtl/timd_filter_table.sv",
     "rtl/timd_lane.sv",
     "rtl/timd_lb_in.sv",
+    "rtl/timd_line_select.sv",
     "rtl/timd_mode_decode.sv",
     "rtl/timd_out_fifo.sv",
     "rtl/timd_pred_bank.sv",

@@ -182,7 +182,7 @@ class Case:
         self.ctus = []
         self.noisy_bits = False
         self.paint_share = 0.3
-        self.focus = []            # parts of the datapath each legal CU must show, in descriptor order
+        self.focus = {}            # parts of the datapath a CU must show, by id of the CU
 
     def picture(self, ctus_wide, ctus_high, random_share=0.06):
         return Picture(self.rng, ctus_wide, ctus_high, random_share)
@@ -212,7 +212,7 @@ class Case:
         return modes
 
     def cu(self, ctu, x0, y0, w, h, modes=None, ncand=None, flags=0, paint=None, paint_mode=None,
-           paint_base=None, focus=(), **fields):
+           paint_base=None, focus=(), search=None, **fields):
         rng = self.rng
         picture = ctu.picture
         picture_x = ctu.origin[0] + x0
@@ -233,15 +233,7 @@ class Case:
         if paint_mode is not None:
             mode = paint_mode
         if paint:
-            reach = w + h + 8
-            period = rng.choice((16, 24, 32, 48))
-            amplitude = rng.randrange(200, 500)
-            base = rng.randrange(300, 700)
-            noise = rng.choice((0, 1, 2))
-            if paint_base is not None:
-                period, amplitude, base, noise = 8, 40, paint_base, 6
-            picture.paint(picture_x - 8, picture_y - 8, picture_x + reach, picture_y + reach, mode,
-                          period, amplitude, base, noise)
+            self.paint_area(picture, picture_x, picture_y, w, h, mode, paint_base)
         right_room = max(0, (picture.width - picture_x - w) // 4)
         below_room = max(0, (picture.height - picture_y - h) // 4)
         values = {
@@ -251,6 +243,10 @@ class Case:
             "below_units": rng.randrange(min(15, below_room) + 1),
         }
         values.update(fields)
+        if focus and search == "modes":
+            modes = self.search_modes(ctu, x0, y0, w, h, ncand, values, focus)
+        if focus and search == "paint":
+            self.search_paint(ctu, x0, y0, w, h, modes, values, focus, mode)
         reserved = rng.getrandbits(32) if self.noisy_bits else 0
         spare = rng.getrandbits(8) if self.noisy_bits else 0
         cu = model.Cu.make(x0, y0, w, h, modes, ncand=ncand, reserved=reserved, spare=spare, **values)
@@ -259,8 +255,45 @@ class Case:
                 cu.modes[k] = rng.randrange(128)
         require(cu.illegal_reason() is None, f"{self.name}: CU {cu.describe()} is illegal")
         ctu.items.append(("cu", cu, flags))
-        self.focus.append(tuple(focus))
+        self.focus[id(cu)] = tuple(focus)
         return cu
+
+    def paint_area(self, picture, picture_x, picture_y, w, h, mode, base=None):
+        rng = self.rng
+        reach = w + h + 8
+        period = rng.choice((16, 24, 32, 48))
+        amplitude = rng.randrange(200, 500)
+        level = rng.randrange(300, 700)
+        noise = rng.choice((0, 1, 2))
+        if base is not None:
+            period, amplitude, level, noise = 8, 40, base, 6
+        picture.paint(picture_x - 8, picture_y - 8, picture_x + reach, picture_y + reach, mode,
+                      period, amplitude, level, noise)
+
+    def search_paint(self, ctu, x0, y0, w, h, modes, values, focus, mode, attempts=64):
+        """Paint the CU's area again until the CU shows every focused part."""
+        cu = model.Cu.make(x0, y0, w, h, modes, **values)
+        for _ in range(attempts):
+            result = model.predict_cu(cu, model.CtuEnv.from_function(ctu.sample))
+            if all(disturbed(result, part) for part in focus):
+                return
+            self.paint_area(ctu.picture, ctu.origin[0] + x0, ctu.origin[1] + y0, w, h, mode)
+        raise SystemExit(f"gen_cases: {self.name}: no painting of the {w}x{h} CU at ({x0}, {y0}) shows {focus}")
+
+    def search_modes(self, ctu, x0, y0, w, h, ncand, values, focus, attempts=64):
+        """Candidate modes with which the CU shows every focused part, judged on the picture as it is
+        painted so far and with fG."""
+        env = model.CtuEnv.from_function(ctu.sample)
+        for _ in range(attempts):
+            modes = self.modes(ncand)
+            result = model.predict_cu(model.Cu.make(x0, y0, w, h, modes, **values), env)
+            if all(disturbed(result, part) for part in focus):
+                return modes
+        raise SystemExit(f"gen_cases: {self.name}: no {ncand} modes of the {w}x{h} CU at ({x0}, {y0}) "
+                         f"show {focus}")
+
+    def focus_in_order(self):
+        return [self.focus[id(cu)] for ctu in self.ctus for cu in ctu.legal_cus()]
 
     def illegal(self, ctu, cu):
         require(cu.illegal_reason() is not None, f"{self.name}: CU {cu.describe()} is legal")
@@ -377,7 +410,7 @@ def write_case(case, directory):
         "beats": len(beats),
         "results": results,
         "events": events,
-        "focus": case.focus,
+        "focus": case.focus_in_order(),
     }
     return stats
 
@@ -398,6 +431,9 @@ def disturbed(result, part):
         require(part[2] < len(line), f"{part} is beyond a line of {len(line)} samples")
         for k in range(part[1], part[2] + 1):
             line[k] = 1023 - line[k]
+    elif kind == "bit1":
+        line = {"t_row": t_row, "t_col": t_col, "c_row": c_row, "c_col": c_col}[part[1]]
+        line[part[2]] |= 2
     elif kind == "t_col_512":
         t_col[1:] = [512] * (len(t_col) - 1)
     elif kind == "block":
@@ -424,7 +460,8 @@ def check_focus(stats):
         for part in parts:
             require(disturbed(result, part),
                     f"{name}: CU {index} ({result.cu.describe()}) does not show {part} in its output")
-            slots.setdefault(part[0], set()).add(index % 2)
+            kind = part[:2] if part[0] == "block" else part[0]
+            slots.setdefault(kind, set()).add(index % 2)
     for kind, seen in slots.items():
         require(seen == {0, 1}, f"{name}: {kind} is shown in job slot {sorted(seen)} only")
 
@@ -449,9 +486,13 @@ def random_position(rng, w, h, aligned=False):
 
 def shapes():
     case = Case("shapes", 102, "Every CU shape from 4x4 to 32x32 with modes 2, 18, 34, 50 and 66 "
-                               "among eight candidates, pairs of fixed modes, and random CUs.")
+                               "among eight candidates, pairs of fixed modes, and random CUs. Large CUs "
+                               "painted along modes 2, 3, 65 and 66 read the far ends of their reference "
+                               "lines, and tall or wide CUs along modes 32, 33, 35 and 36 the deep "
+                               "projections of their side lines, in both job slots.")
     rng = case.rng
     picture = case.picture(2, 2)
+    slanted = case.ctu(picture, 1, 0)
     ctus = [case.ctu(picture, 0, 1), case.ctu(picture, 1, 1)]
     plan = []
     for index, (w, h) in enumerate(SHAPES):
@@ -481,13 +522,30 @@ def shapes():
                                           (1, 64, 48, 32, 32, 2, ("c_col", 61, 66))):
         case.cu(ctus[ctu], x0, y0, w, h, modes=across if part[0] == "c_col" else down, paint_mode=mode,
                 focus=[part], right_units=15, below_units=15)
+
+    # Negative angles of 26 and 29 on CUs 32 samples tall or wide project side samples 20 to 31 deep.
+    # The painted mode is candidate 0, which bank A predicts in the template phase. The area is painted
+    # until a change of 2 in the side samples that positions 22 and 28 project from reaches the output.
+    for x0, y0, w, h, modes, parts in (
+            (8, 16, 16, 32, [35, 36, 37, 34, 50, 18, 66, 2],
+             [("c_col", 20, 30), ("bit1", "c_col", 24), ("bit1", "c_col", 31)]),
+            (72, 16, 16, 32, [36, 35, 37, 34, 50, 18, 66, 2], [("c_col", 20, 30), ("bit1", "c_col", 27)]),
+            (8, 64, 32, 16, [33, 32, 31, 34, 18, 50, 2, 66],
+             [("c_row", 20, 30), ("bit1", "c_row", 24), ("bit1", "c_row", 31)]),
+            (72, 64, 32, 16, [32, 33, 31, 34, 18, 50, 2, 66], [("c_row", 20, 30), ("bit1", "c_row", 27)])):
+        case.cu(slanted, x0, y0, w, h, modes=modes, paint_mode=modes[0], focus=parts, search="paint",
+                right_units=15, below_units=15)
     return case
 
 
 def cands():
     case = Case("cands", 103, "One to eight candidates with odd counts and duplicates, CUs on the "
                               "picture's top and left edges and corner, and right_units and "
-                              "below_units of 0 and 15.")
+                              "below_units of 0 and 15. CUs at x0 = 0 with left_cols of 1 fill "
+                              "their template column from the template row, CUs with top_rows of 1 "
+                              "take their template corner from u_lb_a, and wide CUs at y0 = 0 their "
+                              "top template blocks from u_lb_b, each with an output that depends "
+                              "on it, in both job slots.")
     case.noisy_bits = True
     picture = case.picture(2, 2)
     first = case.ctu(picture, 0, 0)
@@ -517,22 +575,23 @@ def cands():
     case.cu(left, 0, 120, 8, 8, modes=case.modes(8, **dup), right_units=15, below_units=15)
     case.cu(left, 4, 4, 4, 4, modes=case.modes(2, include=(66, 66)), right_units=0, below_units=0)
 
-    # Template corner from u_lb_a with exactly four rows above, in both job slots.
-    for x0, y0, w, h in ((0, 4, 8, 8), (0, 4, 16, 16), (0, 4, 4, 8)):
-        case.cu(top, x0, y0, w, h, modes=case.modes(3), paint_mode=case.rng.randrange(2, 67),
-                focus=[("block", "corner")], right_units=15, below_units=15)
-
     # left_cols = 1 at x0 = 0: the template column has nothing available and takes the first sample
     # of the template row, which comes from u_lb_a.
-    for x0, y0, w, h, modes in ((0, 16, 8, 8, [18, 50]), (0, 40, 16, 8, [10, 18, 26, 50]),
-                                (0, 64, 4, 8, [18, 34])):
+    for x0, y0, w, h, modes in ((0, 40, 8, 8, [18, 50]), (0, 64, 16, 8, [10, 18, 26, 50]),
+                                (0, 88, 4, 8, [18, 34])):
         case.cu(top, x0, y0, w, h, modes=modes, paint_mode=18, paint_base=150, focus=[("t_col_512",)],
                 left_cols=1, top_rows=2, right_units=15, below_units=15)
 
+    # Template corner from u_lb_a with exactly four rows above, in both job slots. The three CUs share
+    # one painted area.
+    for x0, y0, w, h, paint in ((0, 4, 8, 8, True), (0, 4, 16, 16, False), (0, 4, 4, 8, False)):
+        case.cu(top, x0, y0, w, h, ncand=2, paint=paint, paint_mode=case.rng.randrange(2, 67) if paint else None,
+                focus=[("block", "corner")], search="modes", right_units=15, below_units=15)
+
     # Top template blocks from u_lb_b at y0 = 0, wide enough for a third top block.
     for x0, w, h in ((32, 16, 8), (64, 32, 8), (96, 16, 16)):
-        case.cu(left, x0, 0, w, h, modes=case.modes(4), paint_mode=case.rng.randrange(2, 67),
-                focus=[("block", "top2")], right_units=15, below_units=15)
+        case.cu(left, x0, 0, w, h, ncand=2, paint_mode=case.rng.randrange(2, 67), focus=[("block", "top2")],
+                search="modes", right_units=15, below_units=15)
     return case
 
 

@@ -318,6 +318,20 @@ def test_case_check_catches_a_corrupt_pred_file():
     assert "beat 3" in problems[0]
 
 
+def test_focus_check_catches_a_hidden_part():
+    import gen_cases
+    cu = model.Cu.make(32, 32, 8, 8, [50, 18])
+    result = model.predict_cu(cu, model.CtuEnv.from_function(lambda x, y: 600 + (x * 7 + y * 13) % 50))
+    shown = {"name": "probe", "results": [result, result], "focus": [(("c_row", 1, 4),), (("c_row", 1, 4),)]}
+    gen_cases.check_focus(shown)
+    for focus in ([(("c_col", 13, 18),), (("c_col", 13, 18),)], [(("c_row", 1, 4),), ()]):
+        try:
+            gen_cases.check_focus({"name": "probe", "results": [result, result], "focus": focus})
+        except SystemExit:
+            continue
+        raise AssertionError(f"check_focus passed {focus}")
+
+
 def test_committed_cases_match_the_model():
     names = sorted(name[:-len(".meta.hex")] for name in os.listdir(CASES) if name.endswith(".meta.hex"))
     expect_equal("cases", len(names), 12)

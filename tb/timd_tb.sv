@@ -14,7 +14,7 @@ module timd_tb;
   // TIMING OF THE BENCH
   localparam int RESET_EDGES = 8;          // rst_n low for exactly this many rising edges
   localparam int GATE_EDGE = 4;            // handshakes are closed from this edge after the fall
-  localparam int OPEN_EDGE = 7;            // first edge after the rise at which a handshake can complete
+  localparam int OPEN_EDGE = 6;            // the port gate opens at this edge after the rise
   localparam int QUIET_CYCLES = 20;
   localparam int DRAIN_CYCLES = 256;
   localparam int WATCHDOG_DEFAULT = 5000;  // cycles without any transfer
@@ -380,16 +380,20 @@ module timd_tb;
       fail($sformatf("handshake open at rising edge %0d after rst_n fell: desc_ready %b recon_ready %b lb_ready %b pred_valid %b",
                      low_edges, desc_ready, recon_ready, lb_ready, pred_valid));
 
-    // Release: measured edge, held exactly (Reset in the interface specification). The first descriptor beat of
-    // every case is a CTU start, offered before rst_n rises, which nothing but the port gate holds back.
-    if (release_watch && rst_n && high_edges < OPEN_EDGE && {desc_ready, recon_ready, lb_ready, pred_valid} != 4'b0000)
-      fail($sformatf("handshake open at rising edge %0d after rst_n rose, expected from edge %0d: desc_ready %b recon_ready %b lb_ready %b pred_valid %b",
+    // release after reset
+    // The port gate opens at OPEN_EDGE (interface specification, section Reset) and the first transfer completes
+    // at the next edge. The bench changes rst_n mid-cycle, where the synchronizer cannot resolve late, and holds
+    // that edge exactly. Every case begins with a CTU start beat, offered before rst_n rises, which only the port
+    // gate holds back.
+    if (release_watch && rst_n && high_edges <= OPEN_EDGE && {desc_ready, recon_ready, lb_ready, pred_valid} != 4'b0000)
+      fail($sformatf("handshake open for rising edge %0d after rst_n rose, but the gate opens at edge %0d: desc_ready %b recon_ready %b lb_ready %b pred_valid %b",
                      high_edges, OPEN_EDGE, desc_ready, recon_ready, lb_ready, pred_valid));
-    if (release_watch && rst_n && high_edges == OPEN_EDGE) begin
+    if (release_watch && rst_n && high_edges == OPEN_EDGE + 1) begin
       if (desc_valid !== 1'b1)
-        fail($sformatf("case %s: no descriptor beat waiting at rising edge %0d after rst_n rose", case_name, OPEN_EDGE));
+        fail($sformatf("case %s: no descriptor beat waiting at rising edge %0d after rst_n rose", case_name, OPEN_EDGE + 1));
       if (desc_ready !== 1'b1)
-        fail($sformatf("case %s: waiting descriptor beat not taken at rising edge %0d after rst_n rose", case_name, OPEN_EDGE));
+        fail($sformatf("case %s: waiting descriptor beat not taken at rising edge %0d after rst_n rose, one after the gate opens",
+                       case_name, OPEN_EDGE + 1));
       release_watch = 0;
     end
 
