@@ -1,0 +1,49 @@
+Function checks at eight lanes
+==============================
+
+``signoff run signoff/timd.toml --only lock,design,bench,coverage,mutants``
+was run on a clean export of commit ebf6d5d. The verdicts:
+
+::
+
+   PASS  design       14 of 14 items passed, 8 s
+   PASS  bench        15 of 15 items passed, 110 s
+   PASS  coverage     3 of 3 items passed, 150 s
+   PASS  mutants      2 of 2 items passed, 358 s
+   figures: bench_latency4_cycles=60 bench_cu16_cycles=104 bench_lanes=8
+
+The lock check printed N/A in that export, which has no copy of the lock beside
+it. In the checkout it passes (2 of 2 items).
+
+Mutants
+-------
+
+The first draw on commit 7eb08cf caught 23 of the 30 mutants over all modules
+(26 needed) and passed the control draw. The survivors were answered with
+sharper cases and one exact check, not with design changes:
+
+=======  ==============================================  ==============================
+Mutant   What it changed at the ports                    New test
+=======  ==============================================  ==============================
+0        template column filled with 512 instead of the  CUs at ``x0 = 0`` with
+         first template-row sample                       ``left_cols = 1`` (``cands``)
+17       template corner not fetched for ``top_rows``    CUs at (0, 4) of a picture-top
+         of 1                                            CTU (``cands``)
+22       reset released one edge early                   exact port-gate release after
+                                                         every reset (all runs)
+25       third top template block overwritten at         16 and 32 wide CUs at
+         ``y0 = 0``                                      ``y0 = 0`` (``cands``, ``shapes``)
+27, 91   far end of the CU's column reference in slot 0  32x16, 16x32 and 32x32 CUs along
+                                                         modes 2, 3, 65 and 66 (``shapes``)
+1, 30    nothing: a reload of an unchanged register and  none possible
+         a capture register that already holds its
+         word
+=======  ==============================================  ==============================
+
+Each new case was checked against the tool's own mutated netlist. The same
+draw now catches 28 of 30, and the draw on the current RTL 29 of 30 and 20 of
+20 in control logic.
+
+Coverage over the twelve runs: 99.1% of lines (1,612 of 1,627) and 98.4% of
+branches (563 of 572). The lines not reached are in the fetch's handling of
+rare word plans, the line-buffer port and the output FIFO's bypass.
