@@ -631,4 +631,66 @@ module timd (
     .beat_taken   (beat_taken)
   );
 
+`ifndef SYNTHESIS
+  // FETCH ORDER ASSERTIONS
+  // A job can reach the datapath before its fetch ends, so every read of a template block or of
+  // the CU lines is checked against the writes of that job.
+  logic [1:0]       check_job;
+  logic [1:0][16:0] check_blocks;          // blocks written since the slot was released
+  logic [1:0]       check_lines;           // CU lines complete
+  logic [4:0]       check_units;
+  logic [4:0]       check_position;
+  logic [16:0]      check_write;
+  logic             check_t_write;
+  logic             check_c_write;
+
+  assign check_units = 5'd1 << job_info[tpl_rd_slot].wcode;
+  assign check_position = (tpl_rd_idx == 5'd0) ? 5'd0
+                        : (tpl_rd_idx <= check_units) ? tpl_rd_idx
+                        : tpl_rd_idx - check_units + 5'd8;
+  assign check_write = {tpl_left_we, tpl_top_we, tpl_corner_we};
+  assign check_t_write = (|u_fetch.t_row_we) || (|u_fetch.t_col_we) || u_fetch.corner_we[0];
+  assign check_c_write = (|u_fetch.c_row_we) || (|u_fetch.c_col_we) || u_fetch.corner_we[1];
+
+  always_ff @(posedge clk) begin
+    check_job <= job_valid;
+    for (int s = 0; s < 2; s++) begin
+      if (rst_fetch || job_release[s]) begin
+        check_blocks[s] <= '0;
+      end else if (tpl_slot == 1'(s)) begin
+        check_blocks[s] <= check_blocks[s] | check_write;
+      end
+      if (rst_fetch || (u_fetch.cu_take && u_fetch.next_slot == 1'(s))) begin
+        check_lines[s] <= 1'b0;
+      end else if (u_fetch.finish && u_fetch.work_slot == 1'(s)) begin
+        check_lines[s] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_fetch && !rst_seq) begin
+      if (tpl_rd_en) begin
+        assert (check_blocks[tpl_rd_slot][check_position]
+                || (tpl_slot == tpl_rd_slot && check_write[check_position]))
+          else $error("template block %0d of slot %0d read before it was written", tpl_rd_idx, tpl_rd_slot);
+      end
+      if (step_valid && step_cu && step_load) begin
+        assert (check_lines[step_slot])
+          else $error("CU lines of slot %0d read before they were complete", step_slot);
+      end
+      for (int s = 0; s < 2; s++) begin
+        if (u_fetch.work_slot == 1'(s)) begin
+          assert (!(check_t_write && job_valid[s] && check_job[s]))
+            else $error("template lines of slot %0d written after the job was raised", s);
+          assert (!(check_c_write && check_lines[s]))
+            else $error("CU lines of slot %0d written after they were complete", s);
+          assert ((check_blocks[s] & check_write) == '0)
+            else $error("template block of slot %0d written twice", s);
+        end
+      end
+    end
+  end
+`endif
+
 endmodule

@@ -66,12 +66,14 @@ module timd_fetch (
 
   // line-buffer read destinations
   localparam logic [1:0] A_T_ROW = 2'd0;
-  localparam logic [1:0] A_C_ROW = 2'd1;
-  localparam logic [1:0] A_TPL = 2'd2;
+  localparam logic [1:0] A_TPL = 2'd1;
+  localparam logic [1:0] A_C_ROW = 2'd2;
   localparam logic [1:0] B_T_CORNER = 2'd0;
   localparam logic [1:0] B_T_COL = 2'd1;
   localparam logic [1:0] B_C_COL = 2'd2;
   localparam logic [1:0] B_TPL = 2'd3;
+  localparam logic [2:0] B_TPL_SEGMENT = 3'd3;
+  localparam logic [2:0] B_C_SEGMENT = 3'd4;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -108,6 +110,8 @@ module timd_fetch (
   logic [1:0]      drain_count;
   logic            fill_one_needed;
   logic            fill_two_needed;
+  logic            raise;                     // the job is given to the datapath before the fetch ends
+  logic            raised;
 
   // Every data register loads the offered CU whenever the fetch is free. Only the few control
   // registers wait for the CU to prove legal, which keeps the mode check off the enables.
@@ -196,10 +200,20 @@ module timd_fetch (
   // JOB SLOTS
   always_ff @(posedge clk) begin
     if (rst) begin
+      raised <= 1'b0;
+    end else if (finish) begin
+      raised <= 1'b0;
+    end else if (raise) begin
+      raised <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       job_valid <= 2'b00;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        if (finish && work_slot == 1'(s)) begin
+        if (((finish && !raised) || raise) && work_slot == 1'(s)) begin
           job_valid[s] <= 1'b1;
         end else if (job_release[s]) begin
           job_valid[s] <= 1'b0;
@@ -377,11 +391,33 @@ module timd_fetch (
     return 4'd0;
   endfunction
 
+  function automatic logic [1:0] b_destination(logic [2:0] segment);
+    return (segment == 3'd0) ? B_T_CORNER
+         : (segment <= 3'd2) ? B_T_COL
+         : (segment == B_TPL_SEGMENT) ? B_TPL
+         : B_C_COL;
+  endfunction
+
   logic [2:0] a_next_pick;
   logic [3:0] b_next_pick;
 
   assign a_next_pick = next_segment_a(a_count, a_segment);
   assign b_next_pick = next_segment_b(b_count, b_segment);
+
+  // Once the CU's load is complete every word it needs is in the map, so the first word of each
+  // macro is read in the cycle the CU is taken and the engine starts at the second word. The plan
+  // offers this only for a first segment of two words or more (t_row, t_col left). The map bit
+  // of the early word is checked one cycle later, and a missing word (a fault of the sender)
+  // holds the fetch, as waiting for it would.
+  logic       load_complete;
+  logic       a_skip;
+  logic       b_skip;
+  logic [1:0] lb_early;
+
+  assign load_complete = lb_map_count == cu_tag;
+  assign a_skip = load_complete && cu_plan.a_skip_ok;
+  assign b_skip = load_complete && cu_plan.b_skip_ok;
+  assign lb_early = {2{cu_take}} & {b_skip, a_skip};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -403,9 +439,9 @@ module timd_fetch (
   always_ff @(posedge clk) begin
     if (cu_load) begin
       a_segment <= cu_plan.a_first;
-      a_left <= cu_plan.a_first_count;
-      a_addr <= cu_plan.a_first_addr;
-      a_index <= cu_plan.a_first_index;
+      a_left <= a_skip ? cu_plan.a_skip_count : cu_plan.a_first_count;
+      a_addr <= a_skip ? cu_plan.a_skip_addr : cu_plan.a_first_addr;
+      a_index <= a_skip ? cu_plan.a_skip_index : cu_plan.a_first_index;
     end else if (a_step) begin
       if (a_left == 6'd1) begin
         a_segment <= a_next_pick[1:0];
@@ -423,9 +459,9 @@ module timd_fetch (
   always_ff @(posedge clk) begin
     if (cu_load) begin
       b_segment <= cu_plan.b_first;
-      b_left <= cu_plan.b_first_count;
-      b_addr <= cu_plan.b_first_addr;
-      b_index <= cu_plan.b_first_index;
+      b_left <= b_skip ? cu_plan.b_skip_count : cu_plan.b_first_count;
+      b_addr <= b_skip ? cu_plan.b_skip_addr : cu_plan.b_first_addr;
+      b_index <= b_skip ? cu_plan.b_skip_index : cu_plan.b_first_index;
     end else if (b_step) begin
       if (b_left == 6'd1) begin
         b_segment <= b_next_pick[2:0];
@@ -440,7 +476,27 @@ module timd_fetch (
     end
   end
 
-  assign engines_done = state == RUN && !bank_active && !a_active && !b_active;
+  // check of the early words
+  logic [1:0] early_check;
+  logic       word_missing;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      early_check <= 2'b00;
+      word_missing <= 1'b0;
+    end else begin
+      early_check <= lb_early;
+      if (cu_take) begin
+        word_missing <= 1'b0;
+      end else if ((early_check[0] && !stored[{1'b0, lb_read_addr[0]}])
+                || (early_check[1] && !stored[{1'b1, lb_read_addr[1]}])) begin
+        word_missing <= 1'b1;
+      end
+    end
+  end
+
+  assign engines_done = state == RUN && !bank_active && !a_active && !b_active && !word_missing
+                     && early_check == 2'b00;
 
   // READ ISSUE AND DATA CAPTURE
   // Issue, macro read, data register, then the write stage: a line register is written three
@@ -465,27 +521,85 @@ module timd_fetch (
       b_issue <= 1'b0;
     end else begin
       bank_read_en <= (bank_step || early) ? check_valid : 4'd0;
-      lb_read_en <= {b_step, a_step};
+      lb_read_en <= {b_step, a_step} | lb_early;
       bank_issue_any <= bank_step || early;
-      a_issue <= a_step;
-      b_issue <= b_step;
+      a_issue <= a_step || lb_early[0];
+      b_issue <= b_step || lb_early[1];
     end
   end
 
   always_ff @(posedge clk) begin
     bank_read_addr <= check_addr;
-    lb_read_addr <= {b_addr, a_addr};
+    lb_read_addr[0] <= a_active ? a_addr : cu_plan.a_first_addr;
+    lb_read_addr[1] <= b_active ? b_addr : cu_plan.b_first_addr;
     bank_issue_valid <= idle ? cu_plan.line_valid : line_valid;
     bank_issue_tau <= idle ? 5'd0 : tau;
     bank_issue_rot <= idle ? cu_plan.rot : rot;
-    a_issue_dest <= a_segment;
-    a_issue_index <= a_index;
-    b_issue_dest <= (b_segment == 3'd0) ? B_T_CORNER
-                  : (b_segment <= 3'd2) ? B_T_COL
-                  : (b_segment == 3'd3) ? B_C_COL
-                  : B_TPL;
-    b_issue_index <= b_index;
+    a_issue_dest <= a_active ? a_segment : cu_plan.a_first;
+    a_issue_index <= a_active ? a_index : cu_plan.a_first_index;
+    b_issue_dest <= b_destination(b_active ? b_segment : cu_plan.b_first);
+    b_issue_index <= b_active ? b_index : cu_plan.b_first_index;
   end
+
+  // EARLY JOB
+  // The datapath can pick a job in the first cycle that shows job_valid (J). It then reads the
+  // template lines at J + 1, block n of the template's read order at J + 3 + 8n / PAIRS and the
+  // CU lines at J + 11 or later. A word is written three cycles after its read, so the job is
+  // raised once the template lines are complete and the rest is certain to be written in time.
+  localparam int CU_LINE_READ = 11;
+
+  function automatic logic [6:0] block_steps(logic [4:0] block);
+    return 7'((8 * int'(block)) / timd_pkg::PAIRS);
+  endfunction
+
+  logic [4:0] a_last_block;              // read order of each engine's last template block
+  logic [4:0] b_last_block;
+  logic [6:0] a_limit;                   // template words an engine may still have to read
+  logic [6:0] b_limit;
+
+  always_comb begin
+    logic [4:0] corner;
+    logic [4:0] width_units;
+    logic [4:0] height_units;
+    corner = 5'(job_info[work_slot].tpl_corner);
+    width_units = 5'd1 << job_info[work_slot].wcode;
+    height_units = 5'd1 << job_info[work_slot].hcode;
+    a_last_block = corner + (job_info[work_slot].tpl_top ? width_units : 5'd0) + height_units - 5'd1;
+    b_last_block = corner + width_units - 5'd1;
+    a_limit = 7'd2 + block_steps(a_last_block);
+    b_limit = 7'd2 + block_steps(b_last_block);
+  end
+
+  // In u_lb_a the corner block is read first but the left blocks follow the top blocks in read
+  // order, so the corner block is checked on its own.
+  logic [6:0] a_template_left;
+  logic [6:0] a_corner_left;
+  logic [6:0] b_template_left;
+  logic [6:0] a_words_left;
+  logic [6:0] b_words_left;
+  logic       lines_done;
+  logic       words_in_time;
+
+  always_comb begin
+    a_template_left = (a_active && a_segment == A_TPL) ? 7'(a_left) : 7'd0;
+    a_corner_left = (corner_in_a && a_template_left > 7'(a_count[A_TPL]) - 7'd4)
+                  ? a_template_left - (7'(a_count[A_TPL]) - 7'd4) : 7'd0;
+    b_template_left = (b_active && b_segment == B_TPL_SEGMENT) ? 7'(b_left) : 7'd0;
+    a_words_left = !a_active ? 7'd0
+                 : (a_segment == A_TPL) ? 7'(a_left) + 7'(a_count[A_C_ROW]) : 7'(a_left);
+    b_words_left = !b_active ? 7'd0
+                 : (b_segment == B_TPL_SEGMENT) ? 7'(b_left) + 7'(b_count[B_C_SEGMENT]) : 7'(b_left);
+  end
+
+  assign lines_done = !bank_active && !bank_issue_any
+                   && !(a_active && a_segment == A_T_ROW) && !(a_issue && a_issue_dest == A_T_ROW)
+                   && !(b_active && b_segment < B_TPL_SEGMENT)
+                   && !(b_issue && (b_issue_dest == B_T_CORNER || b_issue_dest == B_T_COL));
+  assign words_in_time = a_template_left <= a_limit && a_corner_left <= 7'd2 && b_template_left <= b_limit
+                      && a_words_left <= 7'(CU_LINE_READ - 2) && b_words_left <= 7'(CU_LINE_READ - 2)
+                      && (lb_map_count == tag || (!a_active && !b_active));
+  assign raise = (state == RUN || state == DRAIN) && !raised && lines_done && words_in_time
+              && !fill_one_needed && !fill_two_needed && !word_missing && early_check == 2'b00;
 
   // in the macro
   logic [3:0] bank_pending;

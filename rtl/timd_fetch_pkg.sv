@@ -8,8 +8,9 @@ package timd_fetch_pkg;
   localparam int C_ROW = 2;
   localparam int C_COL = 3;
 
-  localparam int A_SEGMENTS = 3;       // u_lb_a: t_row words, c_row words, template rows
-  localparam int B_SEGMENTS = 5;       // u_lb_b: t corner, t_col above, t_col left, c_col, template columns
+  // Reference lines of the template first, then its blocks, then the CU lines.
+  localparam int A_SEGMENTS = 3;       // u_lb_a: t_row words, template rows, c_row words
+  localparam int B_SEGMENTS = 5;       // u_lb_b: t corner, t_col left, t_col above, template columns, c_col
 
   typedef struct packed {
     // bank engine: step tau reads t_row item tau, t_col item tau+1, c_row item tau and c_col
@@ -38,6 +39,17 @@ package timd_fetch_pkg;
     logic [5:0]                   b_first_count;
     logic [7:0]                   b_first_addr;
     logic [5:0]                   b_first_index;
+
+    // Engine start after an early first word (t_row or t_col left of two words or more). It is
+    // worked out beside the first start, not from it, to keep an adder off the descriptor path.
+    logic                         a_skip_ok;
+    logic [5:0]                   a_skip_count;
+    logic [7:0]                   a_skip_addr;
+    logic [5:0]                   a_skip_index;
+    logic                         b_skip_ok;
+    logic [5:0]                   b_skip_count;
+    logic [7:0]                   b_skip_addr;
+    logic [5:0]                   b_skip_index;
 
     // template blocks assembled from line-buffer words
     logic                         corner_in_a;
@@ -203,14 +215,14 @@ package timd_fetch_pkg;
 
     // t_row: row -5 above the CTU, packed row -1, or the left columns at y0 - 5
     if (present[T_ROW]) begin
-      if (by0 == 5'd0) begin
+      if (by0 <= 5'd1) begin
         plan.a_count[0] = 6'(hi[T_ROW] - lo[T_ROW]);
-        plan.a_addr[0] = 8'(bx0) + 8'(lo[T_ROW]);
+        plan.a_addr[0] = ((by0 == 5'd0) ? 8'd0 : 8'd176) + 8'(bx0) + 8'(lo[T_ROW]);
         plan.a_index[0] = 6'(lo[T_ROW]);
-      end else if (by0 == 5'd1) begin
-        plan.a_count[0] = 6'(hi[T_ROW] - lo[T_ROW]);
-        plan.a_addr[0] = 8'd176 + 8'(bx0) + 8'(lo[T_ROW]);
-        plan.a_index[0] = 6'(lo[T_ROW]);
+        plan.a_skip_ok = hi[T_ROW] > lo[T_ROW] + 5'd1;
+        plan.a_skip_count = 6'(hi[T_ROW] - lo[T_ROW] - 5'd1);
+        plan.a_skip_addr = ((by0 == 5'd0) ? 8'd1 : 8'd177) + 8'(bx0) + 8'(lo[T_ROW]);
+        plan.a_skip_index = 6'(lo[T_ROW]) + 6'd1;
       end else if (bx0 == 5'd1 && lo[T_ROW] == 5'd0) begin
         plan.a_count[0] = 6'd1;
         plan.a_addr[0] = 8'd43 + {1'b0, by0, 2'b00};
@@ -225,20 +237,20 @@ package timd_fetch_pkg;
     // c_row: packed row -1 above the CTU, or the left columns at y0 - 1 for its corner
     if (present[C_ROW]) begin
       if (by0 == 5'd0) begin
-        plan.a_count[1] = 6'(hi[C_ROW] - lo[C_ROW]);
-        plan.a_addr[1] = 8'd177 + 8'(bx0) + 8'(lo[C_ROW]);
-        plan.a_index[1] = 6'(lo[C_ROW]);
+        plan.a_count[2] = 6'(hi[C_ROW] - lo[C_ROW]);
+        plan.a_addr[2] = 8'd177 + 8'(bx0) + 8'(lo[C_ROW]);
+        plan.a_index[2] = 6'(lo[C_ROW]);
       end else if (bx0 == 5'd0 && lo[C_ROW] == 5'd0) begin
-        plan.a_count[1] = 6'd1;
-        plan.a_addr[1] = 8'd47 + {1'b0, by0, 2'b00};
-        plan.a_index[1] = 6'd0;
+        plan.a_count[2] = 6'd1;
+        plan.a_addr[2] = 8'd47 + {1'b0, by0, 2'b00};
+        plan.a_index[2] = 6'd0;
       end
     end
 
     // template rows left of the CTU: the corner block when it lies there, then the left blocks
     if (bx0 == 5'd0 && left_depth != 2'd0) begin
-      plan.a_count[2] = {height_units[3:0], 2'b00} + (plan.corner_in_a ? 6'd4 : 6'd0);
-      plan.a_addr[2] = 8'd48 + {1'b0, by0, 2'b00} - (plan.corner_in_a ? 8'd4 : 8'd0);
+      plan.a_count[1] = {height_units[3:0], 2'b00} + (plan.corner_in_a ? 6'd4 : 6'd0);
+      plan.a_addr[1] = 8'd48 + {1'b0, by0, 2'b00} - (plan.corner_in_a ? 8'd4 : 8'd0);
     end
 
     // U_LB_B SEGMENTS
@@ -250,30 +262,34 @@ package timd_fetch_pkg;
 
     // t_col rows -4..-1 above the CTU
     if (present[T_COL] && by0 == 5'd0 && lo[T_COL] <= 5'd1) begin
-      plan.b_count[1] = 6'd1;
-      plan.b_addr[1] = {1'b0, bx0, 2'b00} + 8'd35;
-      plan.b_index[1] = 6'd1;
+      plan.b_count[2] = 6'd1;
+      plan.b_addr[2] = {1'b0, bx0, 2'b00} + 8'd35;
+      plan.b_index[2] = 6'd1;
     end
 
     // t_col in column -5 or the packed column -1 left of the CTU
     col_start = (by0 >= 5'd2) ? lo[T_COL] : ((lo[T_COL] > 5'd2 - by0) ? lo[T_COL] : 5'd2 - by0);
     if (present[T_COL] && bx0 <= 5'd1 && col_start < hi[T_COL]) begin
-      plan.b_count[2] = 6'(hi[T_COL] - col_start);
-      plan.b_addr[2] = ((bx0 == 5'd0) ? 8'd0 : 8'd224) + 8'(by0) + 8'(col_start) - 8'd2;
-      plan.b_index[2] = 6'(col_start);
+      plan.b_count[1] = 6'(hi[T_COL] - col_start);
+      plan.b_addr[1] = ((bx0 == 5'd0) ? 8'd0 : 8'd224) + 8'(by0) + 8'(col_start) - 8'd2;
+      plan.b_index[1] = 6'(col_start);
+      plan.b_skip_ok = hi[T_COL] > col_start + 5'd1 && plan.b_count[0] == 6'd0;
+      plan.b_skip_count = 6'(hi[T_COL] - col_start - 5'd1);
+      plan.b_skip_addr = ((bx0 == 5'd0) ? 8'd0 : 8'd224) + 8'(by0) + 8'(col_start) - 8'd1;
+      plan.b_skip_index = 6'(col_start) + 6'd1;
     end
 
     // c_col in the packed column -1
     if (present[C_COL] && bx0 == 5'd0) begin
-      plan.b_count[3] = 6'(hi[C_COL] - lo[C_COL]);
-      plan.b_addr[3] = 8'd223 + 8'(by0) + 8'(lo[C_COL]);
-      plan.b_index[3] = 6'(lo[C_COL]);
+      plan.b_count[4] = 6'(hi[C_COL] - lo[C_COL]);
+      plan.b_addr[4] = 8'd223 + 8'(by0) + 8'(lo[C_COL]);
+      plan.b_index[4] = 6'(lo[C_COL]);
     end
 
     // template columns above the CTU: the corner block when it lies there, then the top blocks
     if (by0 == 5'd0 && top_depth != 2'd0) begin
-      plan.b_count[4] = {width_units[3:0], 2'b00} + (plan.corner_in_b ? 6'd4 : 6'd0);
-      plan.b_addr[4] = {1'b0, bx0, 2'b00} + 8'd40 - (plan.corner_in_b ? 8'd4 : 8'd0);
+      plan.b_count[3] = {width_units[3:0], 2'b00} + (plan.corner_in_b ? 6'd4 : 6'd0);
+      plan.b_addr[3] = {1'b0, bx0, 2'b00} + 8'd40 - (plan.corner_in_b ? 8'd4 : 8'd0);
     end
 
     // first non-empty segments

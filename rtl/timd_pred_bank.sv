@@ -214,6 +214,18 @@ module timd_pred_bank
     return picked;
   endfunction
 
+  // A one-hot AND-OR maps to wide AO cells and takes fewer cells than a multiplexer tree.
+  function automatic logic [3:0][5:0] select_taps(logic [31:0][3:0][5:0] table_in, logic [4:0] phase);
+    logic [3:0][5:0] taps;
+    taps = '0;
+    for (int f = 0; f < 32; f++) begin
+      if (phase == 5'(f)) begin
+        taps = taps | table_in[f];
+      end
+    end
+    return taps;
+  endfunction
+
   logic                       operand_clock;
   sample_t [PAIRS-1:0][4:0]   p2_samples;
   logic [PAIRS-1:0][3:0][5:0] p2_taps;
@@ -228,7 +240,7 @@ module timd_pred_bank
   always_ff @(posedge operand_clock) begin
     for (int p = 0; p < PAIRS; p++) begin
       p2_samples[p] <= pick(window[p1_pair_window[p]], p1_pair_offset[p]);
-      p2_taps[p] <= coef[p1_pair_phase[p]];
+      p2_taps[p] <= select_taps(coef, p1_pair_phase[p]);
     end
   end
 

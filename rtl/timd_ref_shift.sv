@@ -195,10 +195,12 @@ module timd_ref_shift
   end
 
   // COARSE WINDOWS
+  // Shift by the high base bits first, so that each later level carries only the samples
+  // that can still reach the window (176 positions in all instead of about 450).
   function automatic sample_t [7:0] select_window(sample_t [PADDED-1:0] line, logic [6:0] base);
     sample_t [PADDED-1:0] level;
     level = line;
-    for (int bit_index = 0; bit_index < 7; bit_index++) begin
+    for (int bit_index = 6; bit_index >= 0; bit_index--) begin
       if (base[bit_index]) begin
         for (int q = 0; q < PADDED; q++) begin
           level[q] = (q + (1 << bit_index) < PADDED) ? level[q + (1 << bit_index)] : '0;

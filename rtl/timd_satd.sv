@@ -67,11 +67,15 @@ module timd_satd
   // Each beat holds two rows of the block in raster order. The cost is transpose-invariant,
   // so rows are transformed first whatever the orientation of the bank.
   function automatic logic [3:0][11:0] row_butterfly(logic [39:0] recon_row, sample_t [3:0] predicted);
+    logic [3:0][11:0] residual;
     logic [3:0][11:0] u;
-    u[0] = 12'(recon_row[9:0]) + 12'(recon_row[19:10]) - 12'(predicted[0]) - 12'(predicted[1]);
-    u[1] = 12'(recon_row[9:0]) - 12'(recon_row[19:10]) - 12'(predicted[0]) + 12'(predicted[1]);
-    u[2] = 12'(recon_row[29:20]) + 12'(recon_row[39:30]) - 12'(predicted[2]) - 12'(predicted[3]);
-    u[3] = 12'(recon_row[29:20]) - 12'(recon_row[39:30]) - 12'(predicted[2]) + 12'(predicted[3]);
+    for (int k = 0; k < 4; k++) begin
+      residual[k] = 12'(recon_row[10 * k +: 10]) - 12'(predicted[k]);
+    end
+    u[0] = residual[0] + residual[1];
+    u[1] = residual[0] - residual[1];
+    u[2] = residual[2] + residual[3];
+    u[3] = residual[2] - residual[3];
     return u;
   endfunction
 
@@ -152,6 +156,14 @@ module timd_satd
     logic signed [13:0] b1;
     logic signed [13:0] b2;
     logic signed [13:0] b3;
+    logic signed [13:0] sum_a0;
+    logic signed [13:0] difference_a0;
+    logic signed [13:0] sum_a1;
+    logic signed [13:0] difference_a1;
+    logic signed [13:0] sum_b0;
+    logic signed [13:0] difference_b0;
+    logic signed [13:0] sum_b1;
+    logic signed [13:0] difference_b1;
     logic [1:0][3:0][13:0] pairs;
     a0 = 14'($signed(u[0][0]));
     a1 = 14'($signed(u[0][1]));
@@ -161,14 +173,22 @@ module timd_satd
     b1 = 14'($signed(u[1][1]));
     b2 = 14'($signed(u[1][2]));
     b3 = 14'($signed(u[1][3]));
-    pairs[0][0] = a0 + a2 + b0 + b2;
-    pairs[0][1] = a0 - a2 + b0 - b2;
-    pairs[0][2] = a1 - a3 + b1 - b3;
-    pairs[0][3] = a1 + a3 + b1 + b3;
-    pairs[1][0] = a0 + a2 - b0 - b2;
-    pairs[1][1] = a0 - a2 - b0 + b2;
-    pairs[1][2] = a1 - a3 - b1 + b3;
-    pairs[1][3] = a1 + a3 - b1 - b3;
+    sum_a0 = a0 + a2;
+    difference_a0 = a0 - a2;
+    sum_a1 = a1 + a3;
+    difference_a1 = a1 - a3;
+    sum_b0 = b0 + b2;
+    difference_b0 = b0 - b2;
+    sum_b1 = b1 + b3;
+    difference_b1 = b1 - b3;
+    pairs[0][0] = sum_a0 + sum_b0;
+    pairs[0][1] = difference_a0 + difference_b0;
+    pairs[0][2] = difference_a1 + difference_b1;
+    pairs[0][3] = sum_a1 + sum_b1;
+    pairs[1][0] = sum_a0 - sum_b0;
+    pairs[1][1] = difference_a0 - difference_b0;
+    pairs[1][2] = difference_a1 - difference_b1;
+    pairs[1][3] = sum_a1 - sum_b1;
     return pairs;
   endfunction
 

@@ -397,8 +397,6 @@ module timd_seq
       read_slot <= 1'b0;
       read_index <= 5'd0;
       read_parity <= 1'b0;
-      tsel <= 1'b0;
-      csel <= 1'b0;
     end else begin
       step_valid <= pick_cu || pick_tpl;
       read_valid <= pick_tpl && tpl_read;
@@ -422,7 +420,6 @@ module timd_seq
         step_pair_last <= 1'b0;
         step_second <= 1'b0;
         step_last <= cu_end;
-        csel <= cu_slot;
       end else if (pick_tpl) begin
         step_cu <= 1'b0;
         step_slot <= tpl_slot;
@@ -448,7 +445,6 @@ module timd_seq
         read_slot <= tpl_slot;
         read_index <= tpl_read_index;
         read_parity <= tpl_read_parity;
-        tsel <= tpl_slot;
       end
     end
   end
@@ -457,6 +453,20 @@ module timd_seq
   // parameters are taken from the selector outputs rather than from the step register.
   assign step_param_a = step_cu ? best_param1[step_slot] : tpl_param_a;
   assign step_param_b = step_cu ? best_param2[step_slot] : tpl_param_b;
+
+  // LINE SELECTS
+  // The selects follow the thread slots one cycle late instead of the step picks, so they leave
+  // the selector's cone. A step reads its lines in the cycle after it is picked, when the select
+  // already equals the slot it was picked from, and a slot changes only after its last step.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tsel <= 1'b0;
+      csel <= 1'b0;
+    end else begin
+      tsel <= tpl_slot;
+      csel <= cu_slot;
+    end
+  end
 
   // READ DELAY
   always_ff @(posedge clk) begin

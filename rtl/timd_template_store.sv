@@ -83,6 +83,16 @@ module timd_template_store (
     .gclk    (read_clk)
   );
 
+  // A block written in the cycle of its read is forwarded, so that a block of a line-buffer
+  // fetch can be read one cycle earlier.
+  logic [16:0]  write_hit;
+  logic         forward;
+  logic [159:0] forward_value;
+
+  assign write_hit = {left_we, top_we, corner_we};
+  assign forward = wr_slot == rd_slot && write_hit[position];
+  assign forward_value = (position == 5'd0) ? corner_data : (position <= 5'd8) ? top_data : left_data;
+
   // one-hot select into an AND-OR tree
   logic [159:0] read_value;
 
@@ -96,7 +106,7 @@ module timd_template_store (
   end
 
   always_ff @(posedge read_clk) begin
-    rd_data <= read_value;
+    rd_data <= forward ? forward_value : read_value;
   end
 
 endmodule
