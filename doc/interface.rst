@@ -229,8 +229,9 @@ start before the first CU descriptor after reset. A CU descriptor ahead of it
 would belong to CTU 0, whose line buffers never fill, and is a fault of the
 sender.
 
-A CU waits forever for a block or word that its availability calls for and
-that its CTU's streams never send. That is a fault of the sender.
+A CU whose availability calls for a block or word that its CTU's streams never
+send is a fault of the sender. Such a CU may wait forever, or may be predicted
+from stale samples when its job started before the missing word was due.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -126,8 +126,30 @@ CTU corner             both line buffers only
 ``x0 = 4``             column -5 is the CTU's column -1, packed in ``u_lb_b``
 =====================  ===========================================================
 
-The bench measures all six as ``FIGURE latency4_cycles`` (the worst). The
-measured figures are in the README.
+The template phase starts as soon as the template's reference lines are
+complete. The template blocks and the CU's lines follow from the same macros
+and reach the template store before the datapath reads them. The fetch raises
+the job early only when its remaining words per macro are within that bound,
+and assertions in the RTL fail on any read ahead of its write. Measured at
+eight lanes (bench run ``latency`` and a wider set of positions):
+
+=====================  =====
+4x4 CU at              Cycles
+=====================  =====
+interior               48
+top edge               48
+left edge              49
+CTU corner             50
+``x0 = 4``             48
+``y0 = 4``             48
+(4, 4)                 48
+(0, 4)                 49
+(4, 0)                 50
+=====================  =====
+
+The bench reports the worst of its six positions as ``FIGURE latency4_cycles``.
+At six lanes the corner takes 59 cycles against 58, and at twelve lanes 43
+against 42: one line buffer must deliver 13 or 14 words at one a cycle.
 
 A 16x16 CU with eight candidates needs four candidates a bank over a template
 of 144 samples and one CU phase of 256 samples:
