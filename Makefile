@@ -27,3 +27,4 @@ function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
 
 include flow/flow.mk
+include checks/checks.mk

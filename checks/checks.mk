@@ -1,0 +1,94 @@
+# INPUTS
+# For sign-off, CHECKS_DB names the final database.
+CHECKS_DB ?= build/flow/scan_stitch.odb
+CHECKS_CHAINS ?= build/flow/reports/scan_chains.txt
+CHECKS_CLONES ?= build/flow/reports/clone.txt
+CHECKS_NETLIST ?= build/flow/synth.v
+CHECKS_BUILD := build/checks
+# Cells and macros over the L on the final layout: the starting 52% plus room for timing
+# repair, the clock tree and hold buffers.
+UTILIZATION_LIMIT ?= 65
+
+OWN_CHECKS := scan-shift reset-x register-loads slvt-share utilization
+
+.PHONY: own-checks own-checks-faults $(addprefix check-,$(OWN_CHECKS)) $(addprefix fault-,$(OWN_CHECKS))
+
+# The checks need no rule of the flow, so that running them never starts a stage. A
+# missing input makes the check fail.
+check-scan-shift:
+	@mkdir -p $(CHECKS_BUILD)
+	@checks/scan_shift --db $(CHECKS_DB) --chains $(CHECKS_CHAINS) > $(CHECKS_BUILD)/scan_shift.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/scan_shift.log; exit $$status
+
+check-reset-x:
+	@mkdir -p $(CHECKS_BUILD)
+	@checks/reset_x --netlist $(CHECKS_NETLIST) > $(CHECKS_BUILD)/reset_x.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/reset_x.log; exit $$status
+
+check-register-loads:
+	@mkdir -p $(CHECKS_BUILD)
+	@checks/register_loads --db $(CHECKS_DB) --clones $(CHECKS_CLONES) > $(CHECKS_BUILD)/register_loads.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/register_loads.log; exit $$status
+
+check-slvt-share:
+	@mkdir -p $(CHECKS_BUILD)
+	@checks/slvt_share --db $(CHECKS_DB) > $(CHECKS_BUILD)/slvt_share.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/slvt_share.log; exit $$status
+
+check-utilization:
+	@mkdir -p $(CHECKS_BUILD)
+	@checks/utilization --db $(CHECKS_DB) --limit $(UTILIZATION_LIMIT) > $(CHECKS_BUILD)/utilization.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/utilization.log; exit $$status
+
+# Every check runs, and the target fails at the end if one of them failed.
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)"
+
+# FAULT TESTS
+# Each fault is planted in a copy, and the check must fail on it with the given words.
+FAULTS := $(CHECKS_BUILD)/faults
+PLANT = CHECK_DB=$(CHECKS_DB) CHECK_CHAINS=$(CHECKS_CHAINS) openroad -no_init -exit -threads 2 checks/faults.tcl
+
+define expect_failure
+	@if $(3) > $(FAULTS)/$(1).log 2>&1; then echo "$(1): the check passed a planted fault"; exit 1; fi
+	@grep -q -- '$(2)' $(FAULTS)/$(1).log || { tail -n 5 $(FAULTS)/$(1).log; echo "$(1): the check failed, but not on its fault"; exit 1; }
+	@echo "$(1): failed as it must: $$(grep -m 1 -- '$(2)' $(FAULTS)/$(1).log)"
+endef
+
+fault-scan-shift:
+	@mkdir -p $(FAULTS)
+	@CHECK_FAULT=bypass CHECK_FAULT_DB=$(FAULTS)/bypass.odb $(PLANT) > $(FAULTS)/plant_bypass.log 2>&1 || { tail $(FAULTS)/plant_bypass.log; exit 1; }
+	$(call expect_failure,scan_bypass,SCAN SHIFT FAIL: 1 of 16,checks/scan_shift --db $(FAULTS)/bypass.odb --chains $(CHECKS_CHAINS) --out $(FAULTS)/scan_shift)
+	@{ head -n 3 $(CHECKS_CHAINS); echo "chain seventeen"; tail -n +4 $(CHECKS_CHAINS); } > $(FAULTS)/scan_chains.txt
+	$(call expect_failure,scan_report,unparsed line,checks/scan_shift --db $(CHECKS_DB) --chains $(FAULTS)/scan_chains.txt --out $(FAULTS)/scan_report)
+
+fault-reset-x:
+	@mkdir -p $(FAULTS)
+	@checks/plant_reset_fault $(CHECKS_NETLIST) $(FAULTS)/reset.v
+	$(call expect_failure,reset_x,MISS netlist: pred_valid unknown,checks/reset_x --target netlist --netlist $(FAULTS)/reset.v --out $(FAULTS)/reset_x)
+
+fault-register-loads:
+	@mkdir -p $(FAULTS)
+	@CHECK_FAULT=loads CHECK_FAULT_DB=$(FAULTS)/loads.odb $(PLANT) > $(FAULTS)/plant_loads.log 2>&1 || { tail $(FAULTS)/plant_loads.log; exit 1; }
+	$(call expect_failure,register_loads,REGISTER LOADS FAIL: 1 registers,checks/register_loads --db $(FAULTS)/loads.odb --clones $(CHECKS_CLONES) --out $(FAULTS)/register_loads)
+	@{ cat $(CHECKS_CLONES); echo "u_seq/step_cu SDFHx1 many"; } > $(FAULTS)/clone.txt
+	$(call expect_failure,clone_report,unparsed line,checks/register_loads --db $(CHECKS_DB) --clones $(FAULTS)/clone.txt --out $(FAULTS)/clone_report)
+
+fault-slvt-share:
+	@mkdir -p $(FAULTS)
+	@CHECK_FAULT=slvt CHECK_FAULT_DB=$(FAULTS)/slvt.odb $(PLANT) > $(FAULTS)/plant_slvt.log 2>&1 || { tail $(FAULTS)/plant_slvt.log; exit 1; }
+	$(call expect_failure,slvt_share,SLVT SHARE FAIL,checks/slvt_share --db $(FAULTS)/slvt.odb --out $(FAULTS)/slvt_share)
+
+fault-utilization:
+	@mkdir -p $(FAULTS)
+	@CHECK_FAULT=notch CHECK_FAULT_DB=$(FAULTS)/notch.odb $(PLANT) > $(FAULTS)/plant_notch.log 2>&1 || { tail $(FAULTS)/plant_notch.log; exit 1; }
+	$(call expect_failure,utilization_notch,expected one hard blockage,checks/utilization --db $(FAULTS)/notch.odb --limit $(UTILIZATION_LIMIT) --out $(FAULTS)/utilization_notch)
+	$(call expect_failure,utilization_limit,UTILIZATION FAIL,checks/utilization --db $(CHECKS_DB) --limit 40 --out $(FAULTS)/utilization_limit)
+
+own-checks-faults:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fault-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "fault tests failed:$$failed"; exit 1; fi; \
+	echo "every own check failed on its planted faults"
