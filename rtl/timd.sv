@@ -668,10 +668,15 @@ module timd (
     end
   end
 
+  // Icarus takes no variable first index here, so the slot's blocks are picked first.
+  logic [16:0] check_slot_blocks;
+
+  assign check_slot_blocks = check_blocks[tpl_rd_slot];
+
   always_ff @(posedge clk) begin
     if (!rst_fetch && !rst_seq) begin
       if (tpl_rd_en) begin
-        assert (check_blocks[tpl_rd_slot][check_position]
+        assert (check_slot_blocks[check_position]
                 || (tpl_slot == tpl_rd_slot && check_write[check_position]))
           else $error("template block %0d of slot %0d read before it was written", tpl_rd_idx, tpl_rd_slot);
       end

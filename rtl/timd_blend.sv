@@ -16,7 +16,7 @@ module timd_blend
   // verilator lint_on UNUSEDSIGNAL
   input  logic               step_valid,
   input  logic               step_cu,
-  input  logic               step_slot,
+  input  logic               step_slot,     // a cycle ahead of step_valid
 
   // WEIGHTS PER SLOT
   input  logic [1:0]         blend,
@@ -40,8 +40,13 @@ module timd_blend
   logic [1:0]      in_valid;
   logic [1:0][80:0] in_beat;
 
-  assign mixed = blend[step_slot];
-  assign weight = delta[step_slot];
+  // The weights of the beat's slot are registered a cycle ahead, so the slot does not reach
+  // the blend lanes. A slot's weights are written at least one cycle before its first CU beat
+  // is here and stay until its last beat has left.
+  always_ff @(posedge clk) begin
+    mixed <= blend[step_slot];
+    weight <= delta[step_slot];
+  end
 
   for (genvar o = 0; o < 2; o++) begin : g_beat
     if (o < BEATS) begin : g_used

@@ -13,10 +13,13 @@ module timd_pred_bank
   input  logic                  step_enable,
   input  logic [2:0]            step_task,
   input  logic [2:0]            step_count,
+  // Steps start on block origins, so bits 1:0 of a position are always zero and not used.
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [5:0]            step_x0,
   input  logic [5:0]            step_y0,
   input  logic [5:0]            step_x1,
   input  logic [5:0]            step_y1,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic                  step_parity,
   input  logic                  step_tok,
   input  logic [1:0]            step_pair,
@@ -39,7 +42,7 @@ module timd_pred_bank
   output logic [1:0]            beat_last,
   output logic                  out_valid,
   output logic                  out_cu,
-  output logic                  out_slot,
+  output logic                  out_slot,      // a cycle ahead of the other out_* signals
   output logic                  out_tok,
   output logic [1:0]            out_pair,
   output logic                  out_pair_first,
@@ -53,7 +56,10 @@ module timd_pred_bank
 
   // GEOMETRY
   // Row b of a block sits at depth b + 1 below the reference. Its integer offset is
-  // floor(depth A / 32) and its phase depth A mod 32, taken here as magnitude and sign.
+  // floor(depth A / 32) and its phase depth A mod 32. Every product is split into the block
+  // row times |A|, one multiply per window, and a multiple of |A| that depends on the angle
+  // alone, so no adder stands in front of the multiply. For a negative angle the row product
+  // is inverted and the multiple is taken as 1 - e |A|, which gives -depth |A| directly.
   logic       vertical;
   logic       negative;
   logic [5:0] magnitude;
@@ -62,48 +68,77 @@ module timd_pred_bank
   assign negative = param[6];
   assign magnitude = param[5:0];
 
+  logic [6:1][11:0] multiple;                    // e |A|
+  logic [6:1][11:0] signed_multiple;             // e |A|, or 1 - e |A| for a negative angle
+  logic [11:0]      base_positive;               // |A|
+  logic [11:0]      base_negative;               // 1 - 2 |A| or 1 - 4 |A|
+
+  for (genvar e = 1; e <= 6; e++) begin : g_multiple
+    assign multiple[e] = 12'(magnitude) * 12'(e);
+    assign signed_multiple[e] = negative ? 12'd1 - multiple[e] : multiple[e];
+  end
+
+  assign base_positive = multiple[1];
+  assign base_negative = 12'd1 - (vertical ? multiple[2] : multiple[4]);
+
   logic [WINDOWS-1:0][6:0]      base_next;
   logic [WINDOWS-1:0]           complete_next;
   logic [WINDOWS-1:0][1:0]      beat_next;       // {second block, second half}
-  logic [WINDOWS-1:0][3:0][1:0] whole_of;        // floor(depth |A| / 32), low bits
-  logic [WINDOWS-1:0][3:0][1:0] ceiling_of;      // ceil(depth |A| / 32), low bits
-  logic [WINDOWS-1:0][3:0][4:0] phase_of;
+  logic [WINDOWS-1:0][3:0][1:0] offset_of;       // per task column
+  logic [WINDOWS-1:0][3:0][4:0] phase_of;        // per row depth
 
   for (genvar w = 0; w < WINDOWS; w++) begin : g_geometry
-    logic [1:0]         beat;
-    logic [5:0]         x;
-    logic [5:0]         y;
-    logic [5:0]         a0;
-    logic [5:0]         b0;
-    logic [5:0]         row;
-    logic [6:0]         anchor;
-    logic signed [7:0]  reach;
-    logic signed [13:0] scaled;
-    logic [3:0]         last_task;
+    logic [1:0]       beat;
+    logic [3:0]       x;                         // in blocks
+    logic [3:0]       y;
+    logic [3:0]       a0;
+    logic [3:0]       b0;
+    logic             shift;                     // row pair 2 and 3 of a vertical block
+    logic [11:0]      product;                   // 4 b0 |A|
+    logic [11:0]      oriented;                  // product, inverted for a negative angle
+    logic [3:0][6:0]  depth_of;                  // +-(row + d + 1) |A|, low bits
+    logic [3:0][1:0]  whole;
+    logic [1:0]       reference;
+    logic [3:0][1:0]  step_of;
+    logic [6:0]       anchor;
+    logic [11:0]      start;                     // 32 anchor - depth |A| of the window's first row
+    logic [3:0]       last_task;
 
     assign beat = 2'(step_task[2]) + 2'(w);
-    assign x = beat[1] ? step_x1 : step_x0;
-    assign y = beat[1] ? step_y1 : step_y0;
+    assign x = beat[1] ? step_x1[5:2] : step_x0[5:2];
+    assign y = beat[1] ? step_y1[5:2] : step_y0[5:2];
     assign a0 = vertical ? x : y;
     assign b0 = vertical ? y : x;
-    assign row = vertical ? b0 + {4'd0, beat[0], 1'b0} : b0;
+    assign shift = vertical && beat[0];
 
+    assign product = {10'(b0) * 10'(magnitude), 2'b00};
+    assign oriented = negative ? ~product : product;
+
+    // With floor taken on -depth |A|, the offsets of a negative angle come out as differences
+    // of the same form as for a positive one.
     for (genvar d = 0; d < 4; d++) begin : g_row
-      logic [6:0] product;        // low bits of depth |A|
+      assign depth_of[d] = 7'(oriented) + 7'(shift ? signed_multiple[d + 3] : signed_multiple[d + 1]);
+      assign whole[d] = depth_of[d][6:5];
+      assign phase_of[w][d] = depth_of[d][4:0];
+    end
 
-      assign product = 7'(row + 6'(d + 1)) * 7'(magnitude);
-      assign whole_of[w][d] = product[6:5];
-      assign ceiling_of[w][d] = product[6:5] + 2'(product[4:0] != 5'd0);
-      assign phase_of[w][d] = negative ? 5'(-product[4:0]) : product[4:0];
+    assign reference = !negative ? whole[0] : (vertical ? whole[1] : whole[3]);
+
+    for (genvar d = 0; d < 4; d++) begin : g_step
+      assign step_of[d] = whole[d] - reference;
+    end
+
+    for (genvar c = 0; c < 4; c++) begin : g_column
+      assign offset_of[w][c] = vertical ? step_of[c >> 1] + 2'(c & 1) * 2'd2 : step_of[c];
     end
 
     // The window starts at the lowest offset of its rows: the first row for a positive angle,
-    // the last for a negative one. With that row at depth r, the start is
-    // floor((32 anchor +- r |A|) / 32), one multiply-add.
-    assign anchor = 7'(a0) + (vertical ? 7'd0 : {5'd0, beat[0], 1'b0}) + 7'd36;
-    assign reach = negative ? 8'(~{2'b00, row}) + (vertical ? -8'sd1 : -8'sd3) : 8'(row) + 8'sd1;
-    assign scaled = $signed({2'b00, anchor, 5'b00000}) + reach * $signed({2'b00, magnitude});
-    assign base_next[w] = 7'(scaled >>> 5);
+    // the last for a negative one.
+    assign anchor = {5'(a0) + 5'd9, !vertical && beat[0], 1'b0};
+    assign start = {anchor, 5'b00000} + oriented
+                  + (negative ? base_negative : base_positive)
+                  + (shift ? (negative ? -multiple[2] : multiple[2]) : 12'd0);
+    assign base_next[w] = 7'(start >> 5);
     assign last_task = {beat, 2'b11};
     assign complete_next[w] = last_task >= 4'(step_task) && last_task < 4'(step_task) + 4'(step_count);
     assign beat_next[w] = beat;
@@ -121,24 +156,15 @@ module timd_pred_bank
     logic            select;
     logic [1:0]      column;
     logic [1:0]      d;
-    logic [3:0][1:0] whole;
-    logic [3:0][1:0] ceiling;
-    logic [3:0][4:0] phase;
-    logic [1:0]      delta;
 
     assign task_index = step_task + 3'(p);
     assign select = (WINDOWS == 1) ? 1'b0 : task_index[2] ^ step_task[2];
     assign column = task_index[1:0];
     assign d = vertical ? {1'b0, column[1]} : column;
-    assign whole = select ? whole_of[WINDOWS - 1] : whole_of[0];
-    assign ceiling = select ? ceiling_of[WINDOWS - 1] : ceiling_of[0];
-    assign phase = select ? phase_of[WINDOWS - 1] : phase_of[0];
-    assign delta = (negative ? ceiling[vertical ? 1 : 3] - ceiling[d] : whole[d] - whole[0])
-                 + (vertical ? {column[0], 1'b0} : 2'd0);
     assign pair_valid_next[p] = step_valid && step_enable && 3'(p) < step_count;
     assign pair_window_next[p] = select;
-    assign pair_offset_next[p] = delta;
-    assign pair_phase_next[p] = phase[d];
+    assign pair_offset_next[p] = select ? offset_of[WINDOWS - 1][column] : offset_of[0][column];
+    assign pair_phase_next[p] = select ? phase_of[WINDOWS - 1][d] : phase_of[0][d];
     assign pair_half_next[p] = task_index[2];
     assign pair_column_next[p] = column;
   end
@@ -461,6 +487,9 @@ module timd_pred_bank
   end
 
   // STEP AT THE BEAT STAGE
+  // The slot leaves from P3 so that the blend can register its weight before the beat arrives.
+  assign out_slot = p3_slot;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
@@ -473,7 +502,6 @@ module timd_pred_bank
 
   always_ff @(posedge clk) begin
     out_cu <= p3_cu;
-    out_slot <= p3_slot;
     out_pair <= p3_pair;
     out_pair_first <= p3_pair_first;
     out_pair_last <= p3_pair_last;

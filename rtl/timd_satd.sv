@@ -16,7 +16,7 @@ module timd_satd
   // verilator lint_on UNUSEDSIGNAL
   input  logic               step_valid,
   input  logic               step_cu,
-  input  logic               step_slot,
+  input  logic               step_slot,        // a cycle ahead of step_valid
   input  logic               step_tok,
   input  logic [1:0]         step_pair,
   input  logic               step_pair_first,
@@ -123,6 +123,7 @@ module timd_satd
   end
 
   logic       e1_tok;
+  logic       e0_slot;
   logic       e1_slot;
   logic [1:0] e1_pair;
   logic       e1_pair_first;
@@ -138,7 +139,8 @@ module timd_satd
   end
 
   always_ff @(posedge clk) begin
-    e1_slot <= step_slot;
+    e0_slot <= step_slot;
+    e1_slot <= e0_slot;
     e1_pair <= step_pair;
     e1_pair_first <= step_pair_first;
     e1_pair_last <= step_pair_last;

@@ -451,13 +451,31 @@ module timd_seq
 
   // The selection of a CU is written at the edge that loads its first CU step, so its
   // parameters are taken from the selector outputs rather than from the step register.
-  assign step_param_a = step_cu ? best_param1[step_slot] : tpl_param_a;
-  assign step_param_b = step_cu ? best_param2[step_slot] : tpl_param_b;
+  // The source of each parameter is kept one-hot in its own registers, so the choice is a
+  // single AND-OR level instead of a decode of the step's thread and slot.
+  logic [2:0] param_source;        // slot 1, slot 0, template
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      param_source <= '0;
+    end else if (pick_cu) begin
+      param_source <= {cu_slot, !cu_slot, 1'b0};
+    end else if (pick_tpl) begin
+      param_source <= 3'b001;
+    end
+  end
+
+  assign step_param_a = ({8{param_source[0]}} & tpl_param_a)
+                      | ({8{param_source[1]}} & best_param1[0])
+                      | ({8{param_source[2]}} & best_param1[1]);
+  assign step_param_b = ({8{param_source[0]}} & tpl_param_b)
+                      | ({8{param_source[1]}} & best_param2[0])
+                      | ({8{param_source[2]}} & best_param2[1]);
 
   // LINE SELECTS
-  // The selects follow the thread slots one cycle late instead of the step picks, so they leave
-  // the selector's cone. A step reads its lines in the cycle after it is picked, when the select
-  // already equals the slot it was picked from, and a slot changes only after its last step.
+  // Each select follows its thread slot one cycle late rather than the step pick, which keeps
+  // the selector out of its cone. A step reads its lines in the cycle after its pick, when the
+  // select holds the slot it was picked from, and a slot moves on only after its last step.
   always_ff @(posedge clk) begin
     if (rst) begin
       tsel <= 1'b0;
