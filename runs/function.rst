@@ -47,3 +47,38 @@ draw now catches 28 of 30, and the draw on the current RTL 29 of 30 and 20 of
 Coverage over the twelve runs: 99.1% of lines (1,612 of 1,627) and 98.4% of
 branches (563 of 572). The lines not reached are in the fetch's handling of
 rare word plans, the line-buffer port and the output FIFO's bypass.
+
+After the area and latency changes
+----------------------------------
+
+The same checks on commit 2bc712e (datapath area down 28%, early job start for
+edge CUs):
+
+::
+
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  bench        15 of 15 items passed, 109 s
+   PASS  coverage     3 of 3 items passed, 146 s
+   PASS  mutants      2 of 2 items passed, 406 s
+   figures: bench_latency4_cycles=50 bench_cu16_cycles=104 bench_lanes=8
+
+Coverage 99.1% of lines (1,722 of 1,737) and 98.6% of branches (646 of 655).
+Mutants: 28 of 30 over all modules and 19 of 20 in control logic.
+
+On commit 5ff94a3 (long paths fixed in the sequencer, pred bank, SATD and
+blend), run again in a clean clone with the lock beside it: lock, design,
+bench, coverage and mutants pass. Coverage 99.1% of lines (1,732 of 1,747) and
+98.8% of branches (649 of 657), mutants 28 of 30 and 19 of 20. The survivors
+are mutant 1 (a reload of an unchanged register in the sequencer, shown
+earlier not to reach any port), mutant 30 (one coefficient bit stuck at 1 in
+bank A, which fG already has at 1) and mutant 91 (the clock-gate enable of the
+far end of the CU's column line in slot 0).
+
+=====================  =======  =======  =======
+Figure                 ba3ba3a  2bc712e  5ff94a3
+=====================  =======  =======  =======
+latency4_cycles        60       50       50
+cu16_cycles            104      104      104
+mutants, all modules   23/30    28/30    28/30
+mutants, control       20/20    19/20    19/20
+=====================  =======  =======  =======
