@@ -123,6 +123,14 @@ class Picture:
                 row[x + self.LEFT] = min(1023, max(0, value))
                 self.patch_mode[(x - x % 4, y - y % 4)] = mode
 
+    def scatter_column(self, x, y_start, y_end, keep_y):
+        """Random samples down one column, each at least 128 away from the one kept at keep_y."""
+        kept = self.get(x, keep_y)
+        for y in range(y_start, y_end):
+            if y != keep_y:
+                value = (kept + self.rng.randrange(128, 896)) % 1024
+                self.samples[y + self.TOP][x + self.LEFT] = value
+
     def get(self, x, y):
         return self.samples[y + self.TOP][x + self.LEFT]
 
@@ -183,6 +191,7 @@ class Case:
         self.noisy_bits = False
         self.paint_share = 0.3
         self.focus = {}            # parts of the datapath a CU must show, by id of the CU
+        self.slots = {}            # job slot a CU must take, by id of the CU
 
     def picture(self, ctus_wide, ctus_high, random_share=0.06):
         return Picture(self.rng, ctus_wide, ctus_high, random_share)
@@ -212,7 +221,7 @@ class Case:
         return modes
 
     def cu(self, ctu, x0, y0, w, h, modes=None, ncand=None, flags=0, paint=None, paint_mode=None,
-           paint_base=None, focus=(), search=None, **fields):
+           paint_base=None, focus=(), search=None, table=model.FG, slot=None, **fields):
         rng = self.rng
         picture = ctu.picture
         picture_x = ctu.origin[0] + x0
@@ -244,9 +253,9 @@ class Case:
         }
         values.update(fields)
         if focus and search == "modes":
-            modes = self.search_modes(ctu, x0, y0, w, h, ncand, values, focus)
+            modes = self.search_modes(ctu, x0, y0, w, h, ncand, values, focus, table)
         if focus and search == "paint":
-            self.search_paint(ctu, x0, y0, w, h, modes, values, focus, mode)
+            self.search_paint(ctu, x0, y0, w, h, modes, values, focus, mode, table)
         reserved = rng.getrandbits(32) if self.noisy_bits else 0
         spare = rng.getrandbits(8) if self.noisy_bits else 0
         cu = model.Cu.make(x0, y0, w, h, modes, ncand=ncand, reserved=reserved, spare=spare, **values)
@@ -256,6 +265,8 @@ class Case:
         require(cu.illegal_reason() is None, f"{self.name}: CU {cu.describe()} is illegal")
         ctu.items.append(("cu", cu, flags))
         self.focus[id(cu)] = tuple(focus)
+        if slot is not None:
+            self.slots[id(cu)] = slot
         return cu
 
     def paint_area(self, picture, picture_x, picture_y, w, h, mode, base=None):
@@ -270,23 +281,23 @@ class Case:
         picture.paint(picture_x - 8, picture_y - 8, picture_x + reach, picture_y + reach, mode,
                       period, amplitude, level, noise)
 
-    def search_paint(self, ctu, x0, y0, w, h, modes, values, focus, mode, attempts=64):
+    def search_paint(self, ctu, x0, y0, w, h, modes, values, focus, mode, table=model.FG, attempts=64):
         """Paint the CU's area again until the CU shows every focused part."""
         cu = model.Cu.make(x0, y0, w, h, modes, **values)
         for _ in range(attempts):
-            result = model.predict_cu(cu, model.CtuEnv.from_function(ctu.sample))
+            result = model.predict_cu(cu, model.CtuEnv.from_function(ctu.sample), table)
             if all(disturbed(result, part) for part in focus):
                 return
             self.paint_area(ctu.picture, ctu.origin[0] + x0, ctu.origin[1] + y0, w, h, mode)
         raise SystemExit(f"gen_cases: {self.name}: no painting of the {w}x{h} CU at ({x0}, {y0}) shows {focus}")
 
-    def search_modes(self, ctu, x0, y0, w, h, ncand, values, focus, attempts=64):
+    def search_modes(self, ctu, x0, y0, w, h, ncand, values, focus, table=model.FG, attempts=64):
         """Candidate modes with which the CU shows every focused part, judged on the picture as it is
-        painted so far and with fG."""
+        painted so far and with the table given."""
         env = model.CtuEnv.from_function(ctu.sample)
         for _ in range(attempts):
             modes = self.modes(ncand)
-            result = model.predict_cu(model.Cu.make(x0, y0, w, h, modes, **values), env)
+            result = model.predict_cu(model.Cu.make(x0, y0, w, h, modes, **values), env, table)
             if all(disturbed(result, part) for part in focus):
                 return modes
         raise SystemExit(f"gen_cases: {self.name}: no {ncand} modes of the {w}x{h} CU at ({x0}, {y0}) "
@@ -294,6 +305,14 @@ class Case:
 
     def focus_in_order(self):
         return [self.focus[id(cu)] for ctu in self.ctus for cu in ctu.legal_cus()]
+
+    def slots_in_order(self):
+        return [self.slots.get(id(cu)) for ctu in self.ctus for cu in ctu.legal_cus()]
+
+    def next_slot(self):
+        """Job slot of a CU added now to the last CTU. A run starts from reset with slot 0, and every
+        legal CU takes the next slot."""
+        return sum(len(ctu.legal_cus()) for ctu in self.ctus) % 2
 
     def illegal(self, ctu, cu):
         require(cu.illegal_reason() is not None, f"{self.name}: CU {cu.describe()} is legal")
@@ -411,6 +430,7 @@ def write_case(case, directory):
         "results": results,
         "events": events,
         "focus": case.focus_in_order(),
+        "slots": case.slots_in_order(),
     }
     return stats
 
@@ -421,6 +441,26 @@ def write_case(case, directory):
 #   ("c_col", first, last), ("c_row", first, last)   samples of the CU's reference lines, mirrored
 #   ("t_col_512",)                                    the template column as if nothing were available
 #   ("block", name)                                   one reconstructed template block, mirrored
+#   ("coef", bank, phase, tap, bit)                   one coefficient bit inverted in bank A (0) or B (1)
+
+def banked_beats(cu, lines, blocks, tables):
+    """Output beats with a table of its own for each predictor bank. Bank A predicts the template
+    for candidates 0, 2, 4 and 6 and the CU with the best candidate, bank B the template for the odd
+    candidates and the CU with the second best."""
+    t_row, t_col, c_row, c_col = lines
+    modes = cu.candidates
+    cost_list = [0] * cu.ncand
+    if blocks:
+        for k, mode in enumerate(modes):
+            prediction = model.predict_block((t_row, t_col), mode, cu.w + 4, cu.h + 4, tables[k % 2])
+            cost_list[k] = model.candidate_cost(prediction, blocks)
+    chosen = model.select(cost_list)
+    p1 = model.predict_block((c_row, c_col), modes[chosen.b1], cu.w, cu.h, tables[0])
+    if not chosen.blend:
+        return model.pack_beats(p1)
+    p2 = model.predict_block((c_row, c_col), modes[chosen.b2], cu.w, cu.h, tables[1])
+    return model.pack_beats(model.blend(p1, p2, chosen.w1, chosen.w2))
+
 
 def disturbed(result, part):
     t_row, t_col, c_row, c_col = (list(line) for line in result.lines)
@@ -436,6 +476,15 @@ def disturbed(result, part):
         line[part[2]] |= 2
     elif kind == "t_col_512":
         t_col[1:] = [512] * (len(t_col) - 1)
+    elif kind == "coef":
+        bank, phase, tap, bit = part[1:]
+        tables = [result.table, result.table]
+        require(banked_beats(result.cu, result.lines, blocks, tables) == result.beats,
+                f"banked prediction differs from the model for {result.cu.describe()}")
+        taps = list(result.table[phase])
+        taps[tap] ^= 1 << bit
+        tables[bank] = tuple(tuple(taps) if p == phase else result.table[p] for p in range(32))
+        return banked_beats(result.cu, result.lines, blocks, tables) != result.beats
     elif kind == "block":
         names = [block[0] for block in blocks]
         require(part[1] in names, f"{part} is not a used template block ({names})")
@@ -455,6 +504,9 @@ def check_focus(stats):
     results = stats["results"]
     focus = stats["focus"]
     require(len(focus) == len(results), f"{name}: {len(focus)} focus entries for {len(results)} CUs")
+    for index, (result, slot) in enumerate(zip(results, stats.get("slots", []))):
+        require(slot is None or slot == index % 2,
+                f"{name}: CU {index} ({result.cu.describe()}) takes job slot {index % 2}, not {slot}")
     slots = {}
     for index, (result, parts) in enumerate(zip(results, focus)):
         for part in parts:
@@ -489,7 +541,8 @@ def shapes():
                                "among eight candidates, pairs of fixed modes, and random CUs. Large CUs "
                                "painted along modes 2, 3, 65 and 66 read the far ends of their reference "
                                "lines, and tall or wide CUs along modes 32, 33, 35 and 36 the deep "
-                               "projections of their side lines, in both job slots.")
+                               "projections of their side lines, in both job slots. Two 32x32 CUs "
+                               "in job slot 0 read sample 65 of their column along mode 2.")
     rng = case.rng
     picture = case.picture(2, 2)
     slanted = case.ctu(picture, 1, 0)
@@ -535,6 +588,21 @@ def shapes():
             (72, 64, 32, 16, [32, 33, 31, 34, 18, 50, 2, 66], [("c_row", 20, 30), ("bit1", "c_row", 27)])):
         case.cu(slanted, x0, y0, w, h, modes=modes, paint_mode=modes[0], focus=parts, search="paint",
                 right_units=15, below_units=15)
+
+    # Sample 65 of the CU column, which only mode 2 on a 32x32 CU reads, in job slot 0 and available.
+    # The column below the template is random and far from sample 65, so that a group of the column
+    # written with samples of any other block shows.
+    extra = case.ctu(case.picture(2, 2), 1, 1)
+    if case.next_slot() != 0:
+        case.cu(extra, 100, 100, 8, 8)
+    far_ends = ((16, 48), (64, 8))
+    for x0, y0 in far_ends:
+        if case.next_slot() != 0:
+            case.cu(extra, 104, 112, 16, 16)
+        case.cu(extra, x0, y0, 32, 32, modes=across, paint_mode=2, focus=[("c_col", 65, 65)], slot=0,
+                right_units=15, below_units=15)
+    for x0, y0 in far_ends:
+        extra.picture.scatter_column(128 + x0 - 1, 128 + y0 + 40, 128 + y0 + 72, 128 + y0 + 64)
     return case
 
 
@@ -628,6 +696,9 @@ def ctu_case():
     return case
 
 
+INVERSE_FG = tuple(tuple(63 - tap for tap in taps) for taps in model.FG)
+
+
 def random_table(rng, normalized=True, near_fg=False):
     table = []
     for phase in range(32):
@@ -648,8 +719,9 @@ def random_table(rng, normalized=True, near_fg=False):
 
 
 def filter_case():
-    case = Case("filter", 105, "Filter-table loads between CUs (random, clipping, zero and fG tables), "
-                               "illegal descriptors and unknown packets.")
+    case = Case("filter", 105, "Filter-table loads between CUs (random, clipping, zero and fG tables, "
+                               "and fG with every bit inverted, whose every coefficient bit shows in "
+                               "both banks), illegal descriptors and unknown packets.")
     case.noisy_bits = True
     rng = case.rng
     picture = case.picture(2, 2)
@@ -688,6 +760,22 @@ def filter_case():
     case.table(two, model.FG)
     case.cu(two, 0, 96, 8, 8, ncand=7)
     case.cu(two, 72, 0, 4, 8, ncand=5)
+
+    # A table that differs from fG in every bit, so that a coefficient bit stuck at its fG value
+    # shows. The taps of a phase add up to 188, and the area is painted at about 120 to keep the
+    # predictions below the upper clip. Each CU shows bit 3 of c[29][2] in both banks, and the two
+    # CUs along angles of 1 and -1 take every phase through both banks.
+    three = case.ctu(case.picture(2, 2), 1, 1)
+    case.table(three, INVERSE_FG)
+    for x0, y0, w, h in ((32, 32, 16, 16), (80, 16, 8, 8), (16, 88, 16, 8)):
+        case.cu(three, x0, y0, w, h, ncand=8, paint_mode=case.rng.randrange(2, 67), paint_base=120,
+                table=INVERSE_FG, focus=[("coef", 0, 29, 2, 3), ("coef", 1, 29, 2, 3)], search="modes",
+                right_units=15, below_units=15)
+    four = case.ctu(case.picture(2, 2), 1, 1)
+    case.cu(four, 96, 64, 16, 32, modes=[51, 49], paint_mode=51, paint_base=120, right_units=15,
+            below_units=15)
+    case.cu(four, 8, 8, 32, 16, modes=[19, 17], paint_mode=17, paint_base=120, right_units=15,
+            below_units=15)
     return case
 
 
@@ -796,6 +884,14 @@ def check_contents(stats):
         require(any(len(set(r.cu.candidates)) < r.cu.ncand for r in results), "cands: no duplicates")
     if name == "filter":
         require(stats["dropped"] == 12, f"filter: {stats['dropped']} dropped descriptors")
+        inverted = [r for r in results if r.table == INVERSE_FG]
+        for bank in (0, 1):
+            for phase in range(32):
+                for tap in range(4):
+                    for bit in range(6):
+                        part = ("coef", bank, phase, tap, bit)
+                        require(any(disturbed(r, part) for r in inverted),
+                                f"filter: no CU with the inverted table shows {part}")
     if name == "workload":
         require(len(results) >= 12 and all(r.cu.ncand == 8 and r.cu.w == 16 == r.cu.h for r in results),
                 "workload: not twelve 16x16 CUs of eight candidates")

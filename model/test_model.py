@@ -332,6 +332,30 @@ def test_focus_check_catches_a_hidden_part():
         raise AssertionError(f"check_focus passed {focus}")
 
 
+def test_coefficient_part_follows_its_bank():
+    import gen_cases
+    cu = model.Cu.make(32, 32, 4, 4, [65])
+    env = model.CtuEnv.from_function(lambda x, y: 100 + (x * 5 + y * 11) % 40)
+    result = model.predict_cu(cu, env, gen_cases.INVERSE_FG)
+    assert gen_cases.disturbed(result, ("coef", 0, 29, 2, 3))
+    assert not gen_cases.disturbed(result, ("coef", 1, 29, 2, 3))
+    assert not gen_cases.disturbed(result, ("coef", 0, 28, 2, 3))
+
+
+def test_focus_check_holds_a_cu_to_its_slot():
+    import gen_cases
+    cu = model.Cu.make(32, 32, 8, 8, [50, 18])
+    result = model.predict_cu(cu, model.CtuEnv.from_function(lambda x, y: 600 + (x * 7 + y * 13) % 50))
+    stats = {"name": "probe", "results": [result, result], "focus": [(), ()], "slots": [0, 1]}
+    gen_cases.check_focus(stats)
+    stats["slots"] = [None, 0]
+    try:
+        gen_cases.check_focus(stats)
+    except SystemExit:
+        return
+    raise AssertionError("check_focus passed a CU in the wrong slot")
+
+
 def test_committed_cases_match_the_model():
     names = sorted(name[:-len(".meta.hex")] for name in os.listdir(CASES) if name.endswith(".meta.hex"))
     expect_equal("cases", len(names), 12)

@@ -82,3 +82,12 @@ cu16_cycles            104      104      104
 mutants, all modules   23/30    28/30    28/30
 mutants, control       20/20    19/20    19/20
 =====================  =======  =======  =======
+
+The survivors of that draw were then answered with case content only: a
+filter-table load of fG with every bit inverted, with CUs that carry every
+coefficient bit of both banks to the output (the generator checks all 1,536),
+answers mutant 30, and two 32x32 CUs in job slot 0 whose best mode reads the
+far end of the column line answer mutant 91. Mutant 1 stays: an instrumented
+copy compared the reloaded value with the held one at all 470 places where the
+mutant reloads, over the twelve runs, and none differed. With the new cases:
+29 of 30 over all modules, 20 of 20 in control logic, coverage unchanged.
