@@ -9,7 +9,7 @@ export TERM ?= xterm
 
 .PHONY: ci model cases bench function early check-floorplan signoff
 
-ci: model function place early check-floorplan
+ci: model function ci-flow
 
 # MODEL AND CASES
 model:

@@ -1,8 +1,8 @@
-# Plants one fault in a copy of the placed design for check_floorplan.tcl to find:
+# Plants one fault in a copy of the placed design (TIMD_PLACED) for check_floorplan.tcl to find:
 # TIMD_FAULT=macro turns the first fakeram_256x128 to R180, TIMD_FAULT=notch moves the
 # first standard cell into the notch.
 source flow/setup.tcl
-load_stage detail_place
+read_db [env_or_default TIMD_PLACED $build_dir/detail_place.odb]
 set block [ord::get_db_block]
 set fault [env_or_default TIMD_FAULT macro]
 

@@ -79,48 +79,6 @@ proc tree_of {inst} {
     return [list $sinks $repeaters]
 }
 
-proc pin_location {pin} {
-    if {[$pin getObjectType] eq "dbBTerm"} {
-        set box [$pin getBBox]
-    } else {
-        set box [[$pin getInst] getBBox]
-    }
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Splits sinks into count groups by halving along the wider spread, so that no group
-# holds more than ceil(sinks / count) and each group is compact.
-proc split_sinks {sinks count} {
-    if {$count == 1} {
-        return [list $sinks]
-    }
-    set points {}
-    foreach sink $sinks {
-        lassign [pin_location [lindex $sink 0]] x y
-        lappend points [list $sink $x $y]
-    }
-    set xs [lmap point $points {lindex $point 1}]
-    set ys [lmap point $points {lindex $point 2}]
-    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
-    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
-    set first_count [expr {$count / 2}]
-    set first_size [expr {int(ceil([llength $sinks] * double($first_count) / $count))}]
-    return [concat \
-        [split_sinks [lrange $sorted 0 [expr {$first_size - 1}]] $first_count] \
-        [split_sinks [lrange $sorted $first_size end] [expr {$count - $first_count}]]]
-}
-
-proc centroid {pins} {
-    set sum_x 0
-    set sum_y 0
-    foreach pin $pins {
-        lassign [pin_location $pin] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
-}
-
 proc pin_slack {inst} {
     set pin [sta::find_pin "[$inst getName]/[[[output_iterm $inst] getMTerm] getName]"]
     return [get_property $pin slack_max]
@@ -132,12 +90,6 @@ proc unique_name {kind base} {
         incr serial
     }
     return ${base}_clone$serial
-}
-
-proc place_at {inst pins} {
-    lassign [centroid $pins] x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
 }
 
 # Fanout and slack of every register before cloning.

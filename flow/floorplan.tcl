@@ -11,7 +11,7 @@ read_constraints $func_sdc
 set site_width 0.054
 set row_height 0.27
 set margin 1.08
-set box_width [expr {[env_or_default TIMD_BOX_WIDTH 240] + 0.0}]
+set box_width [expr {$::env(TIMD_BOX_WIDTH) + 0.0}]
 set width [expr {round($box_width / $site_width) * $site_width}]
 set height [expr {round($box_width / 1.4 / $row_height) * $row_height}]
 set notch_x [expr {$width - round(0.4 * $width / $site_width) * $site_width}]

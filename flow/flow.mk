@@ -1,5 +1,5 @@
 FLOW_BUILD := build/flow
-FLOW_THREADS := 4
+FLOW_THREADS ?= 8
 ORFS_WORK := $(abspath $(FLOW_BUILD)/orfs)
 ORFS_NETLIST := $(ORFS_WORK)/results/asap7/timd/base/1_2_yosys.v
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
@@ -10,6 +10,13 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
 	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(SYNTH_DONT_USE)"
+# OUTLINE
+# Width of the 1.4:1 box in um. The netlist has 18,943 um2 of cells and the ten macros
+# take 8,427 um2, so at 52% over the L the L is 52,635 um2. The notch takes a fifth of
+# the box, which is then 65,794 um2, or 303.5 x 216.8 um. The west part is 182 um wide,
+# over the 133 um that the macro row and its channels need.
+export TIMD_BOX_WIDTH ?= 303.5
+
 OPENROAD_RUN = TIMD_BUILD=$(FLOW_BUILD) openroad -no_init -exit -threads $(FLOW_THREADS)
 
 # CONTENT STAMPS
@@ -26,7 +33,7 @@ define run_stage
 	@$(OPENROAD_RUN) flow/$(1).tcl > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -40 $(FLOW_BUILD)/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan pdn scan global-place place check-floorplan check-floorplan-fault early flow-stamps
+.PHONY: synth floorplan pdn scan global-place place check-floorplan check-floorplan-fault early ci-flow flow-stamps
 flow-stamps:
 
 $(FLOW_BUILD)/synth.hash: flow-stamps
@@ -83,13 +90,17 @@ global-place: $(FLOW_BUILD)/global_place.odb
 place: $(FLOW_BUILD)/detail_place.odb
 
 # CHECKS
-check-floorplan: $(FLOW_BUILD)/detail_place.odb $(FLOW_BUILD)/floorplan.odb
-	$(OPENROAD_RUN) flow/check_floorplan.tcl
+# PLACED names the database that the checks read: the detailed placement by default,
+# and the stitched one in CI, which stops there to stay within its time.
+PLACED ?= $(FLOW_BUILD)/detail_place.odb
+
+check-floorplan: $(PLACED) $(FLOW_BUILD)/floorplan.odb
+	TIMD_PLACED=$(PLACED) $(OPENROAD_RUN) flow/check_floorplan.tcl
 
 # Each planted fault must make the check fail.
-check-floorplan-fault: $(FLOW_BUILD)/detail_place.odb $(FLOW_BUILD)/floorplan.odb
+check-floorplan-fault: $(PLACED) $(FLOW_BUILD)/floorplan.odb
 	@for fault in macro notch; do \
-		TIMD_FAULT=$$fault $(OPENROAD_RUN) flow/check_floorplan_fault.tcl > $(FLOW_BUILD)/fault_$$fault.log 2>&1 || exit 1; \
+		TIMD_PLACED=$(PLACED) TIMD_FAULT=$$fault $(OPENROAD_RUN) flow/check_floorplan_fault.tcl > $(FLOW_BUILD)/fault_$$fault.log 2>&1 || exit 1; \
 		if TIMD_PLACED=$(FLOW_BUILD)/faults/$$fault.odb $(OPENROAD_RUN) flow/check_floorplan.tcl > $(FLOW_BUILD)/check_$$fault.log 2>&1; then \
 			echo "check_floorplan passed a design with a $$fault fault"; exit 1; \
 		fi; \
@@ -97,5 +108,8 @@ check-floorplan-fault: $(FLOW_BUILD)/detail_place.odb $(FLOW_BUILD)/floorplan.od
 		echo "check_floorplan failed on the $$fault fault, as it must"; \
 	done
 
-early: $(FLOW_BUILD)/detail_place.odb
-	signoff run signoff/timd.toml --early $(FLOW_BUILD)/detail_place.odb
+early: $(PLACED)
+	signoff run signoff/timd.toml --early $(PLACED) -j $(FLOW_THREADS)
+
+ci-flow:
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-fault early PLACED=$(FLOW_BUILD)/scan_stitch.odb

@@ -4,12 +4,15 @@ read_constraints $func_sdc
 setup_parasitics
 
 # PLACEMENT
-# A first pass without pins gives the pins their places along their edges, and the
-# second pass places the cells against them.
-set density [env_or_default TIMD_PLACE_DENSITY 0.60]
-global_placement -skip_io -density $density
+# A first, coarse pass without pins gives the pins their places along their edges, and
+# the second pass places the cells against them. After the scan swap the cells fill 55%
+# of the free core, and a density of 0.60 left the placer too little room to converge.
+set density [env_or_default TIMD_PLACE_DENSITY 0.70]
+global_placement -skip_io -density $density -overflow 0.3
 place_pins_by_edge
-global_placement -timing_driven -density $density
+# Timing-driven mode rebuffers every driver at each reweighting, which took over 25
+# minutes a pass at 170,000 cells, so timing is left to the repair after cloning.
+global_placement -density $density
 
 # CHECKS
 check_constrained

@@ -8,7 +8,9 @@ estimate_parasitics -placement
 # Both corners are loaded, so setup repair answers to the slow one.
 repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+# Repair is bounded: at 170,000 cells and 7,500 failing endpoints an unbounded run had
+# not finished its first tenth of the endpoints after 14 minutes.
+repair_timing -setup -repair_tns 10 -max_iterations 1500
 estimate_parasitics -placement
 
 # CHECKS

@@ -82,6 +82,50 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $report
 
+# SCAN ENABLE TREE
+# scan_en reaches every scan flop and clock gate, 27,000 pins. The resizer's own buffering
+# of that net had not ended after 25 minutes, so the tree is built here: the loads are
+# split by location into groups of 22, each behind a buffer at its centre, level by level
+# up to the port.
+set db [ord::get_db]
+set enable_net [[$block findBTerm scan_en] getNet]
+set enable_buffer [$db findMaster BUFx4f_ASAP7_75t_R]
+set loads {}
+foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+    }
+}
+set levels 0
+set buffers 0
+while {[llength $loads] > 22} {
+    set drivers {}
+    foreach group [split_sinks $loads [expr {int(ceil([llength $loads] / 22.0))}]] {
+        set buffer [odb::dbInst_create $block $enable_buffer scan_en_buffer_$buffers]
+        set net [odb::dbNet_create $block scan_en_net_$buffers]
+        foreach pin $group {
+            $pin disconnect
+            $pin connect $net
+        }
+        [$buffer findITerm Y] connect $net
+        [$buffer findITerm A] connect $enable_net
+        place_at $buffer $group
+        lappend drivers [$buffer findITerm A]
+        incr buffers
+    }
+    set loads $drivers
+    incr levels
+}
+connect_supplies
+puts "scan enable: $buffers buffers in $levels levels"
+
+# LEGALIZATION
+# Global placement stops short of its overflow target and leaves some cells, clones and
+# enable buffers over the notch, so the stitched design is legalized for the checks that
+# read it.
+detailed_placement
+check_placement
+
 # CHECKS
 set lengths [lmap members $ordered {llength $members}]
 set shortest [tcl::mathfunc::min {*}$lengths]

@@ -1,0 +1,13 @@
+run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
+gp_density60,lanes8_noabc,global_place (stopped),,,,0.26,,,"density 0.60, timing-driven; HPWL grew to 2.3e7 um and overflow stalled at 0.25 after 1,160 iterations"
+gp_timing_driven,lanes8_noabc,global_place (stopped),,,,0.63,,,"density 0.70, timing-driven; first reweighting rebuffered 45,000 of 150,741 drivers in 15 min"
+gp_plain,lanes8_noabc,global_place,-2513.9,-6425875.0,-1.8,0.195,,,"density 0.70, 4 min; diverged at 0.15 and reverted to 0.195; slack before any repair (reset fanout unbuffered)"
+repair_scan_en_flat,lanes8_noabc,place_repair (stopped),,,,0.195,,,"repair_design on the 26,823-pin scan_en net ran 25 min without finishing; scan enable tree added to scan_stitch"
+repair_unbounded,lanes8_noabc,place_repair (stopped),-604.3,-1971619.5,,0.195,,,"after repair_design; repair_timing over 748 endpoints ran 14 min without one report line; bounded to 1500 iterations"
+place_lanes8_v1,lanes8_noabc,detail_place,-136.3,-215918.1,-1.2,0.195,,24207,"bounded repair -604.3 to -131.6, legalized -136.3; SLVT 1.2%; check-floorplan clean, both faults caught, early PARTIAL with 5 passed"
+unbuffered_repair,lanes8_noabc,place_repair (side),-198.7,-420884.0,,0.195,,,"synthesis buffers removed after placement, then the same repair: -868.5 after repair_design, -198.7 after repair_timing; rejected"
+gp_lanes8_v2,lanes8_reduced,global_place,-2304.7,-5638072.0,-1.4,0.209,,,"second synthesis (139,076 cells), box 303.5 um; diverged at 0.21 and reverted to 0.209; slack before any repair"
+place_lanes8_v2,lanes8_reduced,detail_place,-105.0,-22882.1,-2.5,0.209,,21647,"repair_design -596.7 (2,502 failing), bounded repair -64.3 (671 failing), legalized -105.0; SLVT 1.5%; check-floorplan clean, both faults caught, early PARTIAL with 5 passed"
+clone_replaced,lanes8_reduced,place_repair (side),-142.3,-69532.5,,,,,"clones unplaced and placed again by an incremental global placement before stitching: -628.8 after repair_design, -142.3 after the same repair (main -64.3); rejected"
+place_lanes8_v3,lanes8_reduced,detail_place,-23.6,-1206.8,-2.5,0.209,,21655,"v2 with a second bounded repair on the legal places and an incremental legalization: -105.9 to -24.3, -23.6 after legalizing (max move 1.1 um); SLVT 2.5%; check-floorplan clean, both faults caught"
+ci_flow_unlegalized,lanes8_reduced,scan_stitch,-1746.3,-1455948.0,-0.9,0.209,,21145,"make ci-flow: check-floorplan failed, 26 cells, clones and scan enable buffers of the global placement over the notch; scan_stitch now legalizes"
