@@ -5,8 +5,8 @@ The whole design at ``LANES = 8`` was taken through floorplan, power grid,
 scan swap, global placement, cloning, scan stitching, repair and detailed
 placement (``make place``) on two netlists: the first synthesis (165,938
 cells) and the synthesis after the area reduction (139,076 cells). The last
-run places 141,868 cells and the ten macros in the L, and its worst setup
-slack at the slow corner is -23.6 ps with ideal clocks.
+run places 141,880 cells and the ten macros in the L, and its worst setup
+slack at the slow corner is -23.1 ps with ideal clocks.
 
 Outline
 -------
@@ -34,7 +34,7 @@ The floorplan check reports, for the last run::
 
    ok   box 303.48 x 216.81 um, notch from (182.088, 108.270)
    ok   starting utilization 52.0% over the L (18942 um2 cells, 8427 um2 macros, L 52622 um2)
-   ok   placed utilization 57.2% over the L (21655 um2 cells)
+   ok   placed utilization 57.2% over the L (21657 um2 cells)
    ok   notch holds no row, cell, pin or strap
    ok   7 macro columns checked for orientation and channels
    ok   435 pins on their edges
@@ -52,7 +52,8 @@ first netlist, after ``repair_design``    -604.3     -1,971,620  7,484
 first netlist, placed                     -136.3     -215,918    3,669     1.2%
 second netlist, after ``repair_design``   -596.7     -446,746    2,502
 second netlist, placed                    -105.0     -22,882     671       1.5%
-second netlist, repaired on legal places  **-23.6**  -1,207      148       2.5%
+second netlist, repaired on legal places  -23.6      -1,207      148       2.5%
+second netlist, stitch legalized          **-23.1**  -802        148       2.4%
 ========================================  =========  ==========  ========  =====
 
 The failing count is the repair's own, at its end. runs.csv has every run,
@@ -116,7 +117,9 @@ database, failed on them::
    MISS scan_en_buffer_1234 lies in the notch
 
 The stitch stage now legalizes its result (0.3 um average move, 17.9 um at
-most), and ``make ci-flow`` then passes.
+most), and ``make ci-flow`` then passes. With a legal start, the first
+legalization in the detailed placement stage no longer costs slack (-77.1 ps
+before and after), and the last run ends at -23.1 ps.
 
 Attempts that did not help
 --------------------------
@@ -142,13 +145,15 @@ worst six.
 Checks
 ------
 
-- ``make check-floorplan``: clean on both netlists.
+- ``make check-floorplan``: clean on every placed run.
 - ``make check-floorplan-fault``: the check fails on a macro turned to R180
-  and on a cell moved into the notch, on both netlists.
-- ``make early`` on the first netlist's placement: SIGNOFF PARTIAL, five
-  checks passed (lock, placement, exceptions, constrained, sdc), none failed.
-  The same on the stitched database of the first netlist and on the second
-  netlist's first placement.
+  and on a cell moved into the notch, on every placed run.
+- ``make early``: SIGNOFF PARTIAL, five checks passed (lock, placement,
+  exceptions, constrained, sdc) and none failed, on the placements of both
+  netlists.
+- ``make ci-flow`` (the same three checks on build/flow/scan_stitch.odb): it
+  failed on the unlegalized stitched design, as told above, and passes since
+  the stitch stage legalizes (3 min 45 s for the checks).
 
 Not checked
 -----------

@@ -11,3 +11,4 @@ place_lanes8_v2,lanes8_reduced,detail_place,-105.0,-22882.1,-2.5,0.209,,21647,"r
 clone_replaced,lanes8_reduced,place_repair (side),-142.3,-69532.5,,,,,"clones unplaced and placed again by an incremental global placement before stitching: -628.8 after repair_design, -142.3 after the same repair (main -64.3); rejected"
 place_lanes8_v3,lanes8_reduced,detail_place,-23.6,-1206.8,-2.5,0.209,,21655,"v2 with a second bounded repair on the legal places and an incremental legalization: -105.9 to -24.3, -23.6 after legalizing (max move 1.1 um); SLVT 2.5%; check-floorplan clean, both faults caught"
 ci_flow_unlegalized,lanes8_reduced,scan_stitch,-1746.3,-1455948.0,-0.9,0.209,,21145,"make ci-flow: check-floorplan failed, 26 cells, clones and scan enable buffers of the global placement over the notch; scan_stitch now legalizes"
+place_lanes8_v4,lanes8_reduced,detail_place,-23.1,-802.4,-2.5,0.209,,21657,"stitched design legalized before repair: repair_design -601.1 (2,536 failing), bounded repair -77.1, first legalization no loss, repair on legal places -24.6, placed -23.1; SLVT 2.4%; make ci-flow passes"

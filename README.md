@@ -21,7 +21,7 @@ views and the full sign-off run are still to come, so no SIGNOFF PASS exists yet
 | Size | about 50,000 cells | 139,076 cells, 18,943 um2 (off plan) | second synthesis, runs/synth_lanes8.rst |
 | Coverage | 90% lines and branches | 99.1% lines, 98.8% branches | `signoff run --only coverage`, runs/function.rst |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff run --only mutants`, runs/function.rst |
-| Placed setup slack, func, SS, 5% OCV, 30 ps | no worse than -50 ps | -23.6 ps (TNS -1,207 ps) | run place_lanes8_v3, runs/placed.rst |
+| Placed setup slack, func, SS, 5% OCV, 30 ps | no worse than -50 ps | -23.1 ps (TNS -802 ps), ideal clocks | run place_lanes8_v4, runs/placed.rst |
 | Constraints before routing | `signoff run --early` passes | SIGNOFF PARTIAL, 5 checks pass | `make early`, runs/placed.rst |
 
 What is closed: the bench, coverage and mutants; the latency and throughput targets at eight lanes; placed timing
