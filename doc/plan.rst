@@ -236,7 +236,11 @@ west part             144 um wide
 south wing            96 x 85.7 um
 ====================  =================================
 
-The outline is fixed at RTL freeze from the measured cell area.
+The outline is fixed at RTL freeze from the measured cell area. The synthesis
+at eight lanes measures 18,943 um2 of cells, far above the estimate, so the
+flow now sizes the box from that figure: 303.5 x 216.8 um, notch from
+(182.1, 108.3), L area 52,622 um2, 52.0% starting utilization, and a west
+part of 182 um (runs/placed.rst).
 
 The macros stand in one row of 84 um columns, flush with the north edge of the
 west part. From the west edge: bank 0's 256x128 (MY), a channel, bank 1's (R0),
