@@ -1,0 +1,37 @@
+Own checks on the placed design
+===============================
+
+``make own-checks CHECKS_DB=build/flow/detail_place.odb`` was run on the
+placed database of run place_lanes8_v4 (commit d904afc). It is not the final
+layout: there is no clock tree or routing yet, so these figures are early.
+
+::
+
+   SCAN SHIFT PASS: 16 chains, 25751 flops, each pattern after exactly its chain length
+   RESET X PASS: 2 runs
+   25753 registers, most loads 24, 1323 above 20
+   REGISTER LOADS PASS: no register above 24 loads (457 cloned registers reported)
+   SLVT SHARE PASS: 2.41% of standard cells are SLVT, limit 25%
+   UTILIZATION PASS: 57.51% of the L, limit 65%
+
+The reset check ran in Icarus on the RTL (with the local SRAM and clock-gate
+models) and on the synthesized netlist. The utilization limit of 65% is the
+project's own figure for the final layout, the starting 52% plus room for the
+clock tree and repair buffers.
+
+``make own-checks-faults`` on the same database: each script failed on its
+planted fault::
+
+   scan_bypass: failed as it must: SCAN SHIFT FAIL: 1 of 16 chains miss
+   reset_x: failed as it must: MISS netlist: pred_valid unknown in 504 of 504 cycles from cycle 1
+   register_loads: failed as it must: REGISTER LOADS FAIL: 1 registers above 24 loads, 0 unknown names
+   slvt_share: failed as it must: SLVT SHARE FAIL: 41.44% of standard cells are SLVT, above 25%
+   utilization_notch: failed as it must: FAIL expected one hard blockage at the die's northeast corner, found 0
+   utilization_limit: failed as it must: UTILIZATION FAIL: 57.51% of the L, above 40%
+
+The garbled chain and cloning reports also fail as unparsed lines.
+
+The cloning report shows registers whose slack fell after cloning, for example
+``u_seq/step_cu`` (-619.5 to -1022.6 ps) and ``u_seq/tpl_slot`` (148.6 to
+-1304.2 ps), measured right after cloning and before repair. The placed design
+after repair has a worst slack of -23.1 ps.

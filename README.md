@@ -36,7 +36,7 @@ within 5% of the period; the constraints' early check; the floorplan and scan ch
 
     make ci
 
-It runs the model's self-checks, `signoff run signoff/timd.toml --only lock,design,bench,coverage,mutants`,
+On a clean clone with an empty HOME it took 22 minutes (commit d904afc). It runs the model's self-checks, `signoff run signoff/timd.toml --only lock,design,bench,coverage,mutants`,
 synthesis and the physical flow through scan stitching, the floorplan check, and `signoff run --early` on the
 placed database. `.ci/run` installs what it needs and calls it.
 
