@@ -77,3 +77,16 @@ max = 0
 figure = "cu16_cycles_over"
 value = "bench_cu16_cycles - 832 / bench_lanes"
 max = 0.99
+
+# Frozen outline, sized for 52% starting utilization over the L
+[[goal]]
+figure = "die_area_um2"
+max = 65800
+
+[[goal]]
+figure = "die_width_um"
+max = 303.5
+
+[[goal]]
+figure = "die_height_um"
+max = 216.85
