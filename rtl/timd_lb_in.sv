@@ -92,21 +92,29 @@ module timd_lb_in (
 
   // READY
   // The first word of a load waits for the next CTU start and the last fetch of the current CTU.
-  logic [1:0] count_after;
-  logic       first_after;
-  logic       first_ok;
+  // The next ready is worked out from registered state for both outcomes of this cycle's
+  // transfer, and lb_valid only selects between the two, so that the port reaches ready_q
+  // through one mux. With a transfer, a last word moves the CTU count on by one and makes the
+  // next word a first one; without, count and first flag stay.
+  function automatic logic first_ok(input logic [1:0] count);
+    return (ctu_count != count) && !held_ctus[count] && !(fetch_busy && fetch_tag == count);
+  endfunction
 
-  assign count_after = port_count + 2'(fire && lb_last);
-  assign first_after = fire ? lb_last : expect_first;
-  assign first_ok = (ctu_count != count_after)
-                 && !held_ctus[count_after]
-                 && !(fetch_busy && fetch_tag == count_after);
+  logic [1:0] count_idle;                       // count_next without a transfer
+  logic [1:0] count_fire;                       // count_next with one
+  logic       ready_idle;
+  logic       ready_fire;
+
+  assign count_idle = fifo_count - 2'(pop);
+  assign count_fire = fifo_count + 2'd1 - 2'(pop);
+  assign ready_idle = (count_idle != 2'd2) && (!expect_first || first_ok(port_count));
+  assign ready_fire = (count_fire != 2'd2) && (!lb_last || first_ok(port_count + 2'd1));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= (count_next != 2'd2) && (!first_after || first_ok);
+      ready_q <= fire ? ready_fire : ready_idle;
     end
   end
 
