@@ -17,8 +17,10 @@ ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # over the 133 um that the macro row and its channels need.
 export TIMD_BOX_WIDTH ?= 303.5
 
-# Empty runs the detailed router to its own limit, a number stops it after that iteration.
+# Empty runs the detailed router to the end of its schedule, a number stops it after that
+# iteration. TIMD_ROUTE_CLIP is the router's clip size in gcells while violations are many.
 export TIMD_ROUTE_END_ITER ?=
+export TIMD_ROUTE_CLIP ?=
 
 OPENROAD_RUN = TIMD_BUILD=$(FLOW_BUILD) openroad -no_init -exit -threads $(FLOW_THREADS)
 
@@ -58,11 +60,11 @@ $(FLOW_BUILD)/place_repair.hash: $(FLOW_BUILD)/scan_stitch.hash flow-stamps
 $(FLOW_BUILD)/detail_place.hash: $(FLOW_BUILD)/place_repair.hash flow-stamps
 	$(call stamp,$< flow/detail_place.tcl)
 $(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/detail_place.hash flow-stamps
-	$(call stamp,$< flow/cts.tcl)
+	$(call stamp,$< flow/cts.tcl flow/clone_names.tcl flow/scan_reorder.tcl)
 $(FLOW_BUILD)/global_route.hash: $(FLOW_BUILD)/cts.hash flow-stamps
 	$(call stamp,$< flow/global_route.tcl)
 $(FLOW_BUILD)/detail_route.hash: $(FLOW_BUILD)/global_route.hash flow-stamps
-	$(call stamp,$< flow/detail_route.tcl,$(TIMD_ROUTE_END_ITER))
+	$(call stamp,$< flow/detail_route.tcl,$(TIMD_ROUTE_END_ITER) $(TIMD_ROUTE_CLIP))
 $(FLOW_BUILD)/fill.hash: $(FLOW_BUILD)/detail_route.hash flow-stamps
 	$(call stamp,$< flow/fill.tcl)
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/fill.hash flow-stamps
