@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/route_steps.tcl
 load_stage fill
 set ::clock_tree_built 1
 read_constraints $func_sdc
@@ -130,12 +131,8 @@ proc unrouted_nets {block} {
 }
 set unrouted [unrouted_nets $block]
 puts "ECO: [llength $unrouted] nets without wires"
-set end_iteration [env_or_default TIMD_ROUTE_END_ITER ""]
-set iteration_limit [expr {$end_iteration eq "" ? {} : [list -droute_end_iter $end_iteration]}]
 if {[llength $unrouted] > 0} {
-    detailed_route {*}$iteration_limit \
-        -output_drc $build_dir/reports/eco_route_drc.rpt \
-        -verbose 1
+    route_in_steps $build_dir/reports/eco_route_drc.rpt 1
     set unrouted [unrouted_nets $block]
     if {[llength $unrouted] > 0} {
         error "[llength $unrouted] nets have no wires after the ECO route: [lrange $unrouted 0 9]"

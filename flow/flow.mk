@@ -64,11 +64,11 @@ $(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/detail_place.hash flow-stamps
 $(FLOW_BUILD)/global_route.hash: $(FLOW_BUILD)/cts.hash flow-stamps
 	$(call stamp,$< flow/global_route.tcl)
 $(FLOW_BUILD)/detail_route.hash: $(FLOW_BUILD)/global_route.hash flow-stamps
-	$(call stamp,$< flow/detail_route.tcl,$(TIMD_ROUTE_END_ITER) $(TIMD_ROUTE_CLIP))
+	$(call stamp,$< flow/detail_route.tcl flow/route_steps.tcl,$(TIMD_ROUTE_END_ITER) $(TIMD_ROUTE_CLIP))
 $(FLOW_BUILD)/fill.hash: $(FLOW_BUILD)/detail_route.hash flow-stamps
 	$(call stamp,$< flow/fill.tcl)
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/fill.hash flow-stamps
-	$(call stamp,$< flow/eco.tcl,$(TIMD_ROUTE_END_ITER))
+	$(call stamp,$< flow/eco.tcl flow/route_steps.tcl,$(TIMD_ROUTE_END_ITER) $(TIMD_ROUTE_CLIP))
 
 # SYNTHESIS
 # ORFS keeps its own results, so they are cleared whenever the inputs change.
