@@ -14,11 +14,9 @@ detailed_placement
 
 # GLOBAL ROUTE
 # A quarter of each layer's tracks is held back for the detailed router's detours and
-# pin access. M2 takes the standard cells' pins and keeps half: with a third held back, the
-# global router planned twice the M2 length that the detailed router kept, and M2 held most
-# of the first iteration's violations.
+# pin access. M2 takes the standard cells' pins, so it keeps a third.
 set_global_routing_layer_adjustment M2-$max_signal_layer 0.25
-set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M2 0.33
 global_route -congestion_iterations 100 \
     -congestion_report_file $build_dir/reports/congestion.rpt \
     -verbose
