@@ -38,7 +38,7 @@ define run_stage
 	@$(OPENROAD_RUN) flow/$(1).tcl > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -40 $(FLOW_BUILD)/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan pdn scan global-place place cts global-route route final check-floorplan check-floorplan-fault early ci-flow flow-stamps
+.PHONY: synth floorplan pdn scan global-place place cts global-route route final clone-report check-floorplan check-floorplan-fault early ci-flow flow-stamps
 flow-stamps:
 
 $(FLOW_BUILD)/synth.hash: flow-stamps
@@ -118,6 +118,11 @@ cts: $(FLOW_BUILD)/cts.odb
 global-route: $(FLOW_BUILD)/global_route.odb
 route: $(FLOW_BUILD)/detail_route.odb
 final: $(FLOW_BUILD)/final.odb
+
+# Cloned registers on the final database: loads of each copy and extracted slack at SS.
+clone-report: $(FLOW_BUILD)/final.odb
+	$(OPENROAD_RUN) flow/clone_report.tcl > $(FLOW_BUILD)/clone_report.log 2>&1 || { tail -20 $(FLOW_BUILD)/clone_report.log; exit 1; }
+	tail -1 $(FLOW_BUILD)/clone_report.log
 
 # CHECKS
 # PLACED names the database that the checks read: the detailed placement by default,
