@@ -9,7 +9,7 @@ export TERM ?= xterm
 
 .PHONY: ci model cases bench function early check-floorplan signoff
 
-ci: model function ci-flow
+ci: model function check-seq-reload fault-seq-reload ci-flow
 
 # MODEL AND CASES
 model:

@@ -102,3 +102,22 @@ own-checks-faults:
 	done; \
 	if [ -n "$$failed" ]; then echo "fault tests failed:$$failed"; exit 1; fi; \
 	echo "every own check failed on its planted faults"
+
+# SEQUENCER REFERENCE PROOF
+# Needs only the RTL, so it runs in CI. The cover task fails when the proof's steps are not reached.
+SEQ_RELOAD = checks/seq_reload.sby
+
+.PHONY: check-seq-reload fault-seq-reload
+
+check-seq-reload:
+	@mkdir -p $(CHECKS_BUILD)
+	@sby -f -d $(CHECKS_BUILD)/seq_reload_prove $(SEQ_RELOAD) prove > $(CHECKS_BUILD)/seq_reload_prove.log 2>&1 || { tail -n 8 $(CHECKS_BUILD)/seq_reload_prove.log; echo "SEQ RELOAD FAIL: proof"; exit 1; }
+	@sby -f -d $(CHECKS_BUILD)/seq_reload_cover $(SEQ_RELOAD) cover > $(CHECKS_BUILD)/seq_reload_cover.log 2>&1 || { tail -n 8 $(CHECKS_BUILD)/seq_reload_cover.log; echo "SEQ RELOAD FAIL: cover"; exit 1; }
+	@echo "SEQ RELOAD PASS: $$(grep -c 'reached cover statement' $(CHECKS_BUILD)/seq_reload_cover.log) covers reached"
+
+# The CU step loses its reload after a template step, which the proof must find.
+fault-seq-reload:
+	@mkdir -p $(FAULTS)/seq_reload_rtl
+	@sed 's/^\( *step_load <= (cu_issue_block == .*\) || !reference_cu;/\1;/' rtl/timd_seq.sv > $(FAULTS)/seq_reload_rtl/timd_seq.sv
+	@sed 's#^timd_seq.sv rtl/timd_seq.sv#timd_seq.sv $(FAULTS)/seq_reload_rtl/timd_seq.sv#' $(SEQ_RELOAD) > $(FAULTS)/seq_reload.sby
+	$(call expect_failure,seq_reload,failed assertion,sby -f -d $(FAULTS)/seq_reload_prove $(FAULTS)/seq_reload.sby prove)

@@ -91,3 +91,60 @@ far end of the column line answer mutant 91. Mutant 1 stays: an instrumented
 copy compared the reloaded value with the held one at all 470 places where the
 mutant reloads, over the twelve runs, and none differed. With the new cases:
 29 of 30 over all modules, 20 of 20 in control logic, coverage unchanged.
+
+Mutant 1: a reload of the CU reference
+--------------------------------------
+
+Mutant 1 holds ``cu_issue_task == 3'd0`` at 1 in the ``step_load`` term of a
+CU step (``rtl/timd_seq.sv`` line 406). A CU step then reloads the main
+reference at every step of block 0 instead of only the first. At eight lanes
+this adds a load at the second step of block 0 (task 4), and only when no
+template step came in between, because a template step clears
+``reference_cu`` and the reload happens in both designs then.
+
+We first checked that ``step_load`` is the only change at the sequencer's
+ports. A Yosys sequential equivalence run (``equiv_make``, ``equiv_simple
+-seq 4``, ``equiv_induct -seq 4``) of ``timd_seq`` against a scratch copy with
+the change proved 554 of 555 ``$equiv`` cells and left ``step_load`` unproven,
+as expected. In the block, ``step_load`` drives only the clock gate of the
+reference register in each ``timd_ref_shift``. The mutant can therefore reach
+``pred_data`` only if an extra load writes a value other than the one held.
+
+The reference is built from ``step_cu``, the step parameter of its bank,
+``step_wcode``, ``step_hcode`` and the CU lines of the slot in ``csel``. The
+proof in ``checks/seq_reload_proof.sv`` (``make check-seq-reload``, SBY with
+``abc pdr``) shows on the sequencer as written that every CU step that does
+not load a bank finds that bank's reference loaded in the same job, with the
+same slot, thread, size codes and parameter, and that ``csel`` names the
+step's slot. Every extra load of the mutant falls on such a step, so it
+writes the value already held. The sequencer's inputs are free, with these
+limits taken from the logic that drives them:
+
+* A slot's ``job_info`` does not change while ``job_valid`` is high, and
+  ``job_valid`` falls only after ``job_release`` or a reset (``timd_fetch``).
+* The last cost pair of a job reaches the selector once, after the last
+  template step of that job, while the job is valid.
+* The selector writes a slot's parameters and second flag only at that pair.
+  It is modeled by its output registers, as written in ``timd_best_two``.
+
+The CU lines are not part of the proof. They stay fixed from the first CU
+step of a job until the slot is loaded again, which the fetch-order
+assertions in ``timd.sv`` check in every bench run.
+
+===========================================  ================================
+Run                                          Result
+===========================================  ================================
+equivalence, ``timd_seq`` against the copy   554 of 555 proven, ``step_load``
+                                             differs
+``make check-seq-reload`` on the RTL         PASS in 6 s, both covers reached
+                                             (steps 6 and 8)
+same proof with the copy as ``timd_seq``     PASS
+``make fault-seq-reload`` (CU reload after   FAIL as required, assertion at
+a template step removed)                     step 18
+===========================================  ================================
+
+No case was added. The extra load always writes the held value, so no input
+sequence can carry the change to ``pred_data`` and no case can tell the two
+designs apart. Mutant 1 stays a survivor of the draw. The mutants check was not run again, since neither
+the RTL nor the cases changed. Both targets run in ``make ci``. The proof
+covers CU steps only, and template steps are left to the bench.
