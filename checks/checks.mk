@@ -9,7 +9,8 @@ CHECKS_FINAL_NETLIST ?=
 RESET_NETLIST = $(if $(CHECKS_FINAL_NETLIST),--netlist $(CHECKS_FINAL_NETLIST),--db $(CHECKS_DB))
 # Cells and macros over the L on the final layout: the starting 52% plus room for timing
 # repair, the clock tree and hold buffers.
-UTILIZATION_LIMIT ?= 65
+UTILIZATION_START ?= 52
+CHECKS_START_DB ?= build/flow/floorplan.odb
 
 OWN_CHECKS := scan-shift reset-x register-loads slvt-share utilization
 
@@ -35,7 +36,7 @@ check-slvt-share:
 
 check-utilization:
 	@mkdir -p $(CHECKS_BUILD)
-	@checks/utilization --db $(CHECKS_DB) --limit $(UTILIZATION_LIMIT) --out $(CHECKS_BUILD)/utilization > $(CHECKS_BUILD)/utilization.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/utilization.log; exit $$status
+	@checks/utilization --db $(CHECKS_DB) --start-db $(CHECKS_START_DB) --start $(UTILIZATION_START) --out $(CHECKS_BUILD)/utilization > $(CHECKS_BUILD)/utilization.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/utilization.log; exit $$status
 
 # Every check runs, and the target fails at the end if one of them failed.
 own-checks:
@@ -92,8 +93,8 @@ fault-slvt-share:
 fault-utilization:
 	@mkdir -p $(FAULTS)
 	@CHECK_FAULT=notch CHECK_FAULT_DB=$(FAULTS)/notch.odb $(PLANT) > $(FAULTS)/plant_notch.log 2>&1 || { tail $(FAULTS)/plant_notch.log; exit 1; }
-	$(call expect_failure,utilization_notch,expected one hard blockage,checks/utilization --db $(FAULTS)/notch.odb --limit $(UTILIZATION_LIMIT) --out $(FAULTS)/utilization_notch)
-	$(call expect_failure,utilization_limit,UTILIZATION FAIL,checks/utilization --db $(CHECKS_DB) --limit 40 --out $(FAULTS)/utilization_limit)
+	$(call expect_failure,utilization_notch,expected one hard blockage,checks/utilization --db $(FAULTS)/notch.odb --start-db $(CHECKS_START_DB) --start $(UTILIZATION_START) --out $(FAULTS)/utilization_notch)
+	$(call expect_failure,utilization_start,UTILIZATION FAIL,checks/utilization --db $(CHECKS_DB) --start-db $(CHECKS_START_DB) --start 40 --out $(FAULTS)/utilization_start)
 
 own-checks-faults:
 	@failed=""; \
