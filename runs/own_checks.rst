@@ -20,10 +20,21 @@ The five checks took 4 minutes 20 seconds. The simulations have no delays, so
 they see neither hold nor races in the scan paths. Hold in shift mode is left
 to the sign-off run.
 
-The SDC sets no clock-path transition limit, so no clock-slew script of our
-own runs. Clock slew at the registers and the skew of the port registers are
-judged by the sign-off command's ``clocks`` check, which the project does not
-copy.
+The SDC sets no clock-path transition limit. flow/clock_report.tcl (third
+pass) reports the tree's insertion by branch kind, the fanout of every tree
+driver (and fails above 24) and the clock slew at the sinks at SS; the skew of
+the port registers and the clock slew at TT are judged by the sign-off
+command's ``clocks`` check, which the project does not copy.
+
+Since the third pass the utilization check holds the floorplan to the
+specification's starting 52% and reports the final figure, on which the
+specification sets no bar; the 65% limit below was the project's own and is
+gone. Run on the third pass's floorplan and the eco_v1 final database::
+
+   UTILIZATION PASS: floorplan 52.39% of the L (start 52%), final 63.03%
+
+and with a start of 40% it fails (``UTILIZATION FAIL: floorplan 52.39% of the
+L, not within 0.5 of 40%``).
 
 Placed design
 -------------
