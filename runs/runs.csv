@@ -26,3 +26,7 @@ p2_cts,lanes8_reduced,cts,-137.4,-78235.1,1.6,,,,"25 um leaf clusters, 4,140 tre
 p2_grt,lanes8_reduced,global_route,-114.3,-34357.6,-37.0,0,,,"7,664 hold cells on placement parasitics; incremental route ended congested, full route without overflow, 36.6% of tracks; M8/M9 straps 1.6 um every 12.5 um"
 p3_grt,lanes8_reduced,global_route,-135.6,-37857.0,-27.9,0,,,"committed scripts with the 2.0 um M8/M9 grid; placement and tree identical to p2; full route without overflow, 36.5% of tracks"
 p2_fill,lanes8_reduced,fill,-152.5,-30960.6,-29.4,0,104505,,"first detailed-route iteration, fill and extraction, no ECO; signoff --only: setup -152.5 ps (1,298 endpoints, TNS -35.4 ns), hold -29.4 ps on 181 scan inputs at FF, every net annotated, 609 slew pins at SS, two tree buffers at fanout 27 and 26"
+p4_place,lanes8_reduced,detail_place,-93.7,-36833.0,0.7,,,,"third pass, commit 843f1ee (lb_in ready selected by lb_valid last); SLVT 2.5%; 144,184 cells after legalization"
+p4_cts,lanes8_reduced,cts,-92.2,-64558.0,4.5,,,,"commit 89548b4: SRAM clock buffers, fanout copies, early-branch buffers, slow-leaf split, scan chains reordered by leaf (2,202 leaf crossings of 25,752 hops, was 21,480); 821 hold cells in the database (p3: 8,831); sink spread 86.2 ps at SS, worst tree fanout 24"
+p4_grt_m2half,lanes8_reduced,global_route (stopped),,,,,,,"commit 1f44675, half of M2 held back: overflow removal not ended after 33 extra iterations (35 min); stopped, change taken back"
+p4_grt,lanes8_reduced,global_route,-100.9,-50703.3,-207.7,0,,,"commit 6c08b06 (a third of M2 held back): no overflow after 27 extra iterations (19 min), 37.1% of M2-M7 tracks; 499 hold cells before routing (log); hold -207.7 ps at FF on global-route estimates on three u_fetch c_lines leaf nets (-124.6, -71.3), 375 hold endpoints"

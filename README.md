@@ -7,13 +7,14 @@ flat ASAP7 macro with ten SRAM macros in an L-shaped outline, clocked at 1.0 GHz
 
 <img src="runs/routed.png" width="320" alt="routed layout">
 
-The design is not signed off. The RTL is frozen (see below). The flow now runs from synthesis through the clock
-tree, global and detailed routing, fill and an ECO stage to the GDS and the hand-off views, and `make signoff`
-runs the whole chain, the `signoff` command and our own scripts. The first pass is described in runs/route.rst, and
-its routed figures come from the layout of commit 797b8e1, built with `make final TIMD_ROUTE_END_ITER=0`; its full
-sign-off run is in runs/signoff.rst. The second pass (runs/pass2.rst) changes the wire estimates, port buffers, hold
-cells, clock-tree clusters, reset bound, supply grid and ECO routing; it has been taken through global routing with
-the committed scripts and, with an earlier grid, through detailed routing and fill. No SIGNOFF PASS exists yet.
+The design is not signed off. The flow runs from synthesis through the clock tree, global and detailed routing,
+fill and an ECO stage to the GDS and the hand-off views, and `make signoff` runs the whole chain, the `signoff`
+command and our own scripts. The first pass (runs/route.rst) and its full sign-off run (runs/signoff.rst, SIGNOFF
+FAIL) come from the layout of commit 797b8e1 (run eco_v1), routed with only the router's first iteration. The second
+pass (runs/pass2.rst) fitted the wire estimates and changed the port buffers, hold cells, clusters, reset bound and
+supply grid. The third pass (runs/pass3.rst) finds where the detailed router's memory goes and routes within the
+machine, designs the clock tree from the floorplan, reorders the scan chains by clock leaf, renames register copies
+so that the RTL comparison pairs them, and shortens the line-buffer ready path. No SIGNOFF PASS exists yet.
 
 ## Targets and results
 
@@ -34,6 +35,10 @@ the committed scripts and, with an earlier grid, through detailed routing and fi
 | Setup and hold, second pass, filled layout | at least 0 | setup -152.5 ps (TNS -31.0 ns), hold -29.4 ps | run p2, runs/pass2.rst |
 | Static IR drop, grid now in flow/pdn.tcl | at most 2% | VDD 1.58%, VSS 0.97% on the eco_v1 layout with the grid swapped in | `signoff run --only power,ir`, runs/pass2.rst |
 | Router violations | none | 109,617 (router stopped after its first iteration) | run route_iter0, runs/route.rst |
+| Router memory, first iteration, no swap | within the 48 GB machine | 34.4 GB peak at 14 threads (was 47.8 GB), 73,893 violations after it | run p4_route, commit 05d9617, runs/pass3.rst |
+| Clock tree, third pass, SS | skew small, fanout at most 24 | every sink within 86.2 ps, worst tree fanout 24, 821 hold cells after the tree (p3: 8,831) | run p4_cts, commit 89548b4, runs/pass3.rst |
+| Setup and hold, third pass, global route | at least 0 | setup -100.9 ps (TNS -50.7 ns), hold -207.7 ps on three u_fetch leaf nets | run p4_grt, commit 6c08b06, runs/pass3.rst |
+| Equivalence to the RTL with renamed copies | proved | rtl passes on the clone-stage database and on eco_v1 renamed | `signoff run --only rtl`, runs/pass3.rst |
 | Gate simulation of the final netlist | pass | 24 of 24 | full sign-off run, runs/signoff.rst |
 | Port registers from the mean clock arrival | within 30 ps, every corner | pass | full sign-off run, `clocks` |
 | Clock slew at the registers, TT | at most 60 ps | 156.8 ps, 65 of 25,753 pins over | full sign-off run, `clocks` |
@@ -43,48 +48,42 @@ the committed scripts and, with an earlier grid, through detailed routing and fi
 | Equivalence, final netlist | proved | 149 registers undecided; against the RTL 15,770 unmatched | full sign-off run, `equiv`, `rtl` |
 | SLVT share | at most 25% | 3.77% | `make own-checks`, runs/own_checks.rst |
 | Register loads | at most 24 | 24 | `make own-checks`, runs/own_checks.rst |
-| Utilization over the L, final | 65% (the project's own bar) | 63.03% | `make own-checks`, runs/own_checks.rst |
+| Utilization over the L | 52% at the floorplan; the final figure is reported | floorplan 52.39% (taps included), final 63.03% (run eco_v1) | `make own-checks` |
 | Scan shift through 16 chains, final netlist | pass | pass, 25,751 flops | `make own-checks`, runs/own_checks.rst |
 
-What is closed: the bench on RTL, the synthesized and the final netlist; coverage and mutants; the latency and
-throughput targets at eight lanes; the constraints' early check; the floorplan and scan check; global routing
-without overflow; our own scripts on the final layout; the GDS and the hand-off views with their own check; RTL
-freeze. What is open (signoff/pending has each miss with its figure):
+What is closed: the bench on RTL, the synthesized and the final netlist; coverage and mutants (the surviving mutant
+is proved harmless by `make check-seq-reload`); the latency and throughput targets at eight lanes; the constraints'
+early check; the floorplan and scan check; global routing without overflow; our own scripts on the final layout; the
+GDS and the hand-off views with their own check; RTL freeze. What is open (signoff/pending has each miss with its
+figure):
 
-- The full sign-off run on the first pass's layout ended with SIGNOFF FAIL: 18 checks pass, routing fails, and
-  equiv, rtl, ir, drc, lvs, parasitics, slack, clocks and electrical stand open (runs/signoff.rst, figures in
-  runs/signoff.csv).
-- The first full pass stopped the detailed router after its first iteration (`TIMD_ROUTE_END_ITER=0`), because
-  the unbounded router needs about 60 GB and ran under swap at a tenth of its speed. The layout therefore has
-  84,801 router markers and 14,719 shorts by the sign-off's own count, and fails routing, drc and lvs. The
-  figures of this pass come from `make final TIMD_ROUTE_END_ITER=0`; a plain `make final` routes to completion.
-- The first pass's ECO stage left 693 nets without wires: its Vt swaps ran inside an incremental global route,
-  which dropped the detailed wires of every net on a swapped cell. The stage now routes those nets again and
-  stops if any net is left without wires.
-- Static IR drop 5.83% on VDD and 3.31% on VSS against 2% on the first pass's layout. The second pass's grid read
-  1.58% and 0.97% on that layout with only the grid swapped in; a layout rebuilt with it is not yet measured. The
-  ir check counts each macro's Liberty power on top of the limits' macro power, 41.4 mW for the ten macros
-  against the 13.2 mW that the requirement assumes.
-- Clock slew at TT up to 156.8 ps on 65 clock pins against 60 ps in the first pass, on a 55 um leaf net. The
-  second pass builds leaf clusters of at most 25 um.
-- Timing: setup -152.5 ps and hold -29.4 ps on the second pass's filled layout (first pass -180.9 and -54.8). Up
-  to 259 ps of skew between the tree's branches is the largest remaining cause on the worst paths. The reset
-  bound is met (+294 ps) now that it counts from the mean clock arrival.
-- Equivalence: 149 registers undecided against the synthesized netlist, and 15,770 registers not matched to the
-  RTL. Signoff suggests renaming flops before `dfflibmap`, and ORFS synthesis has no hook there, so this needs
-  our own synthesis script.
-- Ports: the second pass puts a buffer at every port; the first pass's layout has 40 ports without one.
-- The ECO stage of the second pass (which now routes the nets that its swaps touch) has not run yet.
+- No full sign-off run has been made on a layout of the second or third pass. The last one, on eco_v1, ended with
+  SIGNOFF FAIL: 18 checks pass, routing fails, and equiv, rtl, ir, drc, lvs, parasitics, slack, clocks and
+  electrical stand open (runs/signoff.rst, runs/signoff.csv).
+- Detailed routing to a clean end: the third pass's router fits the machine (34.4 GB peak) but had not finished its
+  schedule when this record was written; routing, drc and lvs stay open until it does.
+- Timing: setup -100.9 ps at global route on the third pass (-152.5 ps extracted on the second pass's filled
+  layout). The worst classes are u_fetch's job information to the template store's read data, u_best_two's
+  parameters to u_pred_bank's base copies, and u_satd's costs to u_best_two, each a long logic path. Hold reads
+  -207.7 ps on the global route's estimate of three u_fetch leaf clock nets, whose global routes run far longer
+  than their sinks' spread; the ECO stage's hold repair on routed parasitics has not run on this pass.
+- Equivalence: equiv leaves 149 registers undecided, all tied to one register copy (u_desc_in/header[58]); the cause
+  is not found. rtl passes once register copies are renamed, which the third pass does in the clock tree stage.
+- Static IR drop on the committed grid: 1.58% and 0.97% measured on eco_v1 with the grid swapped in; a layout
+  rebuilt with it is not measured yet. The ir check counts each macro's Liberty power on top of the limits' macro
+  power, 41.4 mW for the ten macros against the 13.2 mW that the requirement assumes.
+- Clock slew at TT: the third pass's tree measured one gate clock pin over 60 ps (62.4 ps) on p3's placement; the
+  sign-off's clocks check has not judged it.
 - The design is 2.8 times the plan's 50,000 cells. `LANES = 8` is the nearest of 6, 8 and 12 (six lanes
   synthesized larger, because a six-lane bank needs a second window). The limit of 150,000 synthesized cells holds.
 - At six and twelve lanes the corner 4x4 CU misses its latency by one cycle (59 against 58, 43 against 42).
-- No own script measures clock skew, insertion delay or clock slew: the SDC sets no clock-path transition limit,
-  and the skew of the port registers and the clock slew are judged by the sign-off command's `clocks` check.
 
 ## RTL freeze
 
-The RTL is frozen as of commit 5ff94a3 (no file under rtl/ has changed since). Later RTL changes need a reason from
-a report, a review or a failing test. The outline is frozen with it, sized for 52% utilization over the L from the
+The RTL is frozen as of commit 5ff94a3. Later RTL changes need a reason from a report or a failing test. One has
+been made since: commit 843f1ee has lb_valid select lb_in's next ready last, because the port reached the ready
+register through about ten cells (-23 ps at placement); a sequential equivalence run proved the new module equal
+to the old one (runs/pass3.rst). The outline is frozen with it, sized for 52% utilization over the L from the
 measured areas:
 
 | Figure | Value |
@@ -100,8 +99,8 @@ measured areas:
 
     make ci
 
-On a clean clone with an empty HOME it took 22 minutes at eight threads (commit d904afc), and 21 minutes at three
-threads (commit 639023c). It runs the model's self-checks, `signoff run signoff/timd.toml --only lock,design,bench,coverage,mutants`,
+On a clean clone with an empty HOME it took 22 minutes at eight threads (commit d904afc), 21 minutes at three
+threads (commit 639023c), and 24 minutes at three threads beside a routing run (commit 89548b4). It runs the model's self-checks, `signoff run signoff/timd.toml --only lock,design,bench,coverage,mutants`,
 synthesis and the physical flow through scan stitching, the floorplan check, and `signoff run --early` on the
 placed database. `.ci/run` installs what it needs and calls it.
 
@@ -111,8 +110,9 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator,
 Icarus Verilog, KLayout and Python 3.
 
-Detailed routing at eight threads needs about 60 GB of memory (peak of the first pass). On a 48 GB machine it
-runs only with swap space added, which the flow does not do for you.
+The detailed router's memory does not depend on its thread count. With the router's usual clips of 7 gcells it
+needed 48 GB in its first iteration; flow/route_steps.tcl runs it in steps on clips of 14 gcells while violations are
+many, which read 32 GB at 80% of the first iteration (runs/pass3.rst).
 
 ## Layout of the repository
 
@@ -142,10 +142,11 @@ runs only with swap space added, which the flow does not do for you.
 | `make check-floorplan` | the floorplan and scan check on the placed design |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci-flow` | the floorplan check, its fault test and `signoff run --early` on the stitched database (CI) |
-| `make cts` | clock tree, with the SRAM clock pins moved onto the register tree, then setup and hold repair |
+| `make cts` | clock tree with SRAM clock buffers, fanout copies and branch balancing, register copy names, scan chains reordered by leaf, then setup and hold repair |
 | `make global-route` | hold repair, global route, slew and setup repair on the routed parasitics, antenna check |
-| `make route` | detailed route |
+| `make route` | detailed route in steps (flow/route_steps.tcl) |
 | `make final` | fill and extraction, then the ECO stage, which writes build/flow/final.odb, .def, .v and final.png |
+| `make clone-report` | each cloned register's loads and slack on the final database |
 | `make gds` | build/flow/final.gds by KLayout, checked against the DEF |
 | `make views` | LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode in build/flow/views/, checked |
 | `make views-fault` | the views check on planted faults |
