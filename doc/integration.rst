@@ -77,7 +77,11 @@ The port budgets count from the mean clock arrival at the block's registers.
 The written SDCs name a register near that mean as the reference of every
 port delay, so the top must balance its own registers to the block's
 insertion delay, which the timing models give as the clock pin's latency.
-The SRAM clock pins hang on the register tree.
+Each SRAM clock pin has two buffers of its own, fed from the register tree's
+last level, so that it arrives with the registers. On the third pass's tree
+(placement estimates, SS) the registers and SRAMs take their clock 548 to
+634 ps after the clk pin, 580 ps on average; the routed figures come from the
+timing models of the final layout.
 
 ``rst_n`` is asserted asynchronously and released through a two-register
 synchronizer inside the block. It needs no timing from the top beyond the
@@ -91,4 +95,5 @@ Scan
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` under ``scan_en``.
 Shift runs at 200 MHz with ``timd_shift.sdc``. The flow writes each chain's
 length, polarity and register order into ``build/flow/reports/scan_chains.txt``
-for pattern generation.
+for pattern generation. The chain order is set after the clock tree, leaf by
+leaf, so the report of the clock tree stage is the one to use.

@@ -202,3 +202,9 @@ pin access                 \-           6.2          3.7
 The second pass's first iteration (7-gcell clips, 8 threads) ended with
 104,505 violations at 47.8 GB. Iteration 0's violations here are mostly on
 M2 (21,426 end-of-line keep-outs, 5,148 shorts, 5,430 rechecks).
+
+The hold miss at global route: the column-clock net of u_fetch's
+c_lines g_slot[0].g_group[6] has 226 route guides whose lengths add up to
+457 um on M1 to M6, for sinks in a box of 51 x 14 um, with a detour west to
+x = 166 um. The clock nets' layer range (M4 to M7) did not keep its guides
+off M1 to M3.
