@@ -139,7 +139,9 @@ and on the first pass's final database (24,904 of 25,087 registers proved,
 rename at the start of the clock tree stage. equiv still leaves 149
 registers undecided on any database with copies, and all of them go with
 the single copy of u_desc_in/header[58]; with that copy left out, equiv
-passed. Why that copy does this is not found.
+passed. A run with patience raised from 4 to 16 left the same 149 undecided
+after 133 s, so the proof does not time out; why that copy does this is not
+found.
 
 Global route
 ------------
