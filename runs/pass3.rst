@@ -199,11 +199,16 @@ Iteration  Clip    Ripup   Violations   Time, min    Memory, GB
 =========  ======  ======  ===========  ===========  ==========
 pin access                 \-           6.2          3.7
 0          14      all     73,893       42.6         34.4 peak
+1          14      all     28,660       46.8         37.9 peak
 =========  ======  ======  ===========  ===========  ==========
 
 The second pass's first iteration (7-gcell clips, 8 threads) ended with
 104,505 violations at 47.8 GB. Iteration 0's violations here are mostly on
-M2 (21,426 end-of-line keep-outs, 5,148 shorts, 5,430 rechecks).
+M2 (21,426 end-of-line keep-outs, 5,148 shorts, 5,430 rechecks); after
+iteration 1, 8,538 end-of-line keep-outs on M2 and 3,185 on M4 lead, with
+1,783, 953 and 1,071 shorts on M2, M3 and M4. The resident memory stays near
+the peak after each iteration, since freed clips are reused rather than
+returned.
 
 The hold miss at global route: the column-clock net of u_fetch's
 c_lines g_slot[0].g_group[6] has 226 route guides whose lengths add up to
