@@ -215,3 +215,22 @@ c_lines g_slot[0].g_group[6] has 226 route guides whose lengths add up to
 457 um on M1 to M6, for sinks in a box of 51 x 14 um, with a detour west to
 x = 166 um. The clock nets' layer range (M4 to M7) did not keep its guides
 off M1 to M3.
+
+Not done in this pass
+---------------------
+
+- The router's schedule did not reach its end: three passes that route every
+  net take about 45 minutes each at 14 threads, and the phases after them
+  follow. The run is to be repeated from build/cc's global route to its end,
+  then fill, the ECO stage and a full sign-off run.
+- The ECO stage's hold repair on routed parasitics has not run on this pass,
+  so the global route's hold miss on the three u_fetch leaf clock nets is not
+  yet repaired or explained by the detailed routes.
+- Setup: the worst paths at global route on p3 were u_fetch's job
+  information to the template store's read data (-135.6 ps), u_best_two's
+  parameters to u_pred_bank's base copies (-115 ps), u_satd's costs to
+  u_best_two (-109 ps) and u_pred_bank's beat data to u_blend's FIFO
+  (-105 ps), each a long logic path; no fix by class has been made yet.
+- equiv: the copy of u_desc_in/header[58] reads the same D net as its
+  register, and its register's own D cone reads only the register, not the
+  copy, so a loop through the copy is not the cause either.
