@@ -101,7 +101,7 @@ measured areas:
     make ci
 
 On a clean clone with an empty HOME it took 22 minutes at eight threads (commit d904afc), 21 minutes at three
-threads (commit 639023c), and 24 minutes at three threads beside a routing run (commit 89548b4). It runs the model's self-checks, `signoff run signoff/timd.toml --only lock,design,bench,coverage,mutants`,
+threads (commit 639023c), and 24 minutes at three threads beside a routing run (commits 89548b4 and 9c9102a). It runs the model's self-checks, `signoff run signoff/timd.toml --only lock,design,bench,coverage,mutants`,
 synthesis and the physical flow through scan stitching, the floorplan check, and `signoff run --early` on the
 placed database. `.ci/run` installs what it needs and calls it.
 
