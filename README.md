@@ -101,15 +101,17 @@ measured areas:
     make ci
 
 On a clean clone with an empty HOME it took 22 minutes at eight threads (commit d904afc), 21 minutes at three
-threads (commit 639023c), and 24 minutes at three threads beside a routing run (commits 89548b4 and 9c9102a). It runs the model's self-checks, `signoff run signoff/timd.toml --only lock,design,bench,coverage,mutants`,
-synthesis and the physical flow through scan stitching, the floorplan check, and `signoff run --early` on the
-placed database. `.ci/run` installs what it needs and calls it.
+threads (commit 639023c), and 24 minutes at three threads beside a routing run (commits 89548b4 and 9c9102a). It
+runs the model's self-checks, `signoff run signoff/timd.toml --only lock,design,bench,coverage,mutants`, the
+sequencer reload proof and its planted fault (SymbiYosys), synthesis and the physical flow through scan stitching,
+the floorplan check, and `signoff run --early` on the placed database. `.ci/run` installs what it needs and calls
+it.
 
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
-OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout and Python 3.
+OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, SymbiYosys,
+Verilator, Icarus Verilog, KLayout and Python 3.
 
 The detailed router's memory does not depend on its thread count. With the router's usual clips of 7 gcells it
 needed 48 GB in its first iteration; flow/route_steps.tcl runs it in steps on clips of 14 gcells while violations are
