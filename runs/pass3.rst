@@ -200,6 +200,7 @@ Iteration  Clip    Ripup   Violations   Time, min    Memory, GB
 pin access                 \-           6.2          3.7
 0          14      all     73,893       42.6         34.4 peak
 1          14      all     28,660       46.8         37.9 peak
+2          14      all     27,755       47.7         38.7 peak
 =========  ======  ======  ===========  ===========  ==========
 
 The second pass's first iteration (7-gcell clips, 8 threads) ended with
@@ -208,7 +209,11 @@ M2 (21,426 end-of-line keep-outs, 5,148 shorts, 5,430 rechecks); after
 iteration 1, 8,538 end-of-line keep-outs on M2 and 3,185 on M4 lead, with
 1,783, 953 and 1,071 shorts on M2, M3 and M4. The resident memory stays near
 the peak after each iteration, since freed clips are reused rather than
-returned.
+returned. The third pass over every net removed only 905 violations, so the
+rest do not yield to routing the same nets again on shifted clips; the
+phases that raise the violation costs come next. The run was stopped with the
+session in its fourth iteration (the first of those phases), which had
+reached 10% in 2.3 minutes.
 
 The hold miss at global route: the column-clock net of u_fetch's
 c_lines g_slot[0].g_group[6] has 226 route guides whose lengths add up to

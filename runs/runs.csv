@@ -30,4 +30,4 @@ p4_place,lanes8_reduced,detail_place,-93.7,-36833.0,0.7,,,,"third pass, commit 8
 p4_cts,lanes8_reduced,cts,-92.2,-64558.0,4.5,,,,"commit 89548b4: SRAM clock buffers, fanout copies, early-branch buffers, slow-leaf split, scan chains reordered by leaf (2,202 leaf crossings of 25,752 hops, was 21,480); 821 hold cells in the database (p3: 8,831); sink spread 86.2 ps at SS, worst tree fanout 24"
 p4_grt_m2half,lanes8_reduced,global_route (stopped),,,,,,,"commit 1f44675, half of M2 held back: overflow removal not ended after 33 extra iterations (35 min); stopped, change taken back"
 p4_grt,lanes8_reduced,global_route,-100.9,-50703.3,-207.7,0,,,"commit 6c08b06 (a third of M2 held back): no overflow after 27 extra iterations (19 min), 37.1% of M2-M7 tracks; 499 hold cells before routing (log); hold -207.7 ps at FF on global-route estimates on three u_fetch c_lines leaf nets (-124.6, -71.3), 375 hold endpoints"
-p4_route,lanes8_reduced,detail_route (not finished),,,,0,28660,,"commit 05d9617, flow/route_steps.tcl, 14 threads: pin access 6.2 min at 3.7 GB; iteration 0 (14-gcell clips, all nets) 73,893 violations, 42.6 min, 34.4 GB peak; iteration 1 28,660, 46.8 min, 37.9 GB peak; stopped with the session"
+p4_route,lanes8_reduced,detail_route (stopped),,,,0,27755,,"commit 05d9617, flow/route_steps.tcl, 14 threads: pin access 6.2 min at 3.7 GB; iteration 0 (14-gcell clips, all nets) 73,893 violations, 42.6 min, 34.4 GB peak; iteration 1 28,660, 46.8 min, 37.9 GB peak; iteration 2 27,755, 47.7 min, 38.7 GB peak; stopped with the session in iteration 3"

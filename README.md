@@ -35,7 +35,7 @@ so that the RTL comparison pairs them, and shortens the line-buffer ready path. 
 | Setup and hold, second pass, filled layout | at least 0 | setup -152.5 ps (TNS -31.0 ns), hold -29.4 ps | run p2, runs/pass2.rst |
 | Static IR drop, grid now in flow/pdn.tcl | at most 2% | VDD 1.58%, VSS 0.97% on the eco_v1 layout with the grid swapped in | `signoff run --only power,ir`, runs/pass2.rst |
 | Router violations | none | 109,617 (router stopped after its first iteration) | run route_iter0, runs/route.rst |
-| Router memory, no swap | within the 48 GB machine | 37.9 GB peak over two iterations at 14 threads (was 47.8 GB in one); 73,893 and 28,660 violations after them | run p4_route, commit 05d9617, runs/pass3.rst |
+| Router memory, no swap | within the 48 GB machine | 38.7 GB peak over three iterations at 14 threads (was 47.8 GB in one); 73,893, 28,660 and 27,755 violations after them | run p4_route, commit 05d9617, runs/pass3.rst |
 | Clock tree, third pass, SS | skew small, fanout at most 24 | every sink within 86.2 ps, worst tree fanout 24, 821 hold cells after the tree (p3: 8,831) | run p4_cts, commit 89548b4, runs/pass3.rst |
 | Setup and hold, third pass, global route | at least 0 | setup -100.9 ps (TNS -50.7 ns), hold -207.7 ps on three u_fetch leaf nets | run p4_grt, commit 6c08b06, runs/pass3.rst |
 | Equivalence to the RTL with renamed copies | proved | rtl passes on the clone-stage database and on eco_v1 renamed | `signoff run --only rtl`, runs/pass3.rst |
@@ -60,9 +60,9 @@ figure):
 - No full sign-off run has been made on a layout of the second or third pass. The last one, on eco_v1, ended with
   SIGNOFF FAIL: 18 checks pass, routing fails, and equiv, rtl, ir, drc, lvs, parasitics, slack, clocks and
   electrical stand open (runs/signoff.rst, runs/signoff.csv).
-- Detailed routing to a clean end: the third pass's router fits the machine (37.9 GB peak) and cut the violations
-  from 73,893 to 28,660 in its second iteration, but had not finished its schedule when this record was written;
-  routing, drc and lvs stay open until it does.
+- Detailed routing to a clean end: the third pass's router fits the machine (38.7 GB peak) and cut the violations
+  from 73,893 to 27,755 in three iterations, but was stopped in its fourth, at the start of the phases that raise
+  the violation costs; routing, drc and lvs stay open until it runs to its end.
 - Timing: setup -100.9 ps at global route on the third pass (-152.5 ps extracted on the second pass's filled
   layout). The worst classes are u_fetch's job information to the template store's read data, u_best_two's
   parameters to u_pred_bank's base copies, and u_satd's costs to u_best_two, each a long logic path. Hold reads
