@@ -1,21 +1,26 @@
 source flow/setup.tcl
 source flow/route_steps.tcl
-load_stage fill
+load_stage eco_vt
 set ::clock_tree_built 1
 read_constraints $func_sdc
 setup_parasitics
 
 # ECO ROUND
-# The resizer crashes (signal 11) on extracted parasitics read from SPEF, with or without
-# an estimate underneath, so the round works on placement estimates. The extracted timing
-# of the fill stage is the starting point, and the extraction below judges the result.
-# The fillers are taken out for the round and placed again after it.
+# Setup was taken up by Vt swaps in the eco_vt stage, on extracted wires. This round
+# repairs hold with buffers. The resizer crashes (signal 11) on parasitics read from
+# SPEF, so it works on estimates from the routing guides, which the detailed router has
+# updated to its own wires (-save_guide_updates): a clock net that the router took round
+# a detour is then seen with its length. The fillers are taken out for the round and
+# placed again after it.
 set fill_cells {
     FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL
     FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL
 }
 remove_fillers
-estimate_parasitics -placement
+if {![grt::have_routes]} {
+    error "eco_vt.odb holds no routing guides to estimate the wires from"
+}
+estimate_parasitics -global_routing
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts [format "estimated worst slack: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
@@ -48,28 +53,17 @@ set block [ord::get_db_block]
 set pins_before [net_pins $block]
 set places_before [cell_places $block]
 
-# SETUP BY VT SWAP
-# The flavors of a cell share their layout, so a swap needs no new routing. Outside an
-# incremental global route, a swap crashed the router's callback (GlobalRouter::addDirtyNet
-# under dbInst::swapMaster), and inside one the router drops the detailed wires of every
-# net on a swapped cell. Those nets are routed again below.
-if {$setup_slack < 0} {
-    global_route -start_incremental
-    repair_timing -setup -sequence vt_swap -repair_tns 100 -max_iterations 2000 \
-        -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
-    global_route -end_incremental
-    report_stage_timing eco_vt_swap
-}
-
 # HOLD BY BUFFERING
-# An ECO round routes the whole block again (about an hour here), so it serves only the
-# last few hold misses. More than that must be repaired in the stages before routing.
-set hold_endpoints [llength [find_timing_paths -path_delay min -group_path_count 1000 -slack_max 0]]
+# The router goes over the whole block in an ECO round whatever the size of the change,
+# so the round takes a few hundred misses as readily as a few. Beyond the bound below,
+# hold belongs to the stages before routing.
+set hold_bound 1500
+set hold_endpoints [llength [find_timing_paths -path_delay min -group_path_count 5000 -slack_max 0]]
 puts "hold misses on the estimated wires: $hold_endpoints endpoints"
-if {$hold_endpoints > 200} {
+if {$hold_endpoints > $hold_bound} {
     puts "ECO: $hold_endpoints hold misses are too many for an ECO round, none repaired"
 }
-if {$hold_endpoints > 0 && $hold_endpoints <= 200} {
+if {$hold_endpoints > 0 && $hold_endpoints <= $hold_bound} {
     global_route -start_incremental
     repair_timing -hold -hold_margin 3 -max_buffer_percent 5
 

@@ -18,9 +18,11 @@ ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 export TIMD_BOX_WIDTH ?= 303.5
 
 # Empty runs the detailed router to the end of its schedule, a number stops it after that
-# iteration. TIMD_ROUTE_CLIP is the router's clip size in gcells while violations are many.
+# iteration. TIMD_ROUTE_CLIP is the router's clip size in gcells while violations are many,
+# and TIMD_ROUTE_FULL_PASSES the number of passes (1 to 3) that route every net.
 export TIMD_ROUTE_END_ITER ?=
 export TIMD_ROUTE_CLIP ?=
+export TIMD_ROUTE_FULL_PASSES ?=
 
 OPENROAD_RUN = TIMD_BUILD=$(FLOW_BUILD) openroad -no_init -exit -threads $(FLOW_THREADS)
 
@@ -64,11 +66,13 @@ $(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/detail_place.hash flow-stamps
 $(FLOW_BUILD)/global_route.hash: $(FLOW_BUILD)/cts.hash flow-stamps
 	$(call stamp,$< flow/global_route.tcl)
 $(FLOW_BUILD)/detail_route.hash: $(FLOW_BUILD)/global_route.hash flow-stamps
-	$(call stamp,$< flow/detail_route.tcl flow/route_steps.tcl,$(TIMD_ROUTE_END_ITER) $(TIMD_ROUTE_CLIP))
+	$(call stamp,$< flow/detail_route.tcl flow/route_steps.tcl,$(TIMD_ROUTE_END_ITER) $(TIMD_ROUTE_CLIP) $(TIMD_ROUTE_FULL_PASSES))
 $(FLOW_BUILD)/fill.hash: $(FLOW_BUILD)/detail_route.hash flow-stamps
 	$(call stamp,$< flow/fill.tcl)
-$(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/fill.hash flow-stamps
-	$(call stamp,$< flow/eco.tcl flow/route_steps.tcl,$(TIMD_ROUTE_END_ITER) $(TIMD_ROUTE_CLIP))
+$(FLOW_BUILD)/eco_vt.hash: $(FLOW_BUILD)/fill.hash flow-stamps
+	$(call stamp,$< flow/eco_vt.tcl)
+$(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/eco_vt.hash flow-stamps
+	$(call stamp,$< flow/eco.tcl flow/route_steps.tcl,$(TIMD_ROUTE_END_ITER) $(TIMD_ROUTE_CLIP) $(TIMD_ROUTE_FULL_PASSES))
 
 # SYNTHESIS
 # ORFS keeps its own results, so they are cleared whenever the inputs change.
@@ -104,8 +108,11 @@ $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route.hash $(FLOW_BUILD)/gl
 	$(call run_stage,detail_route)
 $(FLOW_BUILD)/fill.odb: $(FLOW_BUILD)/fill.hash $(FLOW_BUILD)/detail_route.odb
 	$(call run_stage,fill)
-# The ECO stage writes the final database, its DEF and netlist.
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.hash $(FLOW_BUILD)/fill.odb
+# Setup by Vt swaps on the extracted fill stage, then hold by buffers and the routing of
+# what changed: the ECO stage writes the final database, its DEF and netlist.
+$(FLOW_BUILD)/eco_vt.odb: $(FLOW_BUILD)/eco_vt.hash $(FLOW_BUILD)/fill.odb
+	$(call run_stage,eco_vt)
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.hash $(FLOW_BUILD)/eco_vt.odb
 	$(call run_stage,eco)
 
 synth: $(FLOW_BUILD)/synth.v

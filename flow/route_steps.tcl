@@ -31,8 +31,11 @@ proc route_in_steps {report incremental} {
     detailed_route -single_step_dr -output_drc $report -save_guide_updates -verbose 1
     set route_iteration 0
 
-    # Three passes route every net, along the guides, on shifted clips.
-    foreach offset {0 -5 -9} {
+    # Passes that route every net, along the guides, on shifted clips. A third pass
+    # (offset -9) removed 905 of 28,660 violations in 48 minutes (runs/pass3.rst), less
+    # than a pass in the repair mode below does in half the time.
+    set offsets [lrange {0 -5 -9} 0 [expr {[env_or_default TIMD_ROUTE_FULL_PASSES 2] - 1}]]
+    foreach offset $offsets {
         if {$route_iteration > $end_iteration} break
         route_step $wide_clip $offset 3 $shape [expr {$route_iteration ? $shape : 0}] $shape 0.95 \
             $first_ripup 1
