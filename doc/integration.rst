@@ -84,10 +84,34 @@ last level, so that it arrives with the registers. On the third pass's tree
 timing models of the final layout.
 
 ``rst_n`` is asserted asynchronously and released through a two-register
-synchronizer inside the block. It needs no timing from the top beyond the
+synchronizer inside the block. It must stay low for at least 8 rising edges of
+``clk`` (interface.rst, Reset): the synchronizer, the three register levels of
+the reset tree, the clock gates' enable registers and the port gate register
+each take one. It needs no timing from the top beyond the
 set_max_delay bound in the SDC, which allows one period after the registers'
 mean clock arrival, where its outside delay starts. The handshake gate closes by the fourth edge
 after the fall and opens at the sixth edge after the release (interface.rst).
+
+Port budgets
+------------
+
+Each port's outside delay is a share of the 1.0 ns period, counted from the
+mean clock arrival at the block's registers (the reference register named in
+the written SDC). The block meets its inside share with these outside delays
+(constraints/timd_func.sdc); the top keeps its own share within them.
+
+=================================================  =========  ==========
+Ports                                              outside    min delay
+=================================================  =========  ==========
+``desc_valid``, ``desc_data``, ``desc_ready``      550 ps     0
+``recon_*`` (inputs and ``recon_ready``)           400 ps     0
+``pred_ready``, ``pred_valid/last/data``           400 ps     0
+``lb_*`` (inputs and ``lb_ready``)                 450 ps     0
+``scan_en``, ``scan_in``, ``scan_out`` (func)      500 ps     0
+every port in shift mode (5.0 ns period)           2.5 ns     0
+=================================================  =========  ==========
+
+Inputs are driven by a BUFx2_ASAP7_75t_R and every port is loaded with 4 fF.
 
 Scan
 ----

@@ -53,63 +53,100 @@ set block [ord::get_db_block]
 set pins_before [net_pins $block]
 set places_before [cell_places $block]
 
-# HOLD BY BUFFERING
-# The router goes over the whole block in an ECO round whatever the size of the change,
-# so the round takes a few hundred misses as readily as a few. Beyond the bound below,
-# hold belongs to the stages before routing.
+# SLEW, CAPACITANCE AND HOLD
+# Slew and capacitance are repaired on the routed lengths first, since a resized driver
+# changes hold. The router goes over the whole block in an ECO round whatever the size
+# of the change, so the round takes a few hundred hold misses as readily as a few.
+# Beyond the bound below, hold belongs to the stages before routing.
 set hold_bound 1500
 set hold_endpoints [llength [find_timing_paths -path_delay min -group_path_count 5000 -slack_max 0]]
 puts "hold misses on the estimated wires: $hold_endpoints endpoints"
 if {$hold_endpoints > $hold_bound} {
     puts "ECO: $hold_endpoints hold misses are too many for an ECO round, none repaired"
 }
-if {$hold_endpoints > 0 && $hold_endpoints <= $hold_bound} {
-    global_route -start_incremental
-    repair_timing -hold -hold_margin 3 -max_buffer_percent 5
+global_route -start_incremental
 
-    # Unchanged cells are locked while the new ones are legalized.
-    set locked {}
-    dict for {name place} [cell_places $block] {
-        if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} {
-            set inst [$block findInst $name]
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        }
+# An input port whose net runs far gets a buffer at the port, since the resizer repairs no
+# net that a port drives. scan_en, held by case analysis, got none from buffer_ports, and
+# its port drove the three first buffers of the scan enable tree over 86 fF of wire.
+proc buffer_far_input {block port_name cell} {
+    set bterm [$block findBTerm $port_name]
+    set net [$bterm getNet]
+    set box [$bterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set far 0
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        set far [expr {max($far, abs($x - $px) + abs($y - $py))}]
     }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-
-    # The router keeps the old wires of a net unless they are removed, so every net whose
-    # pins changed, or that reaches a new or moved cell, loses its wiring.
-    set changed {}
-    dict for {name pins} [net_pins $block] {
-        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-            dict set changed $name 1
-        }
-    }
-    dict for {name place} [cell_places $block] {
-        if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
-            foreach iterm [[$block findInst $name] getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                    dict set changed [$net getName] 1
-                }
-            }
-        }
-    }
-    foreach name [dict keys $changed] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "ECO: [dict size $changed] nets changed"
-    global_route -end_incremental
+    set dbu [$block getDbUnitsPerMicron]
+    if {$far < 50 * $dbu} return
+    # Placed inside the core next to the port, and legalized by insert_buffer itself.
+    set core [$block getCoreArea]
+    set x [expr {min(max($px, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+    set y [expr {min(max($py, [$core yMin]), [$core yMax] - 2 * $dbu)}]
+    insert_buffer -buffer_cell $cell -net $port_name -buffer_name ${port_name}_port_buffer \
+        -net_name ${port_name}_port -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    puts [format "ECO: %s buffered at its port, loads up to %.1f um away" $port_name [expr {double($far) / $dbu}]]
 }
+# insert_buffer legalizes its buffer, and the legalizer must have seen the rows before
+# (without that, SIGFPE in Opendp::pointOffMacro). The placement is legal, so nothing moves.
+detailed_placement
+foreach port {scan_en} {
+    buffer_far_input $block $port BUFx12f_ASAP7_75t_R
+}
+# The resizer leaves nets held constant by case analysis alone, so scan_en is set free
+# while slew and capacitance are repaired: in shift mode its tree switches.
+unset_case_analysis [get_ports scan_en]
+repair_design -verbose
+set_case_analysis 0 [get_ports scan_en]
+if {$hold_endpoints > 0 && $hold_endpoints <= $hold_bound} {
+    repair_timing -hold -hold_margin 3 -max_buffer_percent 5
+}
+
+# Unchanged cells are locked while the new ones are legalized.
+set locked {}
+dict for {name place} [cell_places $block] {
+    if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} {
+        set inst [$block findInst $name]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# The router keeps the old wires of a net unless they are removed, so every net whose
+# pins changed, or that reaches a new or moved cell, loses its wiring.
+set changed {}
+dict for {name pins} [net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        dict set changed $name 1
+    }
+}
+dict for {name place} [cell_places $block] {
+    if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set changed [$net getName] 1
+            }
+        }
+    }
+}
+foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "ECO: [dict size $changed] nets changed"
+global_route -end_incremental
 
 # DETAILED ROUTE OF CHANGED NETS
 proc unrouted_nets {block} {
