@@ -17,14 +17,6 @@ set fill_cells {
     FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL
 }
 remove_fillers
-if {![grt::have_routes]} {
-    error "eco_vt.odb holds no routing guides to estimate the wires from"
-}
-estimate_parasitics -global_routing
-set setup_slack [sta::worst_slack -max]
-set hold_slack [sta::worst_slack -min]
-puts [format "estimated worst slack: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
-
 # CHANGE TRACKING
 # Nets are compared by their pins, and cells by their layout and place, before and after
 # the round, so that only what changed is routed again.
@@ -52,6 +44,15 @@ proc cell_places {block} {
 set block [ord::get_db_block]
 set pins_before [net_pins $block]
 set places_before [cell_places $block]
+
+# ESTIMATES
+if {![grt::have_routes]} {
+    error "eco_vt.odb holds no routing guides to estimate the wires from"
+}
+estimate_parasitics -global_routing
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+puts [format "estimated worst slack: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 
 # SLEW, CAPACITANCE AND HOLD
 # Slew and capacitance are repaired on the routed lengths first, since a resized driver
