@@ -34,7 +34,9 @@ proc route_in_steps {report incremental} {
     # Passes that route every net, along the guides, on shifted clips. A third pass
     # (offset -9) removed 905 of 28,660 violations in 48 minutes (runs/pass3.rst), less
     # than a pass in the repair mode below does in half the time.
-    set offsets [lrange {0 -5 -9} 0 [expr {[env_or_default TIMD_ROUTE_FULL_PASSES 2] - 1}]]
+    # An ECO round (incremental) routes only the nets without wires, in one such pass.
+    set passes [expr {$incremental ? 1 : [env_or_default TIMD_ROUTE_FULL_PASSES 2]}]
+    set offsets [lrange {0 -5 -9} 0 [expr {$passes - 1}]]
     foreach offset $offsets {
         if {$route_iteration > $end_iteration} break
         route_step $wide_clip $offset 3 $shape [expr {$route_iteration ? $shape : 0}] $shape 0.95 \
