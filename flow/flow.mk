@@ -23,6 +23,8 @@ export TIMD_BOX_WIDTH ?= 303.5
 export TIMD_ROUTE_END_ITER ?=
 export TIMD_ROUTE_CLIP ?=
 export TIMD_ROUTE_FULL_PASSES ?=
+# The ECO stage's router stops after this iteration (empty: 15).
+export TIMD_ECO_END_ITER ?=
 
 OPENROAD_RUN = TIMD_BUILD=$(FLOW_BUILD) openroad -no_init -exit -threads $(FLOW_THREADS)
 
@@ -72,7 +74,7 @@ $(FLOW_BUILD)/fill.hash: $(FLOW_BUILD)/detail_route.hash flow-stamps
 $(FLOW_BUILD)/eco_vt.hash: $(FLOW_BUILD)/fill.hash flow-stamps
 	$(call stamp,$< flow/eco_vt.tcl)
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/eco_vt.hash flow-stamps
-	$(call stamp,$< flow/eco.tcl flow/route_steps.tcl,$(TIMD_ROUTE_END_ITER) $(TIMD_ROUTE_CLIP) $(TIMD_ROUTE_FULL_PASSES))
+	$(call stamp,$< flow/eco.tcl flow/route_steps.tcl,$(TIMD_ECO_END_ITER) $(TIMD_ROUTE_CLIP))
 
 # SYNTHESIS
 # ORFS keeps its own results, so they are cleared whenever the inputs change.

@@ -23,7 +23,13 @@ proc route_in_steps {report incremental} {
     set wide_clip [env_or_default TIMD_ROUTE_CLIP 14]
     set local_below 2000
     # TIMD_ROUTE_END_ITER stops the router after that iteration, for a quick, unclean layout.
-    set end_iteration [env_or_default TIMD_ROUTE_END_ITER 59]
+    # An ECO round stops after TIMD_ECO_END_ITER, 15 by default: its changes are local, and a
+    # violation that 14 repair steps leave is not one that more of them remove.
+    if {$incremental} {
+        set end_iteration [env_or_default TIMD_ECO_END_ITER 15]
+    } else {
+        set end_iteration [env_or_default TIMD_ROUTE_END_ITER 59]
+    }
     set shape 8
     set marker 32
     set first_ripup [expr {$incremental ? 3 : 1}]
