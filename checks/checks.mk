@@ -7,8 +7,8 @@ CHECKS_BUILD ?= build/checks
 # A netlist written elsewhere, such as the hand-off view, can be named here instead.
 CHECKS_FINAL_NETLIST ?=
 RESET_NETLIST = $(if $(CHECKS_FINAL_NETLIST),--netlist $(CHECKS_FINAL_NETLIST),--db $(CHECKS_DB))
-# Cells and macros over the L on the final layout: the starting 52% plus room for timing
-# repair, the clock tree and hold buffers.
+# Cells and macros over the L: the floorplan is held to the specification's starting 52%,
+# and the final layout's figure is reported, with no bar of its own.
 UTILIZATION_START ?= 52
 CHECKS_START_DB ?= build/flow/floorplan.odb
 
