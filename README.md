@@ -14,7 +14,10 @@ FAIL) come from the layout of commit 797b8e1 (run eco_v1), routed with only the 
 pass (runs/pass2.rst) fitted the wire estimates and changed the port buffers, hold cells, clusters, reset bound and
 supply grid. The third pass (runs/pass3.rst) finds where the detailed router's memory goes and routes within the
 machine, designs the clock tree from the floorplan, reorders the scan chains by clock leaf, renames register copies
-so that the RTL comparison pairs them, and shortens the line-buffer ready path. No SIGNOFF PASS exists yet.
+so that the RTL comparison pairs them, and shortens the line-buffer ready path. The fourth pass (runs/pass4.rst)
+routes that layout in detail within the machine and splits the ECO into a setup stage (Vt swaps chosen on the
+extracted wires) and a hold stage, which first splits the clock leaves and tie nets that no repair reached and buffers
+the scan enable at its port. No SIGNOFF PASS exists yet.
 
 ## Targets and results
 
@@ -35,9 +38,11 @@ so that the RTL comparison pairs them, and shortens the line-buffer ready path. 
 | Setup and hold, second pass, filled layout | at least 0 | setup -152.5 ps (TNS -31.0 ns), hold -29.4 ps | run p2, runs/pass2.rst |
 | Static IR drop, grid now in flow/pdn.tcl | at most 2% | VDD 1.58%, VSS 0.97% on the eco_v1 layout with the grid swapped in | `signoff run --only power,ir`, runs/pass2.rst |
 | Router violations | none | 109,617 (router stopped after its first iteration) | run route_iter0, runs/route.rst |
-| Router memory, no swap | within the 48 GB machine | 38.7 GB peak over three iterations at 14 threads (was 47.8 GB in one); 73,893, 28,660 and 27,755 violations after them | run p4_route, commit 05d9617, runs/pass3.rst |
+| Router memory, no swap | within the 48 GB machine | 41.6 GB peak at 14 threads, no swap (was 47.8 GB in the first iteration) | run p5_route, commit d8cf7d2, runs/pass4.rst |
+| Router violations, fourth pass | none | 73,893 after the first iteration, 111 after the eighteenth | run p5_route, runs/pass4.rst |
 | Clock tree, third pass, SS | skew small, fanout at most 24 | every sink within 86.2 ps, worst tree fanout 24, 821 hold cells after the tree (p3: 8,831) | run p4_cts, commit 89548b4, runs/pass3.rst |
 | Setup and hold, third pass, global route | at least 0 | setup -100.9 ps (TNS -50.7 ns), hold -207.7 ps on three u_fetch leaf nets | run p4_grt, commit 6c08b06, runs/pass3.rst |
+| ECO stages on the third pass's global-route estimates (trial) | at least 0 | setup -96.5 ps (TNS -15.4 ns) after 2,401 Vt swaps; hold +3.0 ps with 341 hold cells after five clock leaves were split; no pin over its slew, capacitance or fanout limit | trial runs on p4_grt, commits d8cf7d2 to 964b54f, runs/pass4.rst |
 | Equivalence to the RTL with renamed copies | proved | rtl passes on the clone-stage database and on eco_v1 renamed | `signoff run --only rtl`, runs/pass3.rst |
 | Gate simulation of the final netlist | pass | 24 of 24 | full sign-off run, runs/signoff.rst |
 | Port registers from the mean clock arrival | within 30 ps, every corner | pass | full sign-off run, `clocks` |
@@ -57,24 +62,28 @@ early check; the floorplan and scan check; global routing without overflow; our 
 GDS and the hand-off views with their own check; RTL freeze. What is open (signoff/pending has each miss with its
 figure):
 
-- No full sign-off run has been made on a layout of the second or third pass. The last one, on eco_v1, ended with
-  SIGNOFF FAIL: 18 checks pass, routing fails, and equiv, rtl, ir, drc, lvs, parasitics, slack, clocks and
+- No full sign-off run has been made on a layout of the second, third or fourth pass. The last one, on eco_v1, ended
+  with SIGNOFF FAIL: 18 checks pass, routing fails, and equiv, rtl, ir, drc, lvs, parasitics, slack, clocks and
   electrical stand open (runs/signoff.rst, runs/signoff.csv).
-- Detailed routing to a clean end: the third pass's router fits the machine (38.7 GB peak) and cut the violations
-  from 73,893 to 27,755 in three iterations, but was stopped in its fourth, at the start of the phases that raise
-  the violation costs; routing, drc and lvs stay open until it runs to its end.
+- Detailed routing to a clean end: the fourth pass's router (run p5_route) fits the machine (41.6 GB peak, no swap)
+  and took the violations from 73,893 after its first iteration to 111 after its eighteenth; routing, drc and lvs
+  stay open until a layout routed to its end has been judged.
 - Timing: setup -100.9 ps at global route on the third pass (-152.5 ps extracted on the second pass's filled
-  layout). The worst classes are u_fetch's job information to the template store's read data, u_best_two's
-  parameters to u_pred_bank's base copies, and u_satd's costs to u_best_two, each a long logic path. Hold reads
-  -207.7 ps on the global route's estimate of three u_fetch leaf clock nets, whose global routes run far longer
-  than their sinks' spread; the ECO stage's hold repair on routed parasitics has not run on this pass.
-- Equivalence: equiv leaves 149 registers undecided, all tied to one register copy (u_desc_in/header[58]); the cause
-  is not found. rtl passes once register copies are renamed, which the third pass does in the clock tree stage.
+  layout). The worst stages run from u_satd's costs through u_best_two to u_pred_bank's base copies and on to the
+  p2 samples, and u_fetch's job information to the template store's read data. Each misses by about 100 ps with its
+  cells already SLVT after the ECO's Vt swaps (-96.5 ps in the trial on the global-route estimates), so the miss is
+  in the pipeline's depth, not in the layout (runs/pass4.rst). Hold read -207.7 ps at global route on u_fetch clock
+  leaves that the global router took round a detour; with those leaves split, the ECO trial ends at +3.0 ps.
+- Equivalence: equiv leaves 149 registers undecided, all tied to one register copy (u_desc_in/header[58]), which
+  shares its original's D net and reads the original's QN in its enable's hold path; why this copy alone is
+  undecided is not found. rtl passes once register copies are renamed, which the third pass does in the clock tree
+  stage.
 - Static IR drop on the committed grid: 1.58% and 0.97% measured on eco_v1 with the grid swapped in; a layout
   rebuilt with it is not measured yet. The ir check counts each macro's Liberty power on top of the limits' macro
   power, 41.4 mW for the ten macros against the 13.2 mW that the requirement assumes.
-- Clock slew at TT: the third pass's tree measured one gate clock pin over 60 ps (62.4 ps) on p3's placement; the
-  sign-off's clocks check has not judged it.
+- Clock slew at TT: the third pass's tree measured one gate clock pin over 60 ps (62.4 ps) on p3's placement, and
+  five detoured clock leaves read 805 ps at SS on the global-route estimate before the ECO split them; the sign-off's
+  clocks check has not judged either.
 - The design is 2.8 times the plan's 50,000 cells. `LANES = 8` is the nearest of 6, 8 and 12 (six lanes
   synthesized larger, because a six-lane bank needs a second window). The limit of 150,000 synthesized cells holds.
 - At six and twelve lanes the corner 4x4 CU misses its latency by one cycle (59 against 58, 43 against 42).
@@ -114,8 +123,8 @@ OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys w
 Verilator, Icarus Verilog, KLayout and Python 3.
 
 The detailed router's memory does not depend on its thread count. With the router's usual clips of 7 gcells it
-needed 48 GB in its first iteration; flow/route_steps.tcl runs it in steps on clips of 14 gcells while violations are
-many, which read 32 GB at 80% of the first iteration (runs/pass3.rst).
+needed 48 GB in its first iteration; flow/route_steps.tcl runs it in steps on clips of 14 gcells while 2,000 or more
+violations remain, which peaked at 41.6 GB at 14 threads (run p5_route, runs/pass4.rst).
 
 ## Layout of the repository
 
@@ -148,7 +157,7 @@ many, which read 32 GB at 80% of the first iteration (runs/pass3.rst).
 | `make cts` | clock tree with SRAM clock buffers, fanout copies and branch balancing, register copy names, scan chains reordered by leaf, then setup and hold repair |
 | `make global-route` | hold repair, global route, slew and setup repair on the routed parasitics, antenna check |
 | `make route` | detailed route in steps (flow/route_steps.tcl) |
-| `make final` | fill and extraction, then the ECO stage, which writes build/flow/final.odb, .def, .v and final.png |
+| `make final` | fill and extraction; Vt swaps on the extracted wires, split of detoured clock leaves and wide tie nets (eco_vt); then the ECO stage: scan enable port buffer, slew and hold repair, routing of what changed; it writes build/flow/final.odb, .def, .v and final.png |
 | `make clone-report` | each cloned register's loads and slack on the final database |
 | `make gds` | build/flow/final.gds by KLayout, checked against the DEF |
 | `make views` | LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode in build/flow/views/, checked |
