@@ -23,7 +23,7 @@ export TIMD_BOX_WIDTH ?= 303.5
 export TIMD_ROUTE_END_ITER ?=
 export TIMD_ROUTE_CLIP ?=
 export TIMD_ROUTE_FULL_PASSES ?=
-# The ECO stage's router stops after this iteration (empty: 15).
+# The ECO stage's router stops after this iteration (empty: 4).
 export TIMD_ECO_END_ITER ?=
 
 OPENROAD_RUN = TIMD_BUILD=$(FLOW_BUILD) openroad -no_init -exit -threads $(FLOW_THREADS)

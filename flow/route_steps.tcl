@@ -9,6 +9,13 @@
 # Costs are in units of the route shape cost (8) and of the marker cost (32). Ripup 1
 # routes every net of a clip again, 3 only the nets without wires, 2 the nets near a
 # violation and 0 the nets of one.
+# A file named route.stop in the build folder ends the schedule after the step that is
+# running, and the layout is written as it stands: a run that no longer converges can then
+# be stopped without losing its routing.
+proc route_stop_asked {} {
+    return [file exists $::build_dir/route.stop]
+}
+
 proc route_step {size offset maze drc mark fixed decay ripup follow} {
     global route_iteration
     puts "route iteration $route_iteration: clip $size, offset $offset, maze $maze, costs $drc $mark $fixed, ripup $ripup"
@@ -23,10 +30,10 @@ proc route_in_steps {report incremental} {
     set wide_clip [env_or_default TIMD_ROUTE_CLIP 14]
     set local_below 2000
     # TIMD_ROUTE_END_ITER stops the router after that iteration, for a quick, unclean layout.
-    # An ECO round stops after TIMD_ECO_END_ITER, 15 by default: its changes are local, and a
-    # violation that 14 repair steps leave is not one that more of them remove.
+    # An ECO round stops after TIMD_ECO_END_ITER, 4 by default: its changes are local, and
+    # on p5_route a repair step with few violations left took up to 9 minutes.
     if {$incremental} {
-        set end_iteration [env_or_default TIMD_ECO_END_ITER 15]
+        set end_iteration [env_or_default TIMD_ECO_END_ITER 4]
     } else {
         set end_iteration [env_or_default TIMD_ROUTE_END_ITER 59]
     }
@@ -44,7 +51,7 @@ proc route_in_steps {report incremental} {
     set passes [expr {$incremental ? 1 : [env_or_default TIMD_ROUTE_FULL_PASSES 2]}]
     set offsets [lrange {0 -5 -9} 0 [expr {$passes - 1}]]
     foreach offset $offsets {
-        if {$route_iteration > $end_iteration} break
+        if {$route_iteration > $end_iteration || [route_stop_asked]} break
         route_step $wide_clip $offset 3 $shape [expr {$route_iteration ? $shape : 0}] $shape 0.95 \
             $first_ripup 1
     }
@@ -59,7 +66,7 @@ proc route_in_steps {report incremental} {
         lassign $phase maze drc mark fixed decay
         foreach offset {0 -1 -2 -3 -4 -5 -6} {
             set violations [detailed_route_num_drvs]
-            if {$violations == 0 || $route_iteration > $end_iteration} break
+            if {$violations == 0 || $route_iteration > $end_iteration || [route_stop_asked]} break
             set size [expr {$violations < $local_below ? 7 : $wide_clip}]
             set shift [expr {$offset * $size / 7}]
             if {$offset == -3} {
