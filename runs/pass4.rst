@@ -20,38 +20,56 @@ flow/route_steps.tcl. The first two iterations repeat p4_route exactly
 thread count. Lines from build/cc/detail_route.log (costs: route shape,
 marker and fixed shape; time in hours and minutes):
 
-====  ====  ======  ====================  ==================  =====  =======  ==========
-Iter  Clip  Offset  Ripped up             Costs               Time   Peak GB  Violations
-====  ====  ======  ====================  ==================  =====  =======  ==========
-0     14    0       all nets              8 0 8               00:41  34.1     73,893
-1     14    -5      all nets              8 8 8               00:47  40.3     28,660
-2     14    0       nets at violations    8 32 16             00:35  41.6     6,214
-3     14    -2      nets at violations    8 32 16             00:19  41.6     3,606
-4     14    -4      nets at violations    8 32 16             00:14  41.6     2,840
-5     14    -6      nets near violations  8 32 16             00:32  41.6     2,761
-6     14    -8      nets at violations    8 32 16             00:12  41.6     2,011
-7     14    -10     nets at violations    8 32 16             00:13  41.6     1,501
-8     7     -6      nets at violations    8 32 16             00:05  41.6     1,331
-9     7     0       nets at violations    16 32 24            00:04  41.6     865
-10    7     -1      nets at violations    16 32 24            00:04  41.6     606
-11    7     -2      nets at violations    16 32 24            00:04  41.6     449
-12    7     -3      nets near violations  8 32 24             00:06  41.6     447
-13    7     -4      nets at violations    16 32 24            00:02  41.6     390
-14    7     -5      nets at violations    16 32 24            00:03  41.6     322
-15    7     -6      nets at violations    16 32 24            00:03  41.6     284
-16    7     0       nets at violations    32 32 80            00:02  41.6     159
-17    7     -1      nets at violations    32 32 80            00:03  41.6     122
-18    7     -2      nets at violations    32 32 80            00:03  41.6     111
-====  ====  ======  ====================  ==================  =====  =======  ==========
+====  ====  ======  ====================  ========  =====  =======  ==========
+Iter  Clip  Offset  Ripped up             Costs     Time   Peak GB  Violations
+====  ====  ======  ====================  ========  =====  =======  ==========
+0     14    0       all nets              8 0 8     00:41  34.1     73,893
+1     14    -5      all nets              8 8 8     00:47  40.3     28,660
+2     14    0       nets at violations    8 32 16   00:35  41.6     6,214
+3     14    -2      nets at violations    8 32 16   00:19  41.6     3,606
+4     14    -4      nets at violations    8 32 16   00:14  41.6     2,840
+5     14    -6      nets near violations  8 32 16   00:32  41.6     2,761
+6     14    -8      nets at violations    8 32 16   00:12  41.6     2,011
+7     14    -10     nets at violations    8 32 16   00:13  41.6     1,501
+8     7     -6      nets at violations    8 32 16   00:05  41.6     1,331
+9     7     0       nets at violations    16 32 24  00:04  41.6     865
+10    7     -1      nets at violations    16 32 24  00:04  41.6     606
+11    7     -2      nets at violations    16 32 24  00:04  41.6     449
+12    7     -3      nets near violations  8 32 24   00:06  41.6     447
+13    7     -4      nets at violations    16 32 24  00:02  41.6     390
+14    7     -5      nets at violations    16 32 24  00:03  41.6     322
+15    7     -6      nets at violations    16 32 24  00:03  41.6     284
+16    7     0       nets at violations    32 32 80  00:02  41.6     159
+17    7     -1      nets at violations    32 32 80  00:03  41.6     122
+18    7     -2      nets at violations    32 32 80  00:03  41.6     111
+19    7     -3      nets near violations  8 32 80   00:06  41.6     111
+20    7     -4      nets at violations    32 32 80  00:02  41.6     65
+21    7     -5      nets at violations    32 32 80  00:08  41.6     56
+22    7     -6      nets at violations    32 32 80  00:08  41.6     51
+23    7     0       nets at violations    64 64 80  00:08  41.6     40
+24    7     -1      nets at violations    64 64 80  00:04  41.6     34
+====  ====  ======  ====================  ========  =====  =======  ==========
 
 Peak memory is the router's own figure (DRT-0267, in GiB); the process's
-high-water mark read 41.6 GiB after iteration 18 and no swap was used. Of the
-first iteration's violations, 21,426 were end-of-line keep-outs on M2; after
-iteration 4, 900 of the 2,840 still were. The 14-gcell clips cost the most in
-the step that reroutes the nets near each violation (32 minutes for 79
-violations in iteration 5); once under 2,000 violations the 7-gcell clips
-took 2 to 6 minutes a step. The run was still in its repair phases when this
-record was written.
+high-water mark was 41.6 GiB (43.6 GB) and no swap was used. The run took
+5 hours 7 minutes. Of the first iteration's violations, 21,426 were
+end-of-line keep-outs on M2; after iteration 4, 900 of the 2,840 still were.
+The 14-gcell clips cost the most in the step that reroutes the nets near each
+violation (32 minutes to remove 79 violations in iteration 5); under 2,000
+violations the 7-gcell clips took 2 to 6 minutes a step, and 8 to 9 minutes
+from iteration 21 on, with 40 to 56 violations left and the maze iterations
+raised.
+
+The schedule runs to iteration 59 unless the count reaches zero, which at
+that pace would have ended past the session. During iteration 24 its loop
+counter (the global Tcl variable route_iteration) was set to 100 in the
+running process with gdb (Tcl_SetVar2), so that the loop ended after that
+step and the router wrote its layout; the log therefore names the last step
+"route iteration 100". The layout keeps 34 violations: 20 on M2 (8 shorts,
+9 end-of-line keep-outs, 3 end-of-line), 8 on M3, 3 on M4, 2 cut spacings
+on V4, 1 on M5. flow/route_steps.tcl now ends its schedule after the running
+step when build/<folder>/route.stop exists (commit 6950bb9), so a later run
+needs no such intervention.
 
 Setup by Vt swap on extracted wires
 -----------------------------------

@@ -39,7 +39,7 @@ the scan enable at its port. No SIGNOFF PASS exists yet.
 | Static IR drop, grid now in flow/pdn.tcl | at most 2% | VDD 1.58%, VSS 0.97% on the eco_v1 layout with the grid swapped in | `signoff run --only power,ir`, runs/pass2.rst |
 | Router violations | none | 109,617 (router stopped after its first iteration) | run route_iter0, runs/route.rst |
 | Router memory, no swap | within the 48 GB machine | 41.6 GB peak at 14 threads, no swap (was 47.8 GB in the first iteration) | run p5_route, commit d8cf7d2, runs/pass4.rst |
-| Router violations, fourth pass | none | 73,893 after the first iteration, 111 after the eighteenth | run p5_route, runs/pass4.rst |
+| Router violations, fourth pass | none | 34 after 25 iterations (73,893 after the first), loop ended by hand at iteration 24 | run p5_route, runs/pass4.rst |
 | Clock tree, third pass, SS | skew small, fanout at most 24 | every sink within 86.2 ps, worst tree fanout 24, 821 hold cells after the tree (p3: 8,831) | run p4_cts, commit 89548b4, runs/pass3.rst |
 | Setup and hold, third pass, global route | at least 0 | setup -100.9 ps (TNS -50.7 ns), hold -207.7 ps on three u_fetch leaf nets | run p4_grt, commit 6c08b06, runs/pass3.rst |
 | ECO stages on the third pass's global-route estimates (trial) | at least 0 | setup -96.5 ps (TNS -15.4 ns) after 2,401 Vt swaps; hold +3.0 ps with 341 hold cells after five clock leaves were split; no pin over its slew, capacitance or fanout limit | trial runs on p4_grt, commits d8cf7d2 to 964b54f, runs/pass4.rst |
@@ -66,8 +66,8 @@ figure):
   with SIGNOFF FAIL: 18 checks pass, routing fails, and equiv, rtl, ir, drc, lvs, parasitics, slack, clocks and
   electrical stand open (runs/signoff.rst, runs/signoff.csv).
 - Detailed routing to a clean end: the fourth pass's router (run p5_route) fits the machine (41.6 GB peak, no swap)
-  and took the violations from 73,893 after its first iteration to 111 after its eighteenth; routing, drc and lvs
-  stay open until a layout routed to its end has been judged.
+  and took the violations from 73,893 after its first iteration to 34 after its twenty-fifth, where its loop was
+  ended by hand because the last steps took 8 to 9 minutes each; routing, drc and lvs stay open.
 - Timing: setup -100.9 ps at global route on the third pass (-152.5 ps extracted on the second pass's filled
   layout). The worst stages run from u_satd's costs through u_best_two to u_pred_bank's base copies and on to the
   p2 samples, and u_fetch's job information to the template store's read data. Each misses by about 100 ps with its
