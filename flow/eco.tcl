@@ -7,11 +7,13 @@ setup_parasitics
 
 # ECO ROUND
 # Setup was taken up by Vt swaps in the eco_vt stage, on extracted wires. This round
-# repairs hold with buffers. The resizer crashes (signal 11) on parasitics read from
-# SPEF, so it works on estimates from the routing guides, which the detailed router has
-# updated to its own wires (-save_guide_updates): a clock net that the router took round
-# a detour is then seen with its length. The fillers are taken out for the round and
-# placed again after it.
+# repairs slew and hold with buffers. The resizer crashes (signal 11) on parasitics read
+# from SPEF, and the guides that the detailed router leaves (-save_guide_updates) are not
+# trees it can read (RSZ-0074 on p5_route: a route to 1 of 2 pins; their estimate read
+# setup +32.0 ps where extraction read -87.4). It works on placement estimates, fitted to
+# this block's extraction (setup_parasitics); the clock leaves that routing took round a
+# detour were split before (eco_vt). The fillers are taken out for the round and placed
+# again after it.
 set fill_cells {
     FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL
     FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL
@@ -46,10 +48,11 @@ set pins_before [net_pins $block]
 set places_before [cell_places $block]
 
 # ESTIMATES
+# The incremental global route below needs the guides of the nets that do not change.
 if {![grt::have_routes]} {
-    error "eco_vt.odb holds no routing guides to estimate the wires from"
+    error "eco_vt.odb holds no routing guides"
 }
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts [format "estimated worst slack: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
