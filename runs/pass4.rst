@@ -92,7 +92,12 @@ stages before and after it (u_best_two to u_pred_bank's base copies, those
 to the p2 samples) miss by similar amounts, so moving clock edges between
 them does not help: the remaining setup miss is in the pipeline's depth.
 
-The stage has not yet run on the routed layout.
+On the routed layout (run p5_eco_vt, on the extraction of run p5_fill, 5
+minutes, 6.8 GB): eight rounds took 2,087, 233, 109, 73, 60, 33, 17 and 12
+cells to SLVT, 2,624 in all; setup went from -110.8 to -87.4 ps at SS and
+TNS from -45.2 to -17.8 ns, with 806 endpoints still within 5 ps of missing.
+SLVT is 5.9% of cells after it (8,925 of 152,201). Hold was unchanged at
+-166.6 ps, on the detoured clock leaves below.
 
 Clock leaves routed round a detour
 ----------------------------------
@@ -114,6 +119,11 @@ new net and 73 um for the gate's net. flow/eco_vt.tcl does this for every
 clock net whose guide exceeds 100 um and 2.5 times its pins' spread plus
 10 um, for sinks over 25 um from the leaf buffer; on p4_grt, five nets. The
 ECO stage then starts from hold -33.5 ps instead of -207.7 ps.
+
+On the routed layout the same five leaves were found (their guides after
+detailed routing 175.0 to 324.9 um) and split in run p5_eco_vt. On p5_fill's
+extraction, before the split, one far sink's clock arrived at 796.2 ps
+against 462.8 ps at the earliest register.
 
 Tie cells and the scan enable port
 ----------------------------------
