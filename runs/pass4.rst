@@ -149,7 +149,29 @@ Trial on p4_grt (estimates from the global routes): hold 362 endpoints at
 for 16 slew misses, 2,163 nets to route again; afterwards no pin over its
 slew, capacitance or fanout limit in func mode, with scan_en free as well.
 
-The stage has not yet run on the routed layout.
+On the routed layout (run p5_eco, on p5_eco_vt): the first attempt, on
+estimates from the guides that the detailed router had updated, stopped in
+repair_design with RSZ-0074 (a route to 1 of 2 pins of net4329); those
+guides had read setup +32.0 ps where extraction read -87.4 ps, so they are no
+trees to estimate from. The stage now works on placement estimates (commit
+3119a6d). On them it read setup -124.4 ps and hold -5.6 ps on 3 endpoints; it
+put a BUFx12f at the scan_en port, repaired 4 slew nets (11 buffers, 3
+resizes) and the 3 hold misses (3 cells), and changed 22 nets, which with
+the nets of eco_vt's splits made 86 nets without wires. The router's
+incremental pass left 2,385 violations and its first repair step on
+14-gcell clips 645; the stage was then ended by the route.stop file after
+that step, so that the sign-off groups could run within the session. The
+stage took 1 hour 12 minutes with a high-water mark of 43.6 GiB and no swap.
+
+The stage's own extraction (flow/eco.tcl) of the final layout reads setup
+-87.4 ps at SS (TNS -18.1 ns) and hold -154.7 ps. The placement estimate
+did not show that hold miss: report_clock_skew names
+u_fetch/u_t_lines/g_slot[0].g_group[6].g_sample[2].g_used.row_q[9] with a
+clock arrival of 791.8 ps against 463.2 ps at the earliest register, a sink
+of the u_t_lines leaf that eco_vt split (4 far sinks to eco_clkbuf_1). Why
+its clock is still late after the split, whether the new nets were routed
+round the same detour or the sink stayed on the old leaf, was not found in
+this pass.
 
 Register copy u_desc_in/header[58]
 ----------------------------------

@@ -36,3 +36,4 @@ p4_eco_trial,lanes8_reduced,eco (trial on p4_grt to before routing),-100.9,,3.0,
 p5_route,lanes8_reduced,detail_route,,,,0,34,,"commit d8cf7d2, flow/route_steps.tcl from p4_grt, 14 threads: two all-net passes on 14-gcell clips (73,893 and 28,660), repair steps on 14-gcell clips to 1,501 at iteration 7, then 7-gcell clips; 34 violations after iteration 24, when the loop was ended by setting its counter in the running process (runs/pass4.rst); 5 h 7 min, 41.6 GiB peak, no swap"
 p5_fill,lanes8_reduced,fill,-110.8,-45225.1,-166.6,0,34,,"fill and own extraction of p5_route (flow/fill.tcl); worst setup on u_fetch cand_addr copies; a detoured u_fetch c_lines leaf gives col_q[9] a clock arrival of 796.2 ps against 462.8 ps at the earliest register (setup skew 344.3 ps in report_clock_skew)"
 p5_eco_vt,lanes8_reduced,eco_vt,-87.4,-17818.3,-166.6,,,,"flow/eco_vt.tcl on p5_fill's extraction: eight rounds, 2,624 cells to SLVT (SLVT 5.9% after), 806 endpoints still within 5 ps; then five detoured clock leaves split and seven tie nets given 42 more tie cells; 5 min, 6.8 GB"
+p5_eco,lanes8_reduced,final,-87.4,-18090.0,-154.7,,645,,"flow/eco.tcl on p5_eco_vt with placement estimates (commit 3119a6d; guides' estimate failed RSZ-0074): scan_en port buffer, 4 slew nets (11 buffers, 3 resizes), 3 hold cells; 86 nets routed again: 2,385 violations after the incremental pass, 645 after one repair step, then ended by route.stop; own extraction: setup -87.4 ps, hold -154.7 ps with a u_t_lines row_q[9] clock at 791.8 ps; SLVT 5.9%; 1 h 12 min, 43.6 GiB"
