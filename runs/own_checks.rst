@@ -73,3 +73,16 @@ The cloning report shows registers whose slack fell after cloning, for example
 ``u_seq/step_cu`` (-619.5 to -1022.6 ps) and ``u_seq/tpl_slot`` (148.6 to
 -1304.2 ps), measured right after cloning and before repair. The placed design
 after repair has a worst slack of -23.1 ps.
+
+Fourth pass
+-----------
+
+``make own-checks`` on run p5_eco (build/flow/final.odb taken from build/cc,
+commit 3119a6d), all five passed:
+
+- scan shift: 16 chains, 25,768 flops, each pattern after exactly its chain
+  length (184 s)
+- reset X: 2 runs (78 s)
+- register loads: no register above 24 loads, 481 cloned registers reported
+- SLVT share: 5.86% of standard cells
+- utilization: floorplan 52.39% of the L (start 52%), final 59.97%

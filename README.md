@@ -42,6 +42,9 @@ the scan enable at its port. No SIGNOFF PASS exists yet.
 | Router violations, fourth pass | none | 34 after 25 iterations (73,893 after the first), loop ended by hand at iteration 24 | run p5_route, runs/pass4.rst |
 | Clock tree, third pass, SS | skew small, fanout at most 24 | every sink within 86.2 ps, worst tree fanout 24, 821 hold cells after the tree (p3: 8,831) | run p4_cts, commit 89548b4, runs/pass3.rst |
 | Setup and hold, third pass, global route | at least 0 | setup -100.9 ps (TNS -50.7 ns), hold -207.7 ps on three u_fetch leaf nets | run p4_grt, commit 6c08b06, runs/pass3.rst |
+| Setup and hold, fourth pass, own extraction of the routed layout before the ECO | at least 0 | setup -110.8 ps (TNS -45.2 ns), hold -166.6 ps | run p5_fill, runs/pass4.rst |
+| Setup and hold, fourth pass, own extraction after the ECO stages | at least 0 | setup -87.4 ps (TNS -18.1 ns) after 2,624 Vt swaps, hold -154.7 ps on a split u_fetch clock leaf | run p5_eco, commit 3119a6d, runs/pass4.rst |
+| Router violations after the ECO route | none | 645 (the ECO route was ended after one repair step) | run p5_eco, runs/pass4.rst |
 | ECO stages on the third pass's global-route estimates (trial) | at least 0 | setup -96.5 ps (TNS -15.4 ns) after 2,401 Vt swaps; hold +3.0 ps with 341 hold cells after five clock leaves were split; no pin over its slew, capacitance or fanout limit | trial runs on p4_grt, commits d8cf7d2 to 964b54f, runs/pass4.rst |
 | Equivalence to the RTL with renamed copies | proved | rtl passes on the clone-stage database and on eco_v1 renamed | `signoff run --only rtl`, runs/pass3.rst |
 | Gate simulation of the final netlist | pass | 24 of 24 | full sign-off run, runs/signoff.rst |
@@ -51,10 +54,10 @@ the scan enable at its port. No SIGNOFF PASS exists yet.
 | DRC and LVS | clean | fail: 4,137 shorts of the first-iteration routing, 693 opens of the ECO stage | full sign-off run, `drc`, `lvs` |
 | Routing check | no marker, open or short | 84,801 markers, 14,719 shorts, 693 opens | full sign-off run, `routing` |
 | Equivalence, final netlist | proved | 149 registers undecided; against the RTL 15,770 unmatched | full sign-off run, `equiv`, `rtl` |
-| SLVT share | at most 25% | 3.77% | `make own-checks`, runs/own_checks.rst |
-| Register loads | at most 24 | 24 | `make own-checks`, runs/own_checks.rst |
-| Utilization over the L | 52% at the floorplan; the final figure is reported | floorplan 52.39% (taps included), final 63.03% (run eco_v1) | `make own-checks` |
-| Scan shift through 16 chains, final netlist | pass | pass, 25,751 flops | `make own-checks`, runs/own_checks.rst |
+| SLVT share | at most 25% | 5.86% | `make own-checks` on run p5_eco, commit 3119a6d, runs/own_checks.rst |
+| Register loads | at most 24 | pass, no register above 24 loads (481 cloned registers) | `make own-checks` on run p5_eco, runs/own_checks.rst |
+| Utilization over the L | 52% at the floorplan; the final figure is reported | floorplan 52.39% (taps included), final 59.97% | `make own-checks` on run p5_eco |
+| Scan shift through 16 chains, final netlist | pass | pass, 25,768 flops | `make own-checks` on run p5_eco, runs/own_checks.rst |
 
 What is closed: the bench on RTL, the synthesized and the final netlist; coverage and mutants (the surviving mutant
 is proved harmless by `make check-seq-reload`); the latency and throughput targets at eight lanes; the constraints'
