@@ -1,0 +1,47 @@
+Cloning report, final layout
+============================
+
+``make clone-report`` (flow/clone_report.tcl) on run p5_eco (build/flow/final.odb,
+commit 3119a6d). Its last log line::
+
+    clone report: 481 cloned registers, most loads 23, worst final slack -87.4 ps; build/flow/reports/clone_final.txt
+
+For each cloned register: the loads of the original before cloning (sinks),
+the number of copies, the loads of the original and each copy on the final
+layout (after the first six, "..."), the worst setup slack at its loads at
+placement before cloning (slack_ps, placement estimates, SS) and on the final
+layout (final_ps, the stage's own extraction, SS). The first 30 of 481
+registers of build/flow/reports/clone_final.txt::
+
+    # build/flow/final.odb, slack at SS on extraction
+    register                                                          sinks copies loads (register, copies)      slack_ps  final_ps
+    g_bank\[0\].u_pred_bank/base\[0\]$_DFF_P_                            65      2 23,22,23                         -83.0      28.4
+    g_bank\[0\].u_pred_bank/base\[1\]$_DFF_P_                            71      3 19,19,18,19                      -45.1      22.4
+    g_bank\[0\].u_pred_bank/base\[2\]$_DFF_P_                            68      3 18,18,18,18                     -234.5      -4.1
+    g_bank\[0\].u_pred_bank/base\[3\]$_DFF_P_                           167      7 22,21,22,22,22,22,...           -162.9     -13.3
+    g_bank\[0\].u_pred_bank/base\[4\]$_DFF_P_                           462     20 23,23,23,23,23,23,...           -249.2     -17.2
+    g_bank\[0\].u_pred_bank/base\[5\]$_DFF_P_                           636     28 23,23,23,22,23,23,...           -196.2     -51.8
+    g_bank\[0\].u_pred_bank/base\[6\]$_DFF_P_                           836     37 23,23,23,23,23,23,...           -251.3     -33.0
+    g_bank\[0\].u_pred_bank/beat_data\[25\]$_DFF_P_                      26      1 14,14                           -166.2       6.3
+    g_bank\[0\].u_pred_bank/out_beat_half$_DFF_P_                       169      7 23,22,22,22,22,22,...            -11.0     -58.8
+    g_bank\[0\].u_pred_bank/p1_pair_offset\[0\]$_DFF_P_                 100      4 21,21,21,21,21                   598.1     524.9
+    g_bank\[0\].u_pred_bank/p1_pair_offset\[1\]$_DFF_P_                 129      5 22,23,23,23,22,22                571.7     485.5
+    g_bank\[0\].u_pred_bank/p1_pair_offset\[2\]$_DFF_P_                 100      4 21,21,21,21,21                   589.6     550.7
+    g_bank\[0\].u_pred_bank/p1_pair_offset\[3\]$_DFF_P_                 138      6 20,21,21,21,21,20,...            588.3     512.0
+    g_bank\[0\].u_pred_bank/p1_pair_offset\[4\]$_DFF_P_                 100      4 21,21,21,21,21                   576.7     485.6
+    g_bank\[0\].u_pred_bank/p1_pair_offset\[5\]$_DFF_P_                 138      6 20,21,21,21,20,21,...            548.2     489.1
+    g_bank\[0\].u_pred_bank/p1_pair_offset\[6\]$_DFF_P_                 100      4 21,21,21,21,21                   550.4     493.7
+    g_bank\[0\].u_pred_bank/p1_pair_offset\[7\]$_DFF_P_                 129      5 22,23,22,23,22,23                570.3     486.3
+    g_bank\[0\].u_pred_bank/p2_samples\[10\]$_DFF_P_                     26      1 14,14                            298.7     322.5
+    g_bank\[0\].u_pred_bank/p2_samples\[110\]$_DFF_P_                    26      1 14,14                            314.0     311.9
+    g_bank\[0\].u_pred_bank/p2_samples\[119\]$_DFF_P_                    25      1 13,14                            308.1     318.8
+    g_bank\[0\].u_pred_bank/p2_samples\[120\]$_DFF_P_                    31      1 16,17                            284.7     320.7
+    g_bank\[0\].u_pred_bank/p2_samples\[129\]$_DFF_P_                    25      1 13,14                            273.8     287.7
+    g_bank\[0\].u_pred_bank/p2_samples\[130\]$_DFF_P_                    26      1 14,14                            292.3     305.6
+    g_bank\[0\].u_pred_bank/p2_samples\[160\]$_DFF_P_                    26      1 14,14                            264.9     260.1
+    g_bank\[0\].u_pred_bank/p2_samples\[169\]$_DFF_P_                    25      1 13,14                            255.2     267.0
+    g_bank\[0\].u_pred_bank/p2_samples\[170\]$_DFF_P_                    31      1 16,17                            284.5     313.2
+    g_bank\[0\].u_pred_bank/p2_samples\[179\]$_DFF_P_                    25      1 13,14                            243.6     260.8
+    g_bank\[0\].u_pred_bank/p2_samples\[180\]$_DFF_P_                    26      1 14,14                            275.3     293.5
+    g_bank\[0\].u_pred_bank/p2_samples\[19\]$_DFF_P_                     25      1 13,14                            287.0     306.9
+    g_bank\[0\].u_pred_bank/p2_samples\[20\]$_DFF_P_                     31      1 17,16                            278.4     313.4
