@@ -188,4 +188,30 @@ many have enables, is left undecided is not found.
 Sign-off run
 ------------
 
-No sign-off run has been made on a layout of this pass yet.
+There was no time in the session for a full run (about 90 minutes at -j 8
+on eco_v1). run p5_eco was taken into build/flow (the stages from the clock
+tree on had been run by hand in build/cc with the committed scripts, and
+make then found every stage up to date) and judged by groups of checks, each
+with --only and a folder of its own, side by side:
+
+=========================================  ==========================================
+Group (folder)                             Result
+=========================================  ==========================================
+placement, grid (build/signoff/p5_layout)  both pass
+parasitics (p5_timing)                     pass: every loaded net is extracted
+slack (p5_timing)                          setup -87.4 ps at SS (734 endpoints, TNS
+                                           -19.0 ns), hold -124.3 ps at SS, -143.6 ps
+                                           at TT, -154.7 ps at FF (153 endpoints),
+                                           the same in func and shift
+electrical (p5_timing)                     slew over 0.32 ns on 266 pins at SS, 9 at
+                                           TT, 8 at FF, worst 0.589 ns at the SE pins
+                                           of u_fetch u_t_lines clock gates;
+                                           capacitance, fanout and port buffers pass
+lvs (p5_decks)                             45 shorts, no open; 6 of 7 items pass
+=========================================  ==========================================
+
+The worst setup path runs from u_pred_bank's out_beat_half to u_satd's
+e1_rows; the worst hold paths end at scan inputs of u_fetch c_lines
+registers on the split leaves, which the placement estimate of the ECO did
+not see. The remaining groups (clocks, routing, drc) had not ended when this
+record was written; no other check was run on this layout.
