@@ -212,13 +212,15 @@ routing (p5_layout)                        3 of 28 items pass: rule markers on M
                                            M7 and V2 to V6, 167 shorts in the trace,
                                            many on the u_fetch gate nets that the
                                            ECO routed again; 43 minutes
+drc (p5_decks)                             26 violations in 7 rules (M4 bends 6,
+                                           M4, M5, V4, V5, V6 spacing); 3 of 10
+                                           items pass
 =========================================  ==========================================
 
 The worst setup path runs from u_pred_bank's out_beat_half to u_satd's
 e1_rows; the worst hold paths end at scan inputs of u_fetch c_lines
 registers on the split leaves, which the placement estimate of the ECO did
-not see. The remaining groups (clocks, drc) had not ended when this record was
-written; no other check was run on this layout. The ECO's route, ended after
+not see. The clocks group had not ended when this record was written; no other check was run on this layout. The ECO's route, ended after
 one repair step, leaves the layout worse than the main route's 34
 violations: a next pass runs the ECO route to its bound of four steps, or
 splits the detoured leaves before detailed routing.

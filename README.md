@@ -45,7 +45,7 @@ the scan enable at its port. No SIGNOFF PASS exists yet.
 | Setup and hold, fourth pass, own extraction of the routed layout before the ECO | at least 0 | setup -110.8 ps (TNS -45.2 ns), hold -166.6 ps | run p5_fill, runs/pass4.rst |
 | Setup and hold, fourth pass, own extraction after the ECO stages | at least 0 | setup -87.4 ps (TNS -18.1 ns) after 2,624 Vt swaps, hold -154.7 ps on a split u_fetch clock leaf | run p5_eco, commit 3119a6d, runs/pass4.rst |
 | Router violations after the ECO route | none | 645 (the ECO route was ended after one repair step) | run p5_eco, runs/pass4.rst |
-| Sign-off groups on the fourth pass's final layout | pass | placement, grid and parasitics pass; setup -87.4 ps at SS (734 endpoints), hold -154.7 ps at FF (153 endpoints); slew over on 266 pins at SS (worst 0.589 ns); LVS 45 shorts, no open; routing 3 of 28 items pass (167 shorts) | `signoff run --only` by groups on run p5_eco, runs/pass4.rst |
+| Sign-off groups on the fourth pass's final layout | pass | placement, grid and parasitics pass; setup -87.4 ps at SS (734 endpoints), hold -154.7 ps at FF (153 endpoints); slew over on 266 pins at SS (worst 0.589 ns); LVS 45 shorts, no open; routing 3 of 28 items pass (167 shorts); DRC 26 violations | `signoff run --only` by groups on run p5_eco, runs/pass4.rst |
 | ECO stages on the third pass's global-route estimates (trial) | at least 0 | setup -96.5 ps (TNS -15.4 ns) after 2,401 Vt swaps; hold +3.0 ps with 341 hold cells after five clock leaves were split; no pin over its slew, capacitance or fanout limit | trial runs on p4_grt, commits d8cf7d2 to 964b54f, runs/pass4.rst |
 | Equivalence to the RTL with renamed copies | proved | rtl passes on the clone-stage database and on eco_v1 renamed | `signoff run --only rtl`, runs/pass3.rst |
 | Gate simulation of the final netlist | pass | 24 of 24 | full sign-off run, runs/signoff.rst |
@@ -69,8 +69,8 @@ figure):
 - No full sign-off run has been made on a layout of the second, third or fourth pass. The last one, on eco_v1, ended
   with SIGNOFF FAIL: 18 checks pass, routing fails, and equiv, rtl, ir, drc, lvs, parasitics, slack, clocks and
   electrical stand open (runs/signoff.rst, runs/signoff.csv). The fourth pass's final layout (run p5_eco) was judged
-  by groups of checks only (runs/pass4.rst): placement, grid and parasitics pass; slack, electrical, lvs and routing
-  fail; clocks and drc had not ended within the session.
+  by groups of checks only (runs/pass4.rst): placement, grid and parasitics pass; slack, electrical, lvs, routing and
+  drc (26 violations) fail; clocks had not ended within the session.
   Release 1.0 is not declared, and `signoff run --release` has not been run on it.
 - Detailed routing to a clean end: the fourth pass's router (run p5_route) fits the machine (41.6 GB peak, no swap)
   and took the violations from 73,893 after its first iteration to 34 after its twenty-fifth, where its loop was
