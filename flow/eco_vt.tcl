@@ -58,10 +58,12 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         foreach pin [[$path_end path] pins] {
             set sta_inst [$pin instance]
             if {$sta_inst eq "NULL"} continue
-            set name [get_full_name $sta_inst]
-            if {[dict exists $picked $name]} continue
-            set inst [$block findInst $name]
+            # The timer's names lack the escapes of the database's (g_bank\[1\]), so
+            # the instance is taken from the timer's object, not found by name.
+            set inst [sta::sta_to_db_inst $sta_inst]
             if {$inst eq "NULL"} continue
+            set name [$inst getName]
+            if {[dict exists $picked $name]} continue
             set master [[$inst getMaster] getName]
             if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base flavor]} continue
             if {[string match HB* $base] || [on_clock_net $inst]} continue
@@ -91,7 +93,9 @@ report_stage_timing eco_vt
 # CLOCK LEAVES ROUTED ROUND A DETOUR
 # The global router, clearing its overflow, took a few clock leaf nets far round (327 um
 # of guide for sinks 65 um apart on p4), and the detailed router follows the guides: 805 ps
-# of slew at SS at the far sinks. Routing such a net again with the same pins gives the
+# of slew at SS at the far sinks. Nets of the scan enable tree fare the same in u_fetch
+# (scan_en_net_939 on p5_eco: 234 um of guide for pins 50 um apart, 0.589 ns of slew at
+# the four clock gates 45 um from its buffer), and are split the same way. Routing such a net again with the same pins gives the
 # same route, so its sinks more than 25 um from the leaf buffer get a buffer of their own,
 # fed from the leaf buffer's input, and all three nets are routed again. This is done
 # here, after the swaps: in the ECO session the edits left the estimates of every other
@@ -107,11 +111,13 @@ proc guide_length {net} {
     }
     return $length
 }
-proc split_detoured_leaves {block} {
+# A leaf to split is a list of its net and the sinks that leave it.
+proc find_detoured_leaves {block} {
     set dbu [$block getDbUnitsPerMicron]
-    set count 0
+    set leaves {}
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
+        set clock [expr {[$net getSigType] eq "CLOCK"}]
+        if {!$clock && ![string match scan_en_net_* [$net getName]]} continue
         set driver ""
         set sinks {}
         foreach iterm [$net getITerms] {
@@ -125,7 +131,7 @@ proc split_detoured_leaves {block} {
         set master [$driver getMaster]
         if {![regexp {^BUF} [$master getName]]} continue
         set input [[$driver findITerm A] getNet]
-        if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} continue
+        if {$input eq "NULL" || ($clock && [$input getSigType] ne "CLOCK")} continue
         set xs {}
         set ys {}
         foreach iterm [concat [list [$driver findITerm Y]] $sinks] {
@@ -139,26 +145,48 @@ proc split_detoured_leaves {block} {
         if {$length < 100 * $dbu || $length < 2.5 * ($hpwl + 10 * $dbu)} continue
         lassign [$driver getLocation] dx dy
         set far {}
-        set fx 0
-        set fy 0
         foreach iterm $sinks {
             lassign [[$iterm getInst] getLocation] x y
             if {abs($x - $dx) + abs($y - $dy) > 25 * $dbu} {
                 lappend far $iterm
-                incr fx $x
-                incr fy $y
             }
         }
         set name [string map {\\ ""} [$net getName]]
         if {[llength $far] == 0} {
-            puts [format "eco_vt: clock net %s has %.1f um of guide for %.1f um of pins and no far sink" \
+            puts [format "eco_vt: net %s has %.1f um of guide for %.1f um of pins and no far sink" \
                 $name [expr {double($length) / $dbu}] [expr {double($hpwl) / $dbu}]]
             continue
         }
+        puts [format "eco_vt: net %s, %.1f um of guide for %.1f um of pins: %d far sinks" \
+            $name [expr {double($length) / $dbu}] [expr {double($hpwl) / $dbu}] [llength $far]]
+        lappend leaves [list $net $far]
+    }
+    return $leaves
+}
+proc split_leaves {block leaves} {
+    set count 0
+    foreach leaf $leaves {
+        lassign $leaf net far
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        set master [$driver getMaster]
+        set input [[$driver findITerm A] getNet]
+        set fx 0
+        set fy 0
+        foreach iterm $far {
+            lassign [[$iterm getInst] getLocation] x y
+            incr fx $x
+            incr fy $y
+        }
         incr count
-        set buffer [odb::dbInst_create $block $master eco_clkbuf_$count]
-        set far_net [odb::dbNet_create $block eco_clknet_$count]
-        $far_net setSigType CLOCK
+        set kind [expr {[$net getSigType] eq "CLOCK" ? "clk" : "se"}]
+        set buffer [odb::dbInst_create $block $master eco_${kind}buf_$count]
+        set far_net [odb::dbNet_create $block eco_${kind}net_$count]
+        $far_net setSigType [$net getSigType]
         foreach iterm $far {
             $iterm disconnect
             $iterm connect $far_net
@@ -172,11 +200,102 @@ proc split_detoured_leaves {block} {
         [$buffer findITerm Y] connect $far_net
         $buffer setLocation [expr {$fx / [llength $far]}] [expr {$fy / [llength $far]}]
         $buffer setPlacementStatus PLACED
-        puts [format "eco_vt: clock net %s, %.1f um of guide for %.1f um of pins: %d far sinks to eco_clkbuf_%d" \
-            $name [expr {double($length) / $dbu}] [expr {double($hpwl) / $dbu}] [llength $far] $count]
+        puts [format "eco_vt: %d far sinks of %s to eco_%sbuf_%d" [llength $far] \
+            [string map {\\ ""} [$net getName]] $kind $count]
     }
     return $count
 }
+
+# HOLD ON EXTRACTED WIRES
+# Hold repaired on placement estimates missed the extracted skew: 119 u_ref_shift
+# registers by 10 to 32 ps at FF on run p5_eco. Here the timer alone reads the fill
+# stage's extraction, and each register input that misses hold at either corner gets a
+# delay cell (HB) in front of it, round by round, up to three in a row, where its setup
+# slack at SS can take three times the delay it needs. A new net carries no parasitics, so
+# the timer reads it as a wire of no delay, which errs on the safe side for hold. The
+# registers clocked by a leaf that is split below are left out: their clock moves.
+set hold_margin_ps [env_or_default TIMD_ECO_HOLD_MARGIN 4]
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc hold_cell_for {need_ps} {
+    # Delays at FF with a light load, about 10, 18, 26 and 34 ps.
+    set index [expr {min(3, max(0, int(ceil(($need_ps - 10.0) / 8.0))))}]
+    return [lindex $::hold_cells $index]
+}
+proc insert_hold_cell {block iterm cell index} {
+    set net [$iterm getNet]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_hold_$index]
+    set hold_net [odb::dbNet_create $block eco_holdnet_$index]
+    $iterm disconnect
+    $iterm connect $hold_net
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $hold_net
+    $inst setLocation {*}[[$iterm getInst] getLocation]
+    $inst setPlacementStatus PLACED
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set detoured [find_detoured_leaves $block]
+set moving_clock {}
+foreach leaf $detoured {
+    if {[[lindex $leaf 0] getSigType] ne "CLOCK"} continue
+    foreach iterm [[lindex $leaf 0] getITerms] {
+        dict set moving_clock [[$iterm getInst] getName] 1
+    }
+}
+puts [format "eco_vt: hold before: %.1f ps at SS, %.1f ps at FF" \
+    [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+set hold_added 0
+set depth {}
+for {set round 1} {$round <= 3} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+        -slack_max $hold_margin_ps]
+    # The path ends go stale at the timer's next query, so their pins are read first.
+    set misses {}
+    foreach path_end $ends {
+        lappend misses [list [$path_end pin] [expr {[$path_end slack] * 1e12}]]
+    }
+    set inserted 0
+    set skipped 0
+    set done {}
+    foreach miss $misses {
+        lassign $miss pin slack
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            incr skipped
+            continue
+        }
+        set inst [$iterm getInst]
+        set key [$inst getName]/[[$iterm getMTerm] getName]
+        if {[dict exists $done $key]} continue
+        dict set done $key 1
+        if {[dict exists $moving_clock [$inst getName]]} {
+            incr skipped
+            continue
+        }
+        if {[dict exists $depth $key] && [dict get $depth $key] >= 3} {
+            incr skipped
+            continue
+        }
+        set need [expr {$hold_margin_ps - $slack}]
+        set setup [get_property $pin slack_max]
+        if {[string is double -strict $setup] && $setup < 3 * $need + 20} {
+            incr skipped
+            continue
+        }
+        incr hold_added
+        insert_hold_cell $block $iterm [hold_cell_for $need] $hold_added
+        dict incr depth $key
+        incr inserted
+    }
+    puts [format "eco_vt: hold round %d: %d inputs under %s ps, %d delay cells, %d left" $round \
+        [dict size $done] $hold_margin_ps $inserted $skipped]
+    if {$inserted == 0} break
+}
+puts [format "eco_vt: %d delay cells; hold after: %.1f ps at SS, %.1f ps at FF, setup %.1f ps" \
+    $hold_added [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast] \
+    [sta::worst_slack -max]]
+
 # TIE CELLS WITH WIDE NETS
 # Synthesis left single tie cells driving up to 91 buffer inputs, one of them across
 # 163 um (775 ps of slew at SS), and the resizer repairs no constant net. Such a net's
@@ -244,9 +363,9 @@ proc split_wide_ties {block} {
 # The new cells are legalized with every other cell locked in place, so no wire moves.
 # The fillers go first; the ECO stage places them again.
 global_route -start_incremental
-set split_leaves [split_detoured_leaves $block]
+set split_leaves [split_leaves $block $detoured]
 set new_ties [split_wide_ties $block]
-if {$split_leaves + $new_ties > 0} {
+if {$split_leaves + $new_ties + $hold_added > 0} {
     remove_fillers
     set locked {}
     foreach inst [$block getInsts] {
@@ -262,6 +381,6 @@ if {$split_leaves + $new_ties > 0} {
     }
 }
 global_route -end_incremental
-puts "eco_vt: $split_leaves clock leaves split, $new_ties tie cells added"
+puts "eco_vt: $split_leaves clock leaves split, $new_ties tie cells added, $hold_added delay cells"
 
 write_db $build_dir/eco_vt.odb

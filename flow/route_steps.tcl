@@ -30,10 +30,14 @@ proc route_in_steps {report incremental} {
     set wide_clip [env_or_default TIMD_ROUTE_CLIP 14]
     set local_below 2000
     # TIMD_ROUTE_END_ITER stops the router after that iteration, for a quick, unclean layout.
-    # An ECO round stops after TIMD_ECO_END_ITER, 4 by default: its changes are local, and
-    # on p5_route a repair step with few violations left took up to 9 minutes.
+    # An ECO round stops after TIMD_ECO_END_ITER, 18 by default. On p5_eco its first pass
+    # left 2,385 violations, and a repair step on wide clips (14 gcells) took 34 minutes for
+    # what a step on small clips did in about 5 on the main route (1,501 to 1,331): an ECO
+    # round repairs on small clips from its first repair step, since only the clips with a
+    # violation are loaded. Its two steps there (the pass and one repair step) left 645.
     if {$incremental} {
-        set end_iteration [env_or_default TIMD_ECO_END_ITER 4]
+        set end_iteration [env_or_default TIMD_ECO_END_ITER 18]
+        set local_below 1000000
     } else {
         set end_iteration [env_or_default TIMD_ROUTE_END_ITER 59]
     }
