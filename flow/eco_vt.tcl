@@ -381,6 +381,66 @@ if {$split_leaves + $new_ties + $hold_added > 0} {
     }
 }
 global_route -end_incremental
-puts "eco_vt: $split_leaves clock leaves split, $new_ties tie cells added, $hold_added delay cells"
+
+# GUIDES OF LOCAL NETS
+# The incremental global route gives no guide to a new net whose pins share a gcell (98 of
+# the 259 delay cells' nets in the trial of this stage), and without them the global
+# router holds no routes at all for the ECO stage (grt::have_routes is false) and the
+# detailed router has nothing to follow. Such a net gets the guides that the global router
+# gives a local net elsewhere: its gcells on M1 and M2.
+proc guide_local_nets {block} {
+    set tech [[ord::get_db] getTech]
+    set grid [$block getGCellGrid]
+    set grid_x [$grid getGridX]
+    set grid_y [$grid getGridY]
+    set m1 [$tech findLayer M1]
+    set m2 [$tech findLayer M2]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [llength [$net getGuides]] > 0} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[llength [$net getBTerms]] > 0} {
+            error "net [$net getName] has a port and no guide"
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend xs [$box xMin] [$box xMax]
+            lappend ys [$box yMin] [$box yMax]
+        }
+        set box [odb::new_Rect \
+            [grid_floor $grid_x [tcl::mathfunc::min {*}$xs]] \
+            [grid_floor $grid_y [tcl::mathfunc::min {*}$ys]] \
+            [grid_ceil $grid_x [tcl::mathfunc::max {*}$xs]] \
+            [grid_ceil $grid_y [tcl::mathfunc::max {*}$ys]]]
+        odb::dbGuide_create $net $m1 $m2 $box 0
+        odb::dbGuide_create $net $m2 $m2 $box 0
+        incr count
+    }
+    return $count
+}
+proc grid_floor {lines value} {
+    set found [lindex $lines 0]
+    foreach line $lines {
+        if {$line > $value} break
+        set found $line
+    }
+    return $found
+}
+proc grid_ceil {lines value} {
+    foreach line $lines {
+        if {$line > $value} {
+            return $line
+        }
+    }
+    return [lindex $lines end]
+}
+set local_nets [guide_local_nets $block]
+if {![grt::have_routes]} {
+    error "the global router holds no routes after the incremental route"
+}
+puts "eco_vt: $local_nets local nets given guides"
+puts "eco_vt: $split_leaves leaves split, $new_ties tie cells added, $hold_added delay cells"
 
 write_db $build_dir/eco_vt.odb
