@@ -86,3 +86,17 @@ commit 3119a6d), all five passed:
 - register loads: no register above 24 loads, 481 cloned registers reported
 - SLVT share: 5.86% of standard cells
 - utilization: floorplan 52.39% of the L (start 52%), final 59.97%
+
+Fifth pass
+----------
+
+``make own-checks`` on run p6_eco (build/flow/final.odb taken from build/s6,
+commit 32d10a8), all five passed:
+
+- scan shift: 16 chains, 25,768 flops, each pattern after exactly its chain
+  length (155 s)
+- reset X: 2 runs (55 s)
+- register loads: no register above 24 loads (most 24, 1,310 above 20), 481
+  cloned registers reported
+- SLVT share: 8.31% of standard cells (12,677 of 152,553)
+- utilization: floorplan 52.39% of the L (start 52%), final 60.00%
