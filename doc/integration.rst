@@ -13,20 +13,21 @@ Views
 ``make views gds`` writes the views from the final database into
 ``build/flow/views/`` and ``build/flow/final.gds``, and checks them
 (flow/check_handoff.py; ``make views-fault`` plants seven faults, each of
-which the check must catch). Run p5_eco's views (commit 3119a6d) passed
+which the check must catch). Run p6_eco's views (commit 32d10a8) passed
 that check::
 
     lef: SIZE 303.48 x 216.81 um, notch 121.392 x 108.540 um, 435 pins, OBS on 15 layers
-    lib slow: 714 arcs, 435 pins, nominal 0.63 V, mean clock to output 746.0 ps over 101 arcs
-    lib typical: 714 arcs, 435 pins, nominal 0.7 V, mean clock to output 543.6 ps over 101 arcs
-    lib fast: 714 arcs, 435 pins, nominal 0.77 V, mean clock to output 429.5 ps over 101 arcs
-    spef: 150963 nets in each corner's file
-    netlists: 152300 cells in timd.v, 823666 in timd_pg.v (671366 physical)
+    lib slow: 714 arcs, 435 pins, nominal 0.63 V, mean clock to output 742.1 ps over 101 arcs
+    lib typical: 714 arcs, 435 pins, nominal 0.7 V, mean clock to output 541.3 ps over 101 arcs
+    lib fast: 714 arcs, 435 pins, nominal 0.77 V, mean clock to output 428.0 ps over 101 arcs
+    spef: 151226 nets in each corner's file
+    netlists: 152563 cells in timd.v, 823363 in timd_pg.v (670800 physical)
     sdc timd_func.sdc: period 1000.0000; sdc timd_shift.sdc: period 5000.0000
 
-That layout is not signed off (runs/pass4.rst): its setup misses by 87 ps
-at SS, a split u_fetch clock leaf still misses hold, and 645 router
-violations remain. The views describe it as it is.
+That layout is release 1.0 and is not signed off (runs/pass5.rst,
+runs/release.rst): its setup misses by 76 ps at SS, the split u_fetch clock
+leaves miss hold, and 46 router violations remain. The views describe it as
+it is.
 
 =====================  ==========================================================
 File                   Contents
