@@ -84,7 +84,11 @@ M9 straps, one every 50 um for each rail, each on a crossing of M8 and M9
 straps of its own rail (VDD bumps at x = 33.16 + 50i, y = 25 + 50j, and VSS
 bumps at x = 6.08 + 50i, y = 50 + 50j, in um from the block's origin). The block's own
 static drop is analysed with those bumps as sources and the macro powers of
-the specification. The top's drop adds to it.
+the specification. The top's drop adds to it. On the release layout the
+sign-off's ir check read a worst static drop of 13.9 mV on VDD (1.99% of
+0.7 V) and 7.3 mV on VSS (1.05%), with the average 2.2 and 1.9 mV, at the
+power of the sign-off's power check on the bench's workload at TT
+(runs/release.rst).
 
 Clock and reset
 ---------------
@@ -94,10 +98,22 @@ The written SDCs name a register near that mean as the reference of every
 port delay, so the top must balance its own registers to the block's
 insertion delay, which the timing models give as the clock pin's latency.
 Each SRAM clock pin has two buffers of its own, fed from the register tree's
-last level, so that it arrives with the registers. On the third pass's tree
-(placement estimates, SS) the registers and SRAMs take their clock 548 to
-634 ps after the clk pin, 580 ps on average; the routed figures come from the
-timing models of the final layout.
+last level, so that it arrives with the registers. On the release layout
+(run p6_eco, extracted, func mode; the sink rows of the release run's timer
+in build/signoff/timd/timing/func/CORNER/sta.tsv, 25,770 clock sinks) the
+clock arrives after the clk pin at:
+
+======  ========  ========  ========
+Corner  Mean      Earliest  Latest
+======  ========  ========  ========
+SS      520.9 ps  482.9 ps  767.2 ps
+TT      385.9 ps  356.0 ps  610.0 ps
+FF      310.3 ps  284.8 ps  520.7 ps
+======  ========  ========  ========
+
+The latest arrivals are the u_fetch line-buffer registers on the detoured
+clock leaves, which miss hold (runs/pass5.rst). The timing models carry the
+insertion delay as the clock pin's latency.
 
 ``rst_n`` is asserted asynchronously and released through a two-register
 synchronizer inside the block. It must stay low for at least 8 rising edges of

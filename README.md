@@ -7,17 +7,19 @@ flat ASAP7 macro with ten SRAM macros in an L-shaped outline, clocked at 1.0 GHz
 
 <img src="runs/routed.png" width="320" alt="routed layout">
 
-The design is not signed off. The flow runs from synthesis through the clock tree, global and detailed routing,
-fill and an ECO stage to the GDS and the hand-off views, and `make signoff` runs the whole chain, the `signoff`
-command and our own scripts. The first pass (runs/route.rst) and its full sign-off run (runs/signoff.rst, SIGNOFF
-FAIL) come from the layout of commit 797b8e1 (run eco_v1), routed with only the router's first iteration. The second
-pass (runs/pass2.rst) fitted the wire estimates and changed the port buffers, hold cells, clusters, reset bound and
-supply grid. The third pass (runs/pass3.rst) finds where the detailed router's memory goes and routes within the
-machine, designs the clock tree from the floorplan, reorders the scan chains by clock leaf, renames register copies
-so that the RTL comparison pairs them, and shortens the line-buffer ready path. The fourth pass (runs/pass4.rst)
-routes that layout in detail within the machine and splits the ECO into a setup stage (Vt swaps chosen on the
-extracted wires) and a hold stage, which first splits the clock leaves and tie nets that no repair reached and buffers
-the scan enable at its port. No SIGNOFF PASS exists yet.
+The design is not signed off. Release 1.0 is the layout of run p6_eco (fifth pass, runs/pass5.rst), built by
+the committed scripts at commit 32d10a8 and judged at that commit by `signoff run signoff/timd.toml --release`:
+SIGNOFF FAIL (runs/release.rst). The flow runs from synthesis through the clock tree, global and detailed routing,
+fill and two ECO stages to the GDS and the hand-off views, and `make signoff` runs the whole chain, the `signoff`
+command and our own scripts. The first pass (runs/route.rst, runs/signoff.rst) routed with only the router's first
+iteration. The second pass (runs/pass2.rst) fitted the wire estimates and changed the port buffers, hold cells,
+clusters, reset bound and supply grid. The third pass (runs/pass3.rst) finds where the detailed router's memory
+goes and routes within the machine, designs the clock tree from the floorplan, reorders the scan chains by clock
+leaf, renames register copies so that the RTL comparison pairs them, and shortens the line-buffer ready path. The
+fourth pass (runs/pass4.rst) routes that layout in detail within the machine and splits the ECO into a setup stage
+(Vt swaps on the extracted wires) and a hold stage. The fifth pass (runs/pass5.rst) finds that the Vt swaps had
+skipped every cell with an escaped name (all of both banks), adds delay cells on the extracted hold misses, and
+runs the ECO route to 46 violations.
 
 ## Targets and results
 
@@ -47,53 +49,60 @@ the scan enable at its port. No SIGNOFF PASS exists yet.
 | Router violations after the ECO route | none | 645 (the ECO route was ended after one repair step) | run p5_eco, runs/pass4.rst |
 | Sign-off groups on the fourth pass's final layout | pass | placement, grid and parasitics pass; setup -87.4 ps at SS (734 endpoints), hold -154.7 ps at FF (153 endpoints); slew over on 266 pins at SS (worst 0.589 ns); LVS 45 shorts, no open; routing 3 of 28 items pass (167 shorts); DRC 26 violations | `signoff run --only` by groups on run p5_eco, runs/pass4.rst |
 | ECO stages on the third pass's global-route estimates (trial) | at least 0 | setup -96.5 ps (TNS -15.4 ns) after 2,401 Vt swaps; hold +3.0 ps with 341 hold cells after five clock leaves were split; no pin over its slew, capacitance or fanout limit | trial runs on p4_grt, commits d8cf7d2 to 964b54f, runs/pass4.rst |
+| Setup and hold, fifth pass, own extraction after the ECO stages | at least 0 | setup -75.9 ps (TNS -9.1 ns) after 6,376 Vt swaps, hold -175.6 ps on split u_fetch clock leaves | run p6_eco, commit 32d10a8, runs/pass5.rst |
+| Router violations after the ECO route, fifth pass | none | 46 (3,054 after the incremental pass; ended by route.stop after 6 repair steps) | run p6_eco, runs/pass5.rst |
+| Release 1.0: `signoff run signoff/timd.toml --release` | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; equiv, rtl, routing, ir, drc, lvs, slack, clocks, electrical and record fail (rtl and ir only on their stale pending rows, now removed); 1 h 40 min | run p6_eco, commit 32d10a8, runs/release.rst |
+| Setup and hold, release run, extracted, both modes | at least 0 | setup -75.9 ps at SS (376 endpoints, TNS -9.95 ns); hold -147.0 ps at SS, -165.2 ps at TT, -175.7 ps at FF (14 endpoints) | release run, `slack`, runs/release.rst |
+| Slew, capacitance, fanout, release run | within limits | slew over on 255 pins at SS, 5 at TT, 4 at FF (worst 0.577 ns at the split leaves' new buffers); capacitance, fanout and port buffers pass | release run, `electrical` |
+| Static IR drop, release run | at most 2% | VDD 1.99% (13.9 mV), VSS 1.05% (7.3 mV) | release run, `ir`, runs/release.rst |
+| Power on the workload, release run | reported | 67.66 mW at TT on the bench workload (3,585 ns, 242.6 nJ), of which the ten macros 41.43 mW | release run, `power`, runs/release.rst |
+| DRC and LVS, release run | clean | DRC 1 violation (V4 spacing); LVS 10 shorts, no open | release run, `drc`, `lvs` |
+| Equivalence, release run | proved | rtl passes; equiv leaves 149 registers undecided (u_desc_in/header[58] copy) | release run, `rtl`, `equiv` |
 | Equivalence to the RTL with renamed copies | proved | rtl passes on the clone-stage database and on eco_v1 renamed | `signoff run --only rtl`, runs/pass3.rst |
-| Gate simulation of the final netlist | pass | 24 of 24 | full sign-off run, runs/signoff.rst |
-| Port registers from the mean clock arrival | within 30 ps, every corner | pass | full sign-off run, `clocks` |
-| Clock slew at the registers, TT | at most 60 ps | 156.8 ps, 65 of 25,753 pins over | full sign-off run, `clocks` |
-| Static IR drop, each rail | at most 2% | VDD 5.83%, VSS 3.31% | full sign-off run, `ir` |
-| DRC and LVS | clean | fail: 4,137 shorts of the first-iteration routing, 693 opens of the ECO stage | full sign-off run, `drc`, `lvs` |
-| Routing check | no marker, open or short | 84,801 markers, 14,719 shorts, 693 opens | full sign-off run, `routing` |
-| Equivalence, final netlist | proved | 149 registers undecided; against the RTL 15,770 unmatched | full sign-off run, `equiv`, `rtl` |
-| SLVT share | at most 25% | 5.86% | `make own-checks` on run p5_eco, commit 3119a6d, runs/own_checks.rst |
-| Register loads | at most 24 | pass, no register above 24 loads (481 cloned registers) | `make own-checks` on run p5_eco, runs/own_checks.rst |
-| Utilization over the L | 52% at the floorplan; the final figure is reported | floorplan 52.39% (taps included), final 59.97% | `make own-checks` on run p5_eco |
-| Scan shift through 16 chains, final netlist | pass | pass, 25,768 flops | `make own-checks` on run p5_eco, runs/own_checks.rst |
+| Gate simulation of the final netlist | pass | 24 of 24 | first full sign-off run (eco_v1), runs/signoff.rst |
+| Port registers from the mean clock arrival | within 30 ps, every corner | pass | first full sign-off run (eco_v1), `clocks` |
+| Clock slew at the registers, TT | at most 60 ps | 156.8 ps, 65 of 25,753 pins over | first full sign-off run (eco_v1), `clocks` |
+| Static IR drop, each rail | at most 2% | VDD 5.83%, VSS 3.31% | first full sign-off run (eco_v1), `ir` |
+| DRC and LVS | clean | fail: 4,137 shorts of the first-iteration routing, 693 opens of the ECO stage | first full sign-off run (eco_v1), `drc`, `lvs` |
+| Routing check | no marker, open or short | 84,801 markers, 14,719 shorts, 693 opens | first full sign-off run (eco_v1), `routing` |
+| Equivalence, final netlist | proved | 149 registers undecided; against the RTL 15,770 unmatched | first full sign-off run (eco_v1), `equiv`, `rtl` |
+| SLVT share | at most 25% | 8.31% | `make own-checks` on run p6_eco, commit 32d10a8, runs/own_checks.rst |
+| Register loads | at most 24 | pass, no register above 24 loads (481 cloned registers) | `make own-checks` on run p6_eco, runs/own_checks.rst, runs/clone_report.rst |
+| Utilization over the L | 52% at the floorplan; the final figure is reported | floorplan 52.39% (taps included), final 60.00% | `make own-checks` on run p6_eco |
+| Scan shift through 16 chains, final netlist | pass | pass, 25,768 flops | `make own-checks` on run p6_eco, runs/own_checks.rst |
 
 What is closed: the bench on RTL, the synthesized and the final netlist; coverage and mutants (the surviving mutant
 is proved harmless by `make check-seq-reload`); the latency and throughput targets at eight lanes; the constraints'
 early check; the floorplan and scan check; global routing without overflow; our own scripts on the final layout; the
-GDS and the hand-off views with their own check; RTL freeze. What is open (signoff/pending has each miss with its
-figure):
+GDS and the hand-off views with their own check; RTL freeze; on the release layout, the RTL comparison (`rtl`), static
+IR drop on the committed grid, power on the workload, the grid, placement and parasitics checks. What is open
+(signoff/pending has each miss with its figure and cause):
 
-- No full sign-off run has been made on a layout of the second, third or fourth pass. The last one, on eco_v1, ended
-  with SIGNOFF FAIL: 18 checks pass, routing fails, and equiv, rtl, ir, drc, lvs, parasitics, slack, clocks and
-  electrical stand open (runs/signoff.rst, runs/signoff.csv). The fourth pass's final layout (run p5_eco) was judged
-  by groups of checks only (runs/pass4.rst): placement, grid and parasitics pass; slack, electrical, lvs, routing and
-  drc (26 violations) fail; clocks had not ended within the session.
-  Release 1.0 is not declared, and `signoff run --release` has not been run on it.
-- Detailed routing to a clean end: the fourth pass's router (run p5_route) fits the machine (41.6 GB peak, no swap)
-  and took the violations from 73,893 after its first iteration to 34 after its twenty-fifth, where its loop was
-  ended by hand because the last steps took 8 to 9 minutes each; routing, drc and lvs stay open.
-- Timing: setup -100.9 ps at global route on the third pass (-152.5 ps extracted on the second pass's filled
-  layout). The worst stages run from u_satd's costs through u_best_two to u_pred_bank's base copies and on to the
-  p2 samples, and u_fetch's job information to the template store's read data. Each misses by about 100 ps with its
-  cells already SLVT after the ECO's Vt swaps (-96.5 ps in the trial on the global-route estimates), so the miss is
-  in the pipeline's depth, not in the layout (runs/pass4.rst). Hold read -207.7 ps at global route on u_fetch clock
-  leaves that the global router took round a detour; with those leaves split, the ECO trial ends at +3.0 ps.
+- Release 1.0 (commit 32d10a8, run p6_eco) ends SIGNOFF FAIL under `--release` (runs/release.rst): 19 checks pass; slack, electrical, clocks, routing, drc, lvs, equiv and record fail on the misses below (record: runs/signoff.csv still holds the first pass, and a release run may not write it); rtl and ir pass their items and failed only on pending rows that their passing made stale, which are removed.
+- Setup: -75.9 ps at SS on the release layout (376 endpoints). The two worst paths (u_fetch's state copy to the
+  cand_addr copies, 25 cells; u_satd's cost_block through u_best_two) miss with every cell SLVT after the fifth
+  pass's Vt swaps, and on the first the capture clock arrives 100 ps before the launch clock. The fourth pass's
+  record had called the bank stages already SLVT; they were not, because the swaps had skipped every cell with an
+  escaped name (runs/pass5.rst). Three attempts are recorded in signoff/pending; the miss stays.
+- Hold: -175.7 ps at FF on 14 endpoints, all u_fetch line-buffer registers on the clock leaves that the global
+  router took round a detour. eco_vt moves their far sinks to new buffers, but those buffers hang on the gates'
+  trunk nets, which the ECO route laid again over up to 10.1 kOhm of wire (runs/pass5.rst). The same buffers' inputs
+  are the worst slew pins (0.577 ns at SS). Splitting these leaves before detailed routing, or feeding the new
+  buffers from the trunk's driver, is the fix not yet run.
+- Layout: the main route leaves 34 violations and the ECO route 46; DRC finds 1 violation (V4 spacing) and LVS 10
+  shorts on them; the routing check fails on the router's markers. The ECO route's first repair step on small clips
+  went past the machine's memory into 28 GB of swap (runs/pass5.rst).
 - Equivalence: equiv leaves 149 registers undecided, all tied to one register copy (u_desc_in/header[58]), which
   shares its original's D net and reads the original's QN in its enable's hold path; why this copy alone is
-  undecided is not found. rtl passes once register copies are renamed, which the third pass does in the clock tree
-  stage.
-- Static IR drop on the committed grid: 1.58% and 0.97% measured on eco_v1 with the grid swapped in; a layout
-  rebuilt with it is not measured yet. The ir check counts each macro's Liberty power on top of the limits' macro
-  power, 41.4 mW for the ten macros against the 13.2 mW that the requirement assumes.
-- Clock slew at TT: the third pass's tree measured one gate clock pin over 60 ps (62.4 ps) on p3's placement, and
-  five detoured clock leaves read 805 ps at SS on the global-route estimate before the ECO split them; the sign-off's
-  clocks check has not judged either.
+  undecided is not found.
+- Clock slew at TT: 172.3 ps against 60 ps, 42 of 25,770 clock pins over (release run); the worst is a u_fetch
+  line-buffer sink 53 um from its leaf buffer, on a leaf that the split does not take. The 42 pins are not itemized in
+  the records.
 - The design is 2.8 times the plan's 50,000 cells. `LANES = 8` is the nearest of 6, 8 and 12 (six lanes
   synthesized larger, because a six-lane bank needs a second window). The limit of 150,000 synthesized cells holds.
-- At six and twelve lanes the corner 4x4 CU misses its latency by one cycle (59 against 58, 43 against 42).
+- At six and twelve lanes the corner 4x4 CU misses its latency by one cycle (59 against 58, 43 against 42): at
+  the CTU corner one line buffer must deliver 13 or 14 words at one a cycle (doc/plan.rst, Latency and throughput);
+  it stays listed for a derivative at another lane count.
 
 ## RTL freeze
 
@@ -171,4 +180,4 @@ violations remain, which peaked at 41.6 GB at 14 threads (run p5_route, runs/pas
 | `make views-fault` | the views check on planted faults |
 | `make own-checks` | our own scripts on the final layout: scan shift, four-state reset, register loads, SLVT share, utilization |
 | `make own-checks-faults` | our own scripts on planted faults, each of which must fail |
-| `make signoff` | everything above from a clean checkout, `signoff run signoff/timd.toml` and our own scripts |
+| `make signoff` | everything above from a clean checkout, `signoff run signoff/timd.toml` and our own scripts; from a clean checkout at least 9 hours on this machine (detailed route 5 h 7 min at 14 threads, ECO stage 2 h 47 min, sign-off run about 1.5 h), not yet run from one |
