@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/route_steps.tcl
+source flow/detour.tcl
 load_stage eco_vt
 set ::clock_tree_built 1
 read_constraints $func_sdc
@@ -11,8 +12,7 @@ setup_parasitics
 # from SPEF, and the guides that the detailed router leaves (-save_guide_updates) are not
 # trees it can read (RSZ-0074 on p5_route: a route to 1 of 2 pins; their estimate read
 # setup +32.0 ps where extraction read -87.4). It works on placement estimates, fitted to
-# this block's extraction (setup_parasitics); the clock leaves that routing took round a
-# detour were split before (eco_vt). The fillers are taken out for the round and placed
+# this block's extraction (setup_parasitics). The fillers are taken out for the round and placed
 # again after it.
 set fill_cells {
     FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL
@@ -151,6 +151,17 @@ foreach name [dict keys $changed] {
 }
 puts "ECO: [dict size $changed] nets changed"
 global_route -end_incremental
+
+# The clock and scan enable nets that the global router took round a detour are routed
+# again along guides of their own (flow/detour.tcl). This follows the incremental route,
+# which would lay them round the same congestion.
+set combed 0
+foreach net [find_detoured_nets $block] {
+    if {[comb_guides $block $net] > 0} {
+        incr combed
+    }
+}
+puts "ECO: $combed detoured nets given comb guides"
 
 # DETAILED ROUTE OF CHANGED NETS
 proc unrouted_nets {block} {

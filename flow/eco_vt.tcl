@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/detour.tcl
 load_stage fill
 set ::clock_tree_built 1
 read_constraints $func_sdc
@@ -90,121 +91,203 @@ puts [format "eco_vt: %d cells swapped to SLVT; after: setup %.1f ps, hold %.1f 
 report_vt_share
 report_stage_timing eco_vt
 
-# CLOCK LEAVES ROUTED ROUND A DETOUR
-# The global router, clearing its overflow, took a few clock leaf nets far round (327 um
-# of guide for sinks 65 um apart on p4), and the detailed router follows the guides: 805 ps
-# of slew at SS at the far sinks. Nets of the scan enable tree fare the same in u_fetch
-# (scan_en_net_939 on p5_eco: 234 um of guide for pins 50 um apart, 0.589 ns of slew at
-# the four clock gates 45 um from its buffer), and are split the same way. Routing such a net again with the same pins gives the
-# same route, so its sinks more than 25 um from the leaf buffer get a buffer of their own,
-# fed from the leaf buffer's input, and all three nets are routed again. This is done
-# here, after the swaps: in the ECO session the edits left the estimates of every other
-# net empty after the incremental route, and before the session's first estimate they
-# could not come later (EST-0104). The three nets lose their wires, and the ECO stage
-# routes them along their new guides.
-# A guide is a run of gcells; its length less its width counts the wire along it.
-proc guide_length {net} {
-    set length 0
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        incr length [expr {max([$box dx], [$box dy]) - min([$box dx], [$box dy])}]
+# From here on the global router tracks each net whose pins change, and routes it again
+# at the end of the stage.
+global_route -start_incremental
+
+# USEFUL SKEW AT CAPTURE REGISTERS
+# After the swaps, the worst paths end at registers whose own paths have room: on run
+# p6_eco the cand_addr copies of u_fetch missed setup by 73 to 76 ps at SS with 157 to
+# 195 ps of setup slack on the paths that they launch and 105 ps of hold slack at their
+# inputs, and the copies of u_best_two's result_cost2 missed by 60 to 74 ps with 118 to
+# 334 ps and 31 to 67 ps. Such registers take their clock later, from a chain of buffers
+# on their leaf: the capture edge moves by the chain's delay at SS, where setup is read,
+# and by less at FF, where hold is read. The registers of one leaf that miss setup share
+# a chain. It grows a buffer at a time while the worst setup slack at their inputs still
+# gains 2 ps, the paths that they launch keep 5 ps of setup, and their data inputs keep
+# the hold margin (a scan input that misses hold gets a delay cell below); a buffer that
+# breaks one of those is taken out again. Registers on a port's path are left out, since
+# the sign-off holds their clock to the tree's mean, and so are those on a leaf that the
+# ECO stage routes again (their clock moves). The new nets carry no parasitics, so the
+# timer reads them as wires of no delay.
+set moving_clock {}
+foreach net [find_detoured_nets $block] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        dict set moving_clock [[$iterm getInst] getName] 1
     }
-    return $length
 }
-# A leaf to split is a list of its net and the sinks that leave it.
-proc find_detoured_leaves {block} {
-    set dbu [$block getDbUnitsPerMicron]
-    set leaves {}
-    foreach net [$block getNets] {
-        set clock [expr {[$net getSigType] eq "CLOCK"}]
-        if {!$clock && ![string match scan_en_net_* [$net getName]]} continue
-        set driver ""
-        set sinks {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } else {
-                lappend sinks $iterm
-            }
-        }
-        if {$driver eq "" || [llength $sinks] < 2} continue
-        set master [$driver getMaster]
-        if {![regexp {^BUF} [$master getName]]} continue
-        set input [[$driver findITerm A] getNet]
-        if {$input eq "NULL" || ($clock && [$input getSigType] ne "CLOCK")} continue
-        set xs {}
-        set ys {}
-        foreach iterm [concat [list [$driver findITerm Y]] $sinks] {
-            lassign [[$iterm getInst] getLocation] x y
-            lappend xs $x
-            lappend ys $y
-        }
-        set hpwl [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        set length [guide_length $net]
-        if {$length < 100 * $dbu || $length < 2.5 * ($hpwl + 10 * $dbu)} continue
-        lassign [$driver getLocation] dx dy
-        set far {}
-        foreach iterm $sinks {
-            lassign [[$iterm getInst] getLocation] x y
-            if {abs($x - $dx) + abs($y - $dy) > 25 * $dbu} {
-                lappend far $iterm
-            }
-        }
-        set name [string map {\\ ""} [$net getName]]
-        if {[llength $far] == 0} {
-            puts [format "eco_vt: net %s has %.1f um of guide for %.1f um of pins and no far sink" \
-                $name [expr {double($length) / $dbu}] [expr {double($hpwl) / $dbu}]]
-            continue
-        }
-        puts [format "eco_vt: net %s, %.1f um of guide for %.1f um of pins: %d far sinks" \
-            $name [expr {double($length) / $dbu}] [expr {double($hpwl) / $dbu}] [llength $far]]
-        lappend leaves [list $net $far]
+set skew_margin_ps 5
+set skew_hold_ps [env_or_default TIMD_ECO_HOLD_MARGIN 4]
+set skew_buffer BUFx4f_ASAP7_75t_L
+set skew_max_stages 6
+
+# Slacks of a register in ps (the timer's unit here): setup at its data input, worst setup
+# of the paths that it launches, hold at its data input.
+proc reg_slacks {name} {
+    set setup_in 1e6
+    set hold_in 1e6
+    set setup_out 1e6
+    # The scan input's hold is left to the delay cells below, which cost it no setup.
+    set pin [sta::find_pin $name/D]
+    if {$pin ne "NULL" && $pin ne ""} {
+        set setup_in [get_property $pin slack_max]
+        set hold_in [get_property $pin slack_min]
     }
-    return $leaves
+    if {![string is double -strict $setup_in]} { set setup_in 1e6 }
+    if {![string is double -strict $hold_in]} { set hold_in 1e6 }
+    foreach port {Q QN} {
+        set pin [sta::find_pin $name/$port]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        set s [get_property $pin slack_max]
+        if {[string is double -strict $s]} { set setup_out [expr {min($setup_out, $s)}] }
+    }
+    return [list $setup_in $setup_out $hold_in]
 }
-proc split_leaves {block leaves} {
-    set count 0
-    foreach leaf $leaves {
-        lassign $leaf net far
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
+# Registers on a port's path: those that an input other than scan_en reaches, and those
+# that reach an output.
+proc port_registers {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_full_name $port] ne "scan_en"} {
+            lappend inputs $port
         }
-        set master [$driver getMaster]
-        set input [[$driver findITerm A] getNet]
-        set fx 0
-        set fy 0
-        foreach iterm $far {
-            lassign [[$iterm getInst] getLocation] x y
-            incr fx $x
-            incr fy $y
+    }
+    set names {}
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+            [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+        set inst [$pin instance]
+        if {$inst ne "NULL" && $inst ne ""} {
+            dict set names [get_full_name $inst] 1
         }
-        incr count
-        set kind [expr {[$net getSigType] eq "CLOCK" ? "clk" : "se"}]
-        set buffer [odb::dbInst_create $block $master eco_${kind}buf_$count]
-        set far_net [odb::dbNet_create $block eco_${kind}net_$count]
-        $far_net setSigType [$net getSigType]
-        foreach iterm $far {
-            $iterm disconnect
-            $iterm connect $far_net
+    }
+    return $names
+}
+# The worst of the three constraints over a group: setup in, setup out and hold.
+proc group_slacks {names} {
+    set worst {1e6 1e6 1e6}
+    foreach name $names {
+        set worst [lmap w $worst s [reg_slacks $name] {expr {min($w, $s)}}]
+    }
+    return $worst
+}
+
+set skew_ends [find_timing_paths -path_delay max -corner slow -group_path_count 5000 \
+    -endpoint_path_count 1 -slack_max 0]
+# The path ends go stale at the timer's next query, so their registers are read first.
+set skew_candidates {}
+foreach path_end $skew_ends {
+    set sta_inst [[$path_end pin] instance]
+    if {$sta_inst eq "NULL"} continue
+    set inst [sta::sta_to_db_inst $sta_inst]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+    lappend skew_candidates [list [get_full_name $sta_inst] $inst]
+}
+set skew_ends [llength $skew_ends]
+set skew_groups {}
+set skew_seen {}
+set skew_port_regs [port_registers]
+puts "eco_vt: [dict size $skew_port_regs] registers on port paths"
+foreach candidate $skew_candidates {
+    lassign $candidate name inst
+    if {[dict exists $skew_seen $name] || [dict exists $moving_clock [$inst getName]]} continue
+    dict set skew_seen $name 1
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf eq "NULL" || [$leaf getSigType] ne "CLOCK"} continue
+    lassign [reg_slacks $name] setup_in setup_out hold_in
+    # Room that a later clock can take: all of the launched paths' setup above 5 ps, and
+    # about twice the hold slack above the margin (a buffer is about half as fast at FF).
+    set room [expr {min($setup_out - $skew_margin_ps, 2 * ($hold_in - $skew_hold_ps))}]
+    if {$room < 10} continue
+    if {[dict exists $skew_port_regs $name]} continue
+    # Registers of a leaf fall into a group with room for at least 40 ps and one with less.
+    set key [list [$leaf getName] [expr {$room >= 40}]]
+    dict lappend skew_groups $key [list $name $inst]
+}
+puts [format "eco_vt: useful skew: %d setup misses, %d groups" $skew_ends [dict size $skew_groups]]
+
+set skew_count 0
+set skew_regs 0
+set skew_buffers 0
+dict for {key members} $skew_groups {
+    set leaf [$block findNet [lindex $key 0]]
+    set names [lmap member $members {lindex $member 0}]
+    set insts [lmap member $members {lindex $member 1}]
+    set start [group_slacks $names]
+    incr skew_count
+    # The registers' clock pins go to the chain's net; the chain's head is fed by the leaf.
+    set x 0
+    set y 0
+    foreach inst $insts {
+        lassign [$inst getLocation] ix iy
+        incr x $ix
+        incr y $iy
+    }
+    set x [expr {$x / [llength $insts]}]
+    set y [expr {$y / [llength $insts]}]
+    set chain_net [odb::dbNet_create $block eco_skewnet_${skew_count}_0]
+    $chain_net setSigType CLOCK
+    foreach inst $insts {
+        set clk [$inst findITerm CLK]
+        $clk disconnect
+        $clk connect $chain_net
+    }
+    set stages {}
+    set head_net $chain_net
+    set best $start
+    for {set stage 1} {$stage <= $skew_max_stages} {incr stage} {
+        if {$stage > 1} {
+            # The next buffer goes in front of the last one.
+            set last [lindex $stages end]
+            [$last findITerm A] disconnect
+            set head_net [odb::dbNet_create $block eco_skewnet_${skew_count}_$stage]
+            $head_net setSigType CLOCK
+            [$last findITerm A] connect $head_net
         }
-        foreach changed [list $net $far_net $input] {
-            if {[$changed getWire] ne "NULL"} {
-                odb::dbWire_destroy [$changed getWire]
-            }
-        }
-        [$buffer findITerm A] connect $input
-        [$buffer findITerm Y] connect $far_net
-        $buffer setLocation [expr {$fx / [llength $far]}] [expr {$fy / [llength $far]}]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $skew_buffer] \
+            eco_skewbuf_${skew_count}_$stage]
+        [$buffer findITerm Y] connect $head_net
+        [$buffer findITerm A] connect $leaf
+        $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        puts [format "eco_vt: %d far sinks of %s to eco_%sbuf_%d" [llength $far] \
-            [string map {\\ ""} [$net getName]] $kind $count]
+        set now [group_slacks $names]
+        lassign $now setup_in setup_out hold_in
+        if {$setup_in - [lindex $best 0] < 2 || $setup_out < $skew_margin_ps \
+                || $hold_in < $skew_hold_ps} {
+            # This buffer goes again.
+            odb::dbInst_destroy $buffer
+            if {$stage > 1} {
+                odb::dbNet_destroy $head_net
+                [[lindex $stages end] findITerm A] connect $leaf
+            } else {
+                # Not even one buffer gains: the registers go back to the leaf.
+                foreach inst $insts {
+                    set clk [$inst findITerm CLK]
+                    $clk disconnect
+                    $clk connect $leaf
+                }
+                odb::dbNet_destroy $chain_net
+            }
+            break
+        }
+        lappend stages $buffer
+        set best $now
+        if {$setup_in >= $skew_margin_ps} break
     }
-    return $count
+    if {[llength $stages] > 0} {
+        if {[$leaf getWire] ne "NULL"} {
+            odb::dbWire_destroy [$leaf getWire]
+        }
+        incr skew_regs [llength $insts]
+        incr skew_buffers [llength $stages]
+    }
+    puts [format "eco_vt: skew group %d, %s: %d registers, %d buffers; setup in %.1f to %.1f ps, out %.1f to %.1f, hold %.1f to %.1f" \
+        $skew_count [string map {\\ ""} [lindex $key 0]] [llength $insts] [llength $stages] \
+        {*}[concat {*}[lmap a $start b $best {list $a $b}]]]
 }
+puts [format "eco_vt: useful skew: %d registers behind %d buffers; setup %.1f ps, TNS %.1f ps, hold %.1f ps" \
+    $skew_regs $skew_buffers [sta::worst_slack -max] [sta::total_negative_slack -max] \
+    [sta::worst_slack -min]]
 
 # HOLD ON EXTRACTED WIRES
 # Hold repaired on placement estimates missed the extracted skew: 119 u_ref_shift
@@ -213,7 +296,8 @@ proc split_leaves {block leaves} {
 # delay cell (HB) in front of it, round by round, up to three in a row, where its setup
 # slack at SS can take three times the delay it needs. A new net carries no parasitics, so
 # the timer reads it as a wire of no delay, which errs on the safe side for hold. The
-# registers clocked by a leaf that is split below are left out: their clock moves.
+# registers on a clock leaf that the ECO stage routes again without its detour
+# (flow/detour.tcl) are left out: their clock moves.
 set hold_margin_ps [env_or_default TIMD_ECO_HOLD_MARGIN 4]
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 proc hold_cell_for {need_ps} {
@@ -233,14 +317,6 @@ proc insert_hold_cell {block iterm cell index} {
     $inst setPlacementStatus PLACED
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-    }
-}
-set detoured [find_detoured_leaves $block]
-set moving_clock {}
-foreach leaf $detoured {
-    if {[[lindex $leaf 0] getSigType] ne "CLOCK"} continue
-    foreach iterm [[lindex $leaf 0] getITerms] {
-        dict set moving_clock [[$iterm getInst] getName] 1
     }
 }
 puts [format "eco_vt: hold before: %.1f ps at SS, %.1f ps at FF" \
@@ -362,10 +438,8 @@ proc split_wide_ties {block} {
 
 # The new cells are legalized with every other cell locked in place, so no wire moves.
 # The fillers go first; the ECO stage places them again.
-global_route -start_incremental
-set split_leaves [split_leaves $block $detoured]
 set new_ties [split_wide_ties $block]
-if {$split_leaves + $new_ties + $hold_added > 0} {
+if {$new_ties + $hold_added + $skew_buffers > 0} {
     remove_fillers
     set locked {}
     foreach inst [$block getInsts] {
@@ -441,6 +515,6 @@ if {![grt::have_routes]} {
     error "the global router holds no routes after the incremental route"
 }
 puts "eco_vt: $local_nets local nets given guides"
-puts "eco_vt: $split_leaves leaves split, $new_ties tie cells added, $hold_added delay cells"
+puts "eco_vt: $new_ties tie cells added, $hold_added delay cells, $skew_buffers clock buffers for useful skew"
 
 write_db $build_dir/eco_vt.odb

@@ -72,9 +72,9 @@ $(FLOW_BUILD)/detail_route.hash: $(FLOW_BUILD)/global_route.hash flow-stamps
 $(FLOW_BUILD)/fill.hash: $(FLOW_BUILD)/detail_route.hash flow-stamps
 	$(call stamp,$< flow/fill.tcl)
 $(FLOW_BUILD)/eco_vt.hash: $(FLOW_BUILD)/fill.hash flow-stamps
-	$(call stamp,$< flow/eco_vt.tcl)
+	$(call stamp,$< flow/eco_vt.tcl flow/detour.tcl)
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/eco_vt.hash flow-stamps
-	$(call stamp,$< flow/eco.tcl flow/route_steps.tcl,$(TIMD_ECO_END_ITER) $(TIMD_ROUTE_CLIP))
+	$(call stamp,$< flow/eco.tcl flow/route_steps.tcl flow/detour.tcl,$(TIMD_ECO_END_ITER) $(TIMD_ROUTE_CLIP))
 
 # SYNTHESIS
 # ORFS keeps its own results, so they are cleared whenever the inputs change.

@@ -30,14 +30,12 @@ proc route_in_steps {report incremental} {
     set wide_clip [env_or_default TIMD_ROUTE_CLIP 14]
     set local_below 2000
     # TIMD_ROUTE_END_ITER stops the router after that iteration, for a quick, unclean layout.
-    # An ECO round stops after TIMD_ECO_END_ITER, 18 by default. On p5_eco its first pass
-    # left 2,385 violations, and a repair step on wide clips (14 gcells) took 34 minutes for
-    # what a step on small clips did in about 5 on the main route (1,501 to 1,331): an ECO
-    # round repairs on small clips from its first repair step, since only the clips with a
-    # violation are loaded. Its two steps there (the pass and one repair step) left 645.
+    # An ECO round stops after TIMD_ECO_END_ITER, 18 by default. Repair steps take wide
+    # clips while 2,000 violations or more are left: on run p6_eco a step on small clips at
+    # 3,054 violations took 40 minutes and 46.7 GiB (28 GB in swap), since every clip with a
+    # violation is loaded; the next, at 951, took a few minutes.
     if {$incremental} {
         set end_iteration [env_or_default TIMD_ECO_END_ITER 18]
-        set local_below 1000000
     } else {
         set end_iteration [env_or_default TIMD_ROUTE_END_ITER 59]
     }
