@@ -100,3 +100,18 @@ commit 32d10a8), all five passed:
   cloned registers reported
 - SLVT share: 8.31% of standard cells (12,677 of 152,553)
 - utilization: floorplan 52.39% of the L (start 52%), final 60.00%
+
+Sixth pass
+----------
+
+``make own-checks`` on run p7_eco (build/flow/final.odb taken from build/s7,
+commit f9f2d29), all five passed:
+
+- scan shift: 16 chains, 25,768 flops, each pattern after exactly its chain
+  length; the useful-skew chains and the comb-guided leaves sit on the clock
+  paths of this netlist
+- reset X: 2 runs
+- register loads: no register above 24 loads (most 24, 1,310 above 20), 481
+  cloned registers reported
+- SLVT share: 8.29% of standard cells (12,677 of 152,867)
+- utilization: floorplan 52.39% of the L (start 52%), final 60.06%

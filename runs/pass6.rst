@@ -98,3 +98,79 @@ Within the stage, after the hold step, the timer's worst setup slack read
 -861.5 ps, where a new session read -66.4 ps on the same database and
 extraction; the cause of the difference was not looked into. The stage's
 figures below are all from new sessions.
+
+Run p7
+------
+
+``flow/eco_vt.tcl`` at commit f9f2d29 on p5_fill's extraction (build/s7,
+run p7_eco_vt, 7 min, 7.4 GB): the same 6,376 Vt swaps as run p6_eco_vt
+(setup -110.8 to -74.7 ps); useful skew on 84 groups, 244 registers behind
+214 buffers; 707 registers on port paths left out; hold: 370 inputs under
+the margin, 348 delay cells in the first round and 6 in the second, 22 left
+(all on the comb-guided leaves, whose clock moves); 42 tie cells. Read in a
+new session on its database: setup -66.4 ps at SS, TNS -2.5 ns.
+
+``flow/eco.tcl`` on it (run p7_eco, 2 h 22 min, 45.8 GB high-water, no swap):
+on placement estimates, the scan enable port buffer, 6 slew nets (14
+buffers, 4 resizes) and 14 hold buffers; 50 nets changed, 19 detoured nets
+given comb guides, 1,102 nets without wires. The ECO route, now on 14-gcell
+clips while 2,000 or more violations are left:
+
+=========  ======  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+iteration  0       1      2    3    4    5    6    7    8    9    10   11   12   13
+=========  ======  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+violations 3,774   1,246  241  167  166  156  152  151  118  113  110  102  96   95
+=========  ======  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+The wide step took 27 minutes at 43.7 GB; the small steps 5 to 7 minutes
+each. From iteration 8 each step removed about five violations, and the
+route was ended by route.stop after iteration 13 with 95 (56 metal spacing,
+27 shorts, 6 end-of-line keep-outs, 4 cut spacings, 2 end-of-line
+spacings), against 46 on run p6_eco: the ECO routed 1,102 nets against 600.
+
+Own extraction of the final database (the stage's report): setup -78.4 ps
+at SS (TNS -2.83 ns, against -9.08 ns on p6_eco), hold +1.6 ps at the worst
+corner (against -175.6 ps). The worst setup path is new: it ends at
+``g_bank[1].u_ref_shift/padded[724]`` behind a hold delay cell of this
+stage (eco_hold_131, HB1, 82.0 ps at SS behind an AO21x1 whose output slew
+is 211 ps), with the capture clock 84 ps before the launch clock; the
+cand_addr copies follow at -61.3 ps and the u_best_two param2 registers at
+-48.7 to -56.9 ps. That a hold cell went in on a path that then misses setup
+by 78 ps says that the hold step's setup guard read a slack that a new
+session does not read (see the -861.5 ps above).
+
+Sign-off of run p7_eco
+----------------------
+
+``signoff run signoff/timd.toml --release -j 7`` at commit ada4b30, beside a
+recording run (runs/release.rst, 1 h 54 min each): SIGNOFF FAIL, 22 checks
+pass. Against the release run on p6_eco:
+
+=========================  =========================  ==========================
+Figure                      p6_eco                     p7_eco
+=========================  =========================  ==========================
+setup, SS, func             -75.9 ps, 376 endpoints,   -78.4 ps, 200 endpoints,
+                            TNS -9.95 ns               TNS -3.57 ns
+hold, SS / TT / FF          -147.0 / -165.2 / -175.7   +6.4 / +5.6 / +1.7 ps
+slew pins over, SS          255 (worst 0.577 ns)       257 (worst 0.510 ns)
+clock slew, TT              172.3 ps, 42 pins over     110.9 ps, 41 pins over
+clock arrival mean, SS      520.9 ps                   519.5 ps
+router checker markers      33                         45
+trace shorts                11                         25
+LVS shorts                  10                         9
+DRC violations              1                          2
+IR drop VDD / VSS           1.99% / 1.05%              1.99% / 1.05%
+power, workload, TT         67.66 mW                   68.24 mW
+=========================  =========================  ==========================
+
+Hold is closed. The comb guides took the detour out of the u_fetch leaves
+(those registers no longer lead any list) but laid the three u_ref_shift
+clock nets one gcell wide across g_bank[0].u_ref_shift, where most of the
+new shorts are: a comb needs room the way the global router's guides have
+it, and these do not. Setup TNS fell by two thirds; the worst path is now
+one that eco_vt's own hold step made (the in-stage timer's figures after
+many edits are not those of a new session, and the setup guard read them).
+What the next round would do, not run here: time the hold step in a new
+session after the skew edits, make the combs three gcells wide or let them
+go where the global router finds room on M6, and repair slew on extracted
+wires by the timer, as the hold step does.

@@ -39,3 +39,5 @@ p5_eco_vt,lanes8_reduced,eco_vt,-87.4,-17818.3,-166.6,,,,"flow/eco_vt.tcl on p5_
 p5_eco,lanes8_reduced,final,-87.4,-18090.0,-154.7,,645,,"flow/eco.tcl on p5_eco_vt with placement estimates (commit 3119a6d; guides' estimate failed RSZ-0074): scan_en port buffer, 4 slew nets (11 buffers, 3 resizes), 3 hold cells; 86 nets routed again: 2,385 violations after the incremental pass, 645 after one repair step, then ended by route.stop; own extraction: setup -87.4 ps, hold -154.7 ps with a u_t_lines row_q[9] clock at 791.8 ps; SLVT 5.9%; 1 h 12 min, 43.6 GiB"
 p6_eco_vt,lanes8_reduced,eco_vt,-74.7,-8983.6,-166.6,,,,"flow/eco_vt.tcl at commit 32d10a8 on p5_fill's extraction, cells taken from the timer's objects (p5_eco_vt had skipped every cell with escaped brackets in its name): 6,376 cells to SLVT in eight rounds (SLVT 8.3%); 259 delay cells at 276 hold misses, 20 left on the leaves to be split; five detoured clock leaves and scan_en_net_939 split, 42 tie cells; 98 local nets given guides; 5 min"
 p6_eco,lanes8_reduced,final,-75.9,-9076.3,-175.6,,46,,"flow/eco.tcl on p6_eco_vt (commit 32d10a8), placement estimates: scan_en port buffer, 7 slew nets (16 buffers, 4 resizes), 1 hold cell; 600 nets routed again: 3,054 violations after the incremental pass, then 7-gcell repair steps to 951, 239, 119, 92, 50, 46, ended by route.stop after iteration 6; own extraction: setup -75.9 ps, hold -175.6 ps at a split u_t_lines sink whose new buffer hangs on the gate's trunk net rerouted over 10.1 kOhm; 2 h 47 min, 48.97 GB high-water with up to 28 GB of swap"
+p7_eco_vt,lanes8_reduced,eco_vt,-66.4,-2499.5,,,,,"flow/eco_vt.tcl at commit f9f2d29 on p5_fill's extraction: 6,376 cells to SLVT (as p6_eco_vt); useful skew, 244 registers behind 214 buffer-chain buffers in 84 groups (707 port-path registers left out); 354 delay cells, 22 hold inputs left on comb-guided leaves; 42 tie cells; figures from a new session on its database (in the stage the timer read -861.5 ps after the hold step); 7 min, 7.4 GB"
+p7_eco,lanes8_reduced,final,-78.4,-2834.7,1.6,,95,,"flow/eco.tcl on p7_eco_vt (commit f9f2d29): scan_en port buffer, 6 slew nets (14 buffers, 4 resizes), 14 hold buffers; 19 detoured clock and scan-enable nets given comb guides; 1,102 nets routed again: 3,774 violations after the incremental pass, 1,246 after one 14-gcell step (27 min, 43.7 GB), then 7-gcell steps to 95, ended by route.stop after iteration 13; own extraction: setup -78.4 ps at a u_ref_shift register behind a hold cell of eco_vt, hold +1.6 ps; 2 h 22 min, 45.8 GB high-water, no swap"

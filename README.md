@@ -7,9 +7,9 @@ flat ASAP7 macro with ten SRAM macros in an L-shaped outline, clocked at 1.0 GHz
 
 <img src="runs/routed.png" width="320" alt="routed layout">
 
-The design is not signed off. Release 1.0 is the layout of run p6_eco (fifth pass, runs/pass5.rst), built by
-the committed scripts at commit 32d10a8 and judged at that commit by `signoff run signoff/timd.toml --release`:
-SIGNOFF FAIL (runs/release.rst). The flow runs from synthesis through the clock tree, global and detailed routing,
+The design is not signed off. Release 1.0 is the layout of run p7_eco (sixth pass, runs/pass6.rst), built by
+the committed scripts at commit f9f2d29 and judged at commit ada4b30 by `signoff run signoff/timd.toml --release`:
+SIGNOFF FAIL, 22 checks pass (runs/release.rst). The flow runs from synthesis through the clock tree, global and detailed routing,
 fill and two ECO stages to the GDS and the hand-off views, and `make signoff` runs the whole chain, the `signoff`
 command and our own scripts. The first pass (runs/route.rst, runs/signoff.rst) routed with only the router's first
 iteration. The second pass (runs/pass2.rst) fitted the wire estimates and changed the port buffers, hold cells,
@@ -19,7 +19,10 @@ leaf, renames register copies so that the RTL comparison pairs them, and shorten
 fourth pass (runs/pass4.rst) routes that layout in detail within the machine and splits the ECO into a setup stage
 (Vt swaps on the extracted wires) and a hold stage. The fifth pass (runs/pass5.rst) finds that the Vt swaps had
 skipped every cell with an escaped name (all of both banks), adds delay cells on the extracted hold misses, and
-runs the ECO route to 46 violations.
+runs the ECO route to 46 violations. The sixth pass (runs/pass6.rst) finds that the fifth pass's split of detoured
+clock leaves had moved the detour onto the gates' trunks, routes such nets along comb guides of their own instead,
+and adds useful skew by buffer chains at capture registers that have room: hold then passes at every corner, and
+setup TNS falls from 9.95 to 3.57 ns.
 
 ## Targets and results
 
@@ -51,13 +54,18 @@ runs the ECO route to 46 violations.
 | ECO stages on the third pass's global-route estimates (trial) | at least 0 | setup -96.5 ps (TNS -15.4 ns) after 2,401 Vt swaps; hold +3.0 ps with 341 hold cells after five clock leaves were split; no pin over its slew, capacitance or fanout limit | trial runs on p4_grt, commits d8cf7d2 to 964b54f, runs/pass4.rst |
 | Setup and hold, fifth pass, own extraction after the ECO stages | at least 0 | setup -75.9 ps (TNS -9.1 ns) after 6,376 Vt swaps, hold -175.6 ps on split u_fetch clock leaves | run p6_eco, commit 32d10a8, runs/pass5.rst |
 | Router violations after the ECO route, fifth pass | none | 46 (3,054 after the incremental pass; ended by route.stop after 6 repair steps) | run p6_eco, runs/pass5.rst |
-| Release 1.0: `signoff run signoff/timd.toml --release` | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; equiv, rtl, routing, ir, drc, lvs, slack, clocks, electrical and record fail (rtl and ir only on their stale pending rows, now removed); 1 h 40 min | run p6_eco, commit 32d10a8, runs/release.rst |
-| Setup and hold, release run, extracted, both modes | at least 0 | setup -75.9 ps at SS (376 endpoints, TNS -9.95 ns); hold -147.0 ps at SS, -165.2 ps at TT, -175.7 ps at FF (14 endpoints) | release run, `slack`, runs/release.rst |
-| Slew, capacitance, fanout, release run | within limits | slew over on 255 pins at SS, 5 at TT, 4 at FF (worst 0.577 ns at the split leaves' new buffers); capacitance, fanout and port buffers pass | release run, `electrical` |
-| Static IR drop, release run | at most 2% | VDD 1.99% (13.9 mV), VSS 1.05% (7.3 mV) | release run, `ir`, runs/release.rst |
-| Power on the workload, release run | reported | 67.66 mW at TT on the bench workload (3,585 ns, 242.6 nJ), of which the ten macros 41.43 mW | release run, `power`, runs/release.rst |
-| DRC and LVS, release run | clean | DRC 1 violation (V4 spacing); LVS 10 shorts, no open | release run, `drc`, `lvs` |
+| Setup and hold, sixth pass, own extraction after the ECO stages | at least 0 | setup -78.4 ps (TNS -2.83 ns) after useful skew at 244 registers (214 buffers); hold +1.6 ps | run p7_eco, commit f9f2d29, runs/pass6.rst |
+| Router violations after the ECO route, sixth pass | none | 95 (3,774 after the incremental pass of 1,102 nets; ended by route.stop after 13 repair steps) | run p7_eco, runs/pass6.rst |
+| Release 1.0: `signoff run signoff/timd.toml --release` | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; equiv, routing, drc, lvs, slack, clocks and electrical fail, each on its pending row; 1 h 54 min | run p7_eco, commit ada4b30, runs/release.rst |
+| Setup and hold, release run, extracted, both modes | at least 0 | setup -78.4 ps at SS (200 endpoints, TNS -3.57 ns); hold +6.4 ps at SS, +5.6 ps at TT, +1.7 ps at FF | release run, `slack`, runs/release.rst |
+| Slew, capacitance, fanout, release run | within limits | slew over on 257 pins at SS, 3 at TT, 3 at FF (worst 0.510 ns, u_ref_shift and u_pred_bank data inputs); capacitance, fanout and port buffers pass | release run, `electrical` |
+| Clock slew at the registers, TT, release run | at most 60 ps | 110.9 ps, 41 of 25,770 pins over; port registers within 47.0 ps of the mean | release run, `clocks` |
+| Static IR drop, release run | at most 2% | VDD 1.99% (13.9 mV), VSS 1.05% (7.33 mV) | release run, `ir`, runs/release.rst |
+| Power on the workload, release run | reported | 68.24 mW at TT on the bench workload (3,585 ns), of which the ten macros 41.43 mW | release run, `power`, runs/release.rst |
+| DRC and LVS, release run | clean | DRC 2 violations (V4 and V5 spacing); LVS 9 shorts, no open | release run, `drc`, `lvs` |
+| Routing check, release run | no marker, open or short | 45 markers, 25 shorts, no open; most at the comb-guided u_ref_shift clock nets | release run, `routing` |
 | Equivalence, release run | proved | rtl passes; equiv leaves 149 registers undecided (u_desc_in/header[58] copy) | release run, `rtl`, `equiv` |
+| Release 1.0 as first declared (fifth pass) | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; setup -75.9 ps, hold -175.7 ps at FF, 33 markers and 11 shorts, 10 LVS shorts | run p6_eco, commit 32d10a8, runs/release.rst |
 | Equivalence to the RTL with renamed copies | proved | rtl passes on the clone-stage database and on eco_v1 renamed | `signoff run --only rtl`, runs/pass3.rst |
 | Gate simulation of the final netlist | pass | 24 of 24 | first full sign-off run (eco_v1), runs/signoff.rst |
 | Port registers from the mean clock arrival | within 30 ps, every corner | pass | first full sign-off run (eco_v1), `clocks` |
@@ -66,38 +74,35 @@ runs the ECO route to 46 violations.
 | DRC and LVS | clean | fail: 4,137 shorts of the first-iteration routing, 693 opens of the ECO stage | first full sign-off run (eco_v1), `drc`, `lvs` |
 | Routing check | no marker, open or short | 84,801 markers, 14,719 shorts, 693 opens | first full sign-off run (eco_v1), `routing` |
 | Equivalence, final netlist | proved | 149 registers undecided; against the RTL 15,770 unmatched | first full sign-off run (eco_v1), `equiv`, `rtl` |
-| SLVT share | at most 25% | 8.31% | `make own-checks` on run p6_eco, commit 32d10a8, runs/own_checks.rst |
-| Register loads | at most 24 | pass, no register above 24 loads (481 cloned registers) | `make own-checks` on run p6_eco, runs/own_checks.rst, runs/clone_report.rst |
-| Utilization over the L | 52% at the floorplan; the final figure is reported | floorplan 52.39% (taps included), final 60.00% | `make own-checks` on run p6_eco |
-| Scan shift through 16 chains, final netlist | pass | pass, 25,768 flops | `make own-checks` on run p6_eco, runs/own_checks.rst |
+| SLVT share | at most 25% | 8.29% | `make own-checks` on run p7_eco, commit f9f2d29, runs/own_checks.rst |
+| Register loads | at most 24 | pass, no register above 24 loads (481 cloned registers) | `make own-checks` on run p7_eco, runs/own_checks.rst, runs/clone_report.rst |
+| Utilization over the L | 52% at the floorplan; the final figure is reported | floorplan 52.39% (taps included), final 60.06% | `make own-checks` on run p7_eco |
+| Scan shift through 16 chains, final netlist | pass | pass, 25,768 flops | `make own-checks` on run p7_eco, runs/own_checks.rst |
 
 What is closed: the bench on RTL, the synthesized and the final netlist; coverage and mutants (the surviving mutant
 is proved harmless by `make check-seq-reload`); the latency and throughput targets at eight lanes; the constraints'
 early check; the floorplan and scan check; global routing without overflow; our own scripts on the final layout; the
-GDS and the hand-off views with their own check; RTL freeze; on the release layout, the RTL comparison (`rtl`), static
-IR drop on the committed grid, power on the workload, the grid, placement and parasitics checks. What is open
-(signoff/pending has each miss with its figure and cause):
+GDS and the hand-off views with their own check; RTL freeze; on the release layout, hold at every corner in both
+modes, the RTL comparison (`rtl`), port-register skew, static IR drop on the committed grid, power on the workload,
+the grid, placement and parasitics checks and the record (runs/signoff.csv, written by a recording run on the same
+layout). What is open (signoff/pending has each miss with its figure and cause):
 
-- Release 1.0 (commit 32d10a8, run p6_eco) ends SIGNOFF FAIL under `--release` (runs/release.rst): 19 checks pass; slack, electrical, clocks, routing, drc, lvs, equiv and record fail on the misses below (record: runs/signoff.csv still holds the first pass, and a release run may not write it); rtl and ir pass their items and failed only on pending rows that their passing made stale, which are removed.
-- Setup: -75.9 ps at SS on the release layout (376 endpoints). The two worst paths (u_fetch's state copy to the
-  cand_addr copies, 25 cells; u_satd's cost_block through u_best_two) miss with every cell SLVT after the fifth
-  pass's Vt swaps, and on the first the capture clock arrives 100 ps before the launch clock. The fourth pass's
-  record had called the bank stages already SLVT; they were not, because the swaps had skipped every cell with an
-  escaped name (runs/pass5.rst). Three attempts are recorded in signoff/pending; the miss stays.
-- Hold: -175.7 ps at FF on 14 endpoints, all u_fetch line-buffer registers on the clock leaves that the global
-  router took round a detour. eco_vt moves their far sinks to new buffers, but those buffers hang on the gates'
-  trunk nets, which the ECO route laid again over up to 10.1 kOhm of wire (runs/pass5.rst). The same buffers' inputs
-  are the worst slew pins (0.577 ns at SS). Splitting these leaves before detailed routing, or feeding the new
-  buffers from the trunk's driver, is the fix not yet run.
-- Layout: the main route leaves 34 violations and the ECO route 46; DRC finds 1 violation (V4 spacing) and LVS 10
-  shorts on them; the routing check fails on the router's markers. The ECO route's first repair step on small clips
-  went past the machine's memory into 28 GB of swap (runs/pass5.rst).
+- Release 1.0 (commit ada4b30, run p7_eco) ends SIGNOFF FAIL under `--release` (runs/release.rst): 22 checks pass;
+  slack, electrical, clocks, routing, drc, lvs and equiv fail on the misses below.
+- Setup: -78.4 ps at SS on the release layout (200 endpoints, TNS -3.57 ns). Four attempts are recorded in
+  signoff/pending; the last, useful skew at 244 capture registers, took TNS from 9.95 to 3.57 ns but not the worst
+  paths: u_fetch's state copy to cand_addr[16] and [17], whose own launched paths leave no room for a later clock,
+  u_best_two's param2, and u_ref_shift registers behind hold delay cells that eco_vt's setup guard let in on a slack
+  that a new timer session does not read (runs/pass6.rst). The miss stays.
+- Layout: the ECO route of 1,102 nets ended with 95 violations (route.stop after 13 repair steps); the routing check
+  finds 45 markers and 25 shorts, LVS 9 shorts and DRC 2 violations, most where the comb-guided u_ref_shift clock
+  nets cross g_bank[0].u_ref_shift: the combs are one gcell wide and leave the router no room there.
+- Slew: 257 pins over 0.32 ns at SS, mostly data inputs of the u_pred_bank units; the ECO repairs slew on placement
+  estimates, since the resizer crashes on SPEF parasitics, and those estimates do not show these nets.
+- Clock slew at TT: 110.9 ps against 60 ps on 41 of 25,770 clock pins (worst a rst_blend copy); not itemized.
 - Equivalence: equiv leaves 149 registers undecided, all tied to one register copy (u_desc_in/header[58]), which
-  shares its original's D net and reads the original's QN in its enable's hold path; why this copy alone is
-  undecided is not found.
-- Clock slew at TT: 172.3 ps against 60 ps, 42 of 25,770 clock pins over (release run); the worst is a u_fetch
-  line-buffer sink 53 um from its leaf buffer, on a leaf that the split does not take. The 42 pins are not itemized in
-  the records.
+  shares its original's D net and reads the original's QN in its enable's hold path; the check's solver step leaves
+  these miters unresolved, and why this copy alone is undecided is not found.
 - The design is 2.8 times the plan's 50,000 cells. `LANES = 8` is the nearest of 6, 8 and 12 (six lanes
   synthesized larger, because a six-lane bank needs a second window). The limit of 150,000 synthesized cells holds.
 - At six and twelve lanes the corner 4x4 CU misses its latency by one cycle (59 against 58, 43 against 42): at
@@ -180,4 +185,4 @@ violations remain, which peaked at 41.6 GB at 14 threads (run p5_route, runs/pas
 | `make views-fault` | the views check on planted faults |
 | `make own-checks` | our own scripts on the final layout: scan shift, four-state reset, register loads, SLVT share, utilization |
 | `make own-checks-faults` | our own scripts on planted faults, each of which must fail |
-| `make signoff` | everything above from a clean checkout, `signoff run signoff/timd.toml` and our own scripts; from a clean checkout at least 9 hours on this machine (detailed route 5 h 7 min at 14 threads, ECO stage 2 h 47 min, sign-off run about 1.5 h), not yet run from one |
+| `make signoff` | everything above from a clean checkout, `signoff run signoff/timd.toml` and our own scripts; from a clean checkout at least 9 hours on this machine (detailed route 5 h 7 min at 14 threads, ECO stage 2 h 22 min on run p7, sign-off run about 1 h 54 min at -j 7), not yet run from one |
