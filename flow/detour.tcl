@@ -8,7 +8,7 @@
 # the same congestion: 223 guides from y = 2 um to 108 um for pins within 10 um of y = 94,
 # 10.1 kOhm of wire, 0.577 ns of slew at the new buffer and 175.7 ps of hold missed at FF
 # on its registers (runs/pass5.rst). The router asks for the detour, not the pins, so such
-# a net now keeps its pins and is given guides of its own: a comb on M4 and M5 over its
+# a net now keeps its pins and is given guides of its own: a comb on M4 to M6 over its
 # pins, as the global router lays a net that has room, with a stack from M1 at each pin.
 # A guide is a run of gcells; its length less its width counts the wire along it.
 proc guide_length {net} {
@@ -78,6 +78,18 @@ proc gcell_box {grid_x grid_y die c0 r0 c1 r1} {
     set y_end [expr {$r1 + 1 < [llength $grid_y] ? [lindex $grid_y [expr {$r1 + 1}]] : [$die yMax]}]
     return [odb::new_Rect [lindex $grid_x $c0] [lindex $grid_y $r0] $x_end $y_end]
 }
+# The same box widened by a gcell on each side across a run along x (horizontal) or along
+# y, and held inside the grid.
+proc gcell_run {grid_x grid_y die c0 r0 c1 r1 horizontal} {
+    if {$horizontal} {
+        set r0 [expr {max(0, $r0 - 1)}]
+        set r1 [expr {min([llength $grid_y] - 1, $r1 + 1)}]
+    } else {
+        set c0 [expr {max(0, $c0 - 1)}]
+        set c1 [expr {min([llength $grid_x] - 1, $c1 + 1)}]
+    }
+    return [gcell_box $grid_x $grid_y $die $c0 $r0 $c1 $r1]
+}
 
 # The net loses its wire and guides and gets a comb: a trunk on the driver's row (M4,
 # horizontal) or column (M5, vertical), whichever makes the shorter comb, a tooth on the
@@ -130,22 +142,28 @@ proc comb_guides {block net} {
     foreach guide [$net getGuides] {
         odb::dbGuide_destroy $guide
     }
+    # Trunk and teeth are three gcells wide: on run p7_eco, combs one gcell wide left the
+    # router no room where three of them crossed u_ref_shift (25 shorts at x = 187 to
+    # 203 um, y = 63 um). A horizontal trunk may also take M6, which the teeth on M5 reach.
+    set m6 [$tech findLayer M6]
     set count 0
     if {$horizontal} {
-        set box [gcell_box $grid_x $grid_y $die [lindex $cols 0] $dr [lindex $cols end] $dr]
+        set box [gcell_run $grid_x $grid_y $die [lindex $cols 0] $dr [lindex $cols end] $dr 1]
         odb::dbGuide_create $net $m4 $m4 $box 0
+        odb::dbGuide_create $net $m6 $m6 $box 0
+        incr count 2
     } else {
-        set box [gcell_box $grid_x $grid_y $die $dc [lindex $rows 0] $dc [lindex $rows end]]
+        set box [gcell_run $grid_x $grid_y $die $dc [lindex $rows 0] $dc [lindex $rows end] 0]
         odb::dbGuide_create $net $m5 $m5 $box 0
+        incr count
     }
-    incr count
     foreach cell [lsort -unique $cells] {
         lassign $cell c r
         if {$horizontal && $r != $dr} {
-            odb::dbGuide_create $net $m5 $m5 [gcell_box $grid_x $grid_y $die $c [expr {min($r, $dr)}] $c [expr {max($r, $dr)}]] 0
+            odb::dbGuide_create $net $m5 $m5 [gcell_run $grid_x $grid_y $die $c [expr {min($r, $dr)}] $c [expr {max($r, $dr)}] 0] 0
             incr count
         } elseif {!$horizontal && $c != $dc} {
-            odb::dbGuide_create $net $m4 $m4 [gcell_box $grid_x $grid_y $die [expr {min($c, $dc)}] $r [expr {max($c, $dc)}] $r] 0
+            odb::dbGuide_create $net $m4 $m4 [gcell_run $grid_x $grid_y $die [expr {min($c, $dc)}] $r [expr {max($c, $dc)}] $r 1] 0
             incr count
         }
         set box [gcell_box $grid_x $grid_y $die $c $r $c $r]

@@ -95,6 +95,142 @@ report_stage_timing eco_vt
 # at the end of the stage.
 global_route -start_incremental
 
+# SLEW ON EXTRACTED WIRES
+# The ECO stage repairs slew on placement estimates, which do not show the routed wires:
+# on run p7_eco the sign-off read 257 pins over 0.32 ns at SS, 183 of them at the
+# u_pred_bank loads of INVx1 cells in u_filter_table (0.44 to 0.47 ns, nine loads each
+# across the bank), the rest mostly at AO21x1 cells in u_ref_shift and u_line_select.
+# Here the timer reads the extraction, and the driver of each pin over the bound below at
+# SS goes to SLVT while the share allows, and where a pin stays over a second bound, to a
+# stronger size of its own function, round by round. The bounds lie under the sign-off's
+# 0.32 ns, since this extraction is the typical one and the sign-off extracts at each
+# corner (on p7_eco: 0.510 ns there at the worst pin). A resized cell is legalized with
+# the new cells below, and the ECO stage routes its nets again. Tie, clock and hold cells
+# and registers are left alone.
+set slew_bound_ps [env_or_default TIMD_ECO_SLEW_BOUND 250]
+set slew_size_bound_ps [env_or_default TIMD_ECO_SLEW_SIZE_BOUND 290]
+set slew_target_ps 200.0
+# Drive of a size name: x1 1, x2 2, xp5 0.5, x1p5 1.5, x6f 6.
+proc drive_of {size} {
+    if {[regexp {^p(\d+)$} $size -> fraction]} {
+        return [expr {double("0.$fraction")}]
+    }
+    if {[regexp {^(\d+)p(\d+)$} $size -> whole fraction]} {
+        return [expr {double("$whole.$fraction")}]
+    }
+    return [expr {double($size)}]
+}
+# The cell of the same function and flavor with the least drive not below the one asked,
+# or the strongest one; "" if none is stronger than the present one.
+proc stronger_cell {master flavor need} {
+    if {![regexp {^(.*?)x(p?\d+(?:p\d+)?)(f?)_ASAP7_75t_(L|R|SL)$} $master -> base size fast old]} {
+        return ""
+    }
+    set have [drive_of $size]
+    set best ""
+    set best_drive 0
+    set strongest ""
+    set strongest_drive $have
+    foreach cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$flavor] {
+        set name [get_name $cell]
+        if {[get_property $cell dont_use]} continue
+        if {![regexp "^${base}x(p?\\d+(?:p\\d+)?)(f?)_ASAP7_75t_$flavor\$" $name -> other]} continue
+        set drive [drive_of $other]
+        if {$drive > $strongest_drive} {
+            set strongest $name
+            set strongest_drive $drive
+        }
+        if {$drive >= $need && $drive > $have && ($best eq "" || $drive < $best_drive)} {
+            set best $name
+            set best_drive $drive
+        }
+    }
+    return [expr {$best ne "" ? $best : $strongest}]
+}
+set ::eco_moved {}
+# The drivers of the pins over a bound, with the worst slew at each, and the pins' count
+# and worst slew.
+proc slew_drivers {bound_ps} {
+    set_max_transition $bound_ps [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner slow
+    set slew_log [sta::redirect_string_end]
+    set drivers {}
+    set over 0
+    set worst 0
+    foreach line [split $slew_log \n] {
+        if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+} $line -> pin_name limit slew]} continue
+        incr over
+        set worst [expr {max($worst, $slew)}]
+        set pin [sta::find_pin $pin_name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "slew: pin $pin_name not found"
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        foreach other [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            set sta_inst [$other instance]
+            if {$sta_inst eq "NULL" || $sta_inst eq ""} continue
+            set inst [sta::sta_to_db_inst $sta_inst]
+            if {$inst eq "NULL"} continue
+            set name [$inst getName]
+            if {![dict exists $drivers $name] || [dict get $drivers $name] < $slew} {
+                dict set drivers $name $slew
+            }
+        }
+    }
+    return [list $drivers $over $worst]
+}
+# First the flavor alone, which keeps the layout: the first trial of this step, which
+# also resized 605 cells at once, left 18,555 router violations at 80% of the ECO route's
+# first pass (3,774 after the whole pass on run p7_eco), since each larger cell moved. Then
+# a larger size, for the drivers whose pins are still over the second bound.
+set slew_swapped 0
+set slew_resized 0
+foreach {phase bound} [list flavor $slew_bound_ps size $slew_size_bound_ps] {
+    for {set round 1} {$round <= 3} {incr round} {
+        lassign [slew_drivers $bound] drivers over worst
+        set changed 0
+        dict for {name slew} $drivers {
+            set inst [$block findInst $name]
+            set master [[$inst getMaster] getName]
+            # Registers keep their size: a moved register would take its clock leaf into the
+            # ECO stage's route.
+            if {[string match TIE* $master] || [string match HB* $master] || [on_clock_net $inst] \
+                    || [$inst findITerm CLK] ne "NULL"} continue
+            if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavor]} continue
+            set flavor_to [expr {$flavor ne "SL" && $slvt < $slvt_max ? "SL" : $flavor}]
+            if {$phase eq "flavor"} {
+                if {$flavor_to eq $flavor} continue
+                set cell [regsub {_ASAP7_75t_(L|R)$} $master _ASAP7_75t_SL]
+            } else {
+                regexp {x(p?\d+(?:p\d+)?)f?_ASAP7} $master -> size
+                set need [expr {[drive_of $size] * $slew / $slew_target_ps}]
+                set cell [stronger_cell $master $flavor_to $need]
+                if {$cell eq ""} continue
+                lappend ::eco_moved $name
+            }
+            replace_cell $name $cell
+            if {$flavor_to ne $flavor} {
+                incr slvt
+            }
+            incr changed
+        }
+        if {$phase eq "flavor"} {
+            incr slew_swapped $changed
+        } else {
+            incr slew_resized $changed
+        }
+        puts [format "eco_vt: slew %s round %d: %d pins over %s ps at SS (worst %.1f ps), %d drivers changed" \
+            $phase $round $over $bound $worst $changed]
+        if {$changed == 0} break
+    }
+}
+lassign [slew_drivers $slew_bound_ps] drivers over worst
+puts [format "eco_vt: slew: %d drivers to SLVT, %d to a larger size; %d pins over %s ps at SS (worst %.1f ps); setup %.1f ps, TNS %.1f ps" \
+    $slew_swapped $slew_resized $over $slew_bound_ps $worst \
+    [sta::worst_slack -max] [sta::total_negative_slack -max]]
+
 # USEFUL SKEW AT CAPTURE REGISTERS
 # After the swaps, the worst paths end at registers whose own paths have room: on run
 # p6_eco the cand_addr copies of u_fetch missed setup by 73 to 76 ps at SS with 157 to
@@ -294,7 +430,7 @@ puts [format "eco_vt: useful skew: %d registers behind %d buffers; setup %.1f ps
 # registers by 10 to 32 ps at FF on run p5_eco. Here the timer alone reads the fill
 # stage's extraction, and each register input that misses hold at either corner gets a
 # delay cell (HB) in front of it, round by round, up to three in a row, where its setup
-# slack at SS can take three times the delay it needs. A new net carries no parasitics, so
+# slack at SS can take the cell's delay there (hold_cell_ss_delay) and 5 ps. A new net carries no parasitics, so
 # the timer reads it as a wire of no delay, which errs on the safe side for hold. The
 # registers on a clock leaf that the ECO stage routes again without its detour
 # (flow/detour.tcl) are left out: their clock moves.
@@ -304,6 +440,25 @@ proc hold_cell_for {need_ps} {
     # Delays at FF with a light load, about 10, 18, 26 and 34 ps.
     set index [expr {min(3, max(0, int(ceil(($need_ps - 10.0) / 8.0))))}]
     return [lindex $::hold_cells $index]
+}
+# The delay that a delay cell adds at SS, in ps, from the slew at the input that it takes
+# over: fitted to the 353 delay cells of run p7_eco at SS on the sign-off's extraction
+# (HB1 35 + 0.22 slew, HB2 48 + 0.27, HB3 71 + 0.26, HB4 97 + 0.26, within 6 ps but for a
+# few HB1 cells that drive a longer wire), with 10 ps for that wire. The earlier bound,
+# three times the hold needed, let in an HB1 of 82 ps at SS behind a slew of 211 ps, which
+# gave the worst setup path of that run (-78.4 ps).
+proc hold_cell_ss_delay {cell slew_ps} {
+    set fits {HB1 {35 0.22} HB2 {48 0.27} HB3 {71 0.26} HB4 {97 0.26}}
+    lassign [dict get $fits [string range $cell 0 2]] base per_ps
+    return [expr {$base + $per_ps * $slew_ps + 10}]
+}
+# The timer misreads setup once delay cells are in (-861.5 ps after the step on run p7_eco,
+# -66.4 ps on the same database in a new session): each round reads the extraction again,
+# as a new session does. New nets have no parasitics there either.
+proc read_extraction {} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::build_dir/fill.spef
+    }
 }
 proc insert_hold_cell {block iterm cell index} {
     set net [$iterm getNet]
@@ -324,6 +479,7 @@ puts [format "eco_vt: hold before: %.1f ps at SS, %.1f ps at FF" \
 set hold_added 0
 set depth {}
 for {set round 1} {$round <= 3} {incr round} {
+    read_extraction
     set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
         -slack_max $hold_margin_ps]
     # The path ends go stale at the timer's next query, so their pins are read first.
@@ -354,19 +510,28 @@ for {set round 1} {$round <= 3} {incr round} {
             continue
         }
         set need [expr {$hold_margin_ps - $slack}]
+        set cell [hold_cell_for $need]
         set setup [get_property $pin slack_max]
-        if {[string is double -strict $setup] && $setup < 3 * $need + 20} {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            error "hold: no slew at [get_full_name $pin]"
+        }
+        if {[string is double -strict $setup] \
+                && $setup < [hold_cell_ss_delay $cell $slew] + $skew_margin_ps} {
             incr skipped
             continue
         }
         incr hold_added
-        insert_hold_cell $block $iterm [hold_cell_for $need] $hold_added
+        insert_hold_cell $block $iterm $cell $hold_added
         dict incr depth $key
         incr inserted
     }
     puts [format "eco_vt: hold round %d: %d inputs under %s ps, %d delay cells, %d left" $round \
         [dict size $done] $hold_margin_ps $inserted $skipped]
     if {$inserted == 0} break
+}
+if {$hold_added > 0} {
+    read_extraction
 }
 puts [format "eco_vt: %d delay cells; hold after: %.1f ps at SS, %.1f ps at FF, setup %.1f ps" \
     $hold_added [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast] \
@@ -377,7 +542,6 @@ puts [format "eco_vt: %d delay cells; hold after: %.1f ps at SS, %.1f ps at FF, 
 # 163 um (775 ps of slew at SS), and the resizer repairs no constant net. Such a net's
 # loads are cut, in order of x, into groups of at most 12, and each group after the first
 # gets a tie cell of its own at its centre.
-set ::eco_moved {}
 proc split_wide_ties {block} {
     set dbu [$block getDbUnitsPerMicron]
     set count 0
@@ -436,10 +600,11 @@ proc split_wide_ties {block} {
     return $count
 }
 
-# The new cells are legalized with every other cell locked in place, so no wire moves.
+# The new and resized cells are legalized with every other cell locked in place, so no
+# other wire moves.
 # The fillers go first; the ECO stage places them again.
 set new_ties [split_wide_ties $block]
-if {$new_ties + $hold_added + $skew_buffers > 0} {
+if {$new_ties + $hold_added + $skew_buffers + $slew_resized > 0} {
     remove_fillers
     set locked {}
     foreach inst [$block getInsts] {
@@ -515,6 +680,6 @@ if {![grt::have_routes]} {
     error "the global router holds no routes after the incremental route"
 }
 puts "eco_vt: $local_nets local nets given guides"
-puts "eco_vt: $new_ties tie cells added, $hold_added delay cells, $skew_buffers clock buffers for useful skew"
+puts "eco_vt: $new_ties tie cells added, $hold_added delay cells, $skew_buffers clock buffers for useful skew, $slew_swapped drivers to SLVT and $slew_resized resized for slew"
 
 write_db $build_dir/eco_vt.odb
