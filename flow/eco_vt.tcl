@@ -91,10 +91,6 @@ puts [format "eco_vt: %d cells swapped to SLVT; after: setup %.1f ps, hold %.1f 
 report_vt_share
 report_stage_timing eco_vt
 
-# From here on the global router tracks each net whose pins change, and routes it again
-# at the end of the stage.
-global_route -start_incremental
-
 # SLEW ON EXTRACTED WIRES
 # The ECO stage repairs slew on placement estimates, which do not show the routed wires:
 # on run p7_eco the sign-off read 257 pins over 0.32 ns at SS, 183 of them at the
@@ -187,7 +183,10 @@ proc slew_drivers {bound_ps} {
 # a larger size, for the drivers whose pins are still over the second bound.
 set slew_swapped 0
 set slew_resized 0
-foreach {phase bound} [list flavor $slew_bound_ps size $slew_size_bound_ps] {
+# One phase of rounds: flavor (to SLVT) or size (to a stronger cell, which moves).
+proc slew_phase {phase bound} {
+    global block slvt slvt_max slew_target_ps
+    set total 0
     for {set round 1} {$round <= 3} {incr round} {
         lassign [slew_drivers $bound] drivers over worst
         set changed 0
@@ -216,16 +215,22 @@ foreach {phase bound} [list flavor $slew_bound_ps size $slew_size_bound_ps] {
             }
             incr changed
         }
-        if {$phase eq "flavor"} {
-            incr slew_swapped $changed
-        } else {
-            incr slew_resized $changed
-        }
+        incr total $changed
         puts [format "eco_vt: slew %s round %d: %d pins over %s ps at SS (worst %.1f ps), %d drivers changed" \
             $phase $round $over $bound $worst $changed]
         if {$changed == 0} break
     }
+    return $total
 }
+set slew_swapped [slew_phase flavor $slew_bound_ps]
+
+# From here on the global router tracks each net whose pins change, and routes it again
+# at the end of the stage. The swaps above keep every pin in place, and no net of theirs
+# is routed again (a trial with the swaps after this point sent 2,702 nets to the ECO
+# route, against 1,102 on run p7_eco).
+global_route -start_incremental
+
+set slew_resized [slew_phase size $slew_size_bound_ps]
 lassign [slew_drivers $slew_bound_ps] drivers over worst
 puts [format "eco_vt: slew: %d drivers to SLVT, %d to a larger size; %d pins over %s ps at SS (worst %.1f ps); setup %.1f ps, TNS %.1f ps" \
     $slew_swapped $slew_resized $over $slew_bound_ps $worst \
@@ -453,8 +458,9 @@ proc hold_cell_ss_delay {cell slew_ps} {
     return [expr {$base + $per_ps * $slew_ps + 10}]
 }
 # The timer misreads setup once delay cells are in (-861.5 ps after the step on run p7_eco,
-# -66.4 ps on the same database in a new session): each round reads the extraction again,
-# as a new session does. New nets have no parasitics there either.
+# -66.4 ps on the same database in a new session): each later round, and the report after
+# the step, read the extraction again, as a new session does. New nets have no parasitics
+# there either.
 proc read_extraction {} {
     foreach corner {slow fast} {
         read_spef -corner $corner $::build_dir/fill.spef
@@ -478,8 +484,13 @@ puts [format "eco_vt: hold before: %.1f ps at SS, %.1f ps at FF" \
     [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
 set hold_added 0
 set depth {}
+set inserted 0
 for {set round 1} {$round <= 3} {incr round} {
-    read_extraction
+    # The first round follows the skew step, whose edits the timer reads as a new session
+    # does (-66.8 ps in the stage, -66.4 ps in a new session, on run p7_eco_vt).
+    if {$round > 1} {
+        read_extraction
+    }
     set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
         -slack_max $hold_margin_ps]
     # The path ends go stale at the timer's next query, so their pins are read first.
@@ -530,7 +541,7 @@ for {set round 1} {$round <= 3} {incr round} {
         [dict size $done] $hold_margin_ps $inserted $skipped]
     if {$inserted == 0} break
 }
-if {$hold_added > 0} {
+if {$inserted > 0} {
     read_extraction
 }
 puts [format "eco_vt: %d delay cells; hold after: %.1f ps at SS, %.1f ps at FF, setup %.1f ps" \
