@@ -41,3 +41,7 @@ p6_eco_vt,lanes8_reduced,eco_vt,-74.7,-8983.6,-166.6,,,,"flow/eco_vt.tcl at comm
 p6_eco,lanes8_reduced,final,-75.9,-9076.3,-175.6,,46,,"flow/eco.tcl on p6_eco_vt (commit 32d10a8), placement estimates: scan_en port buffer, 7 slew nets (16 buffers, 4 resizes), 1 hold cell; 600 nets routed again: 3,054 violations after the incremental pass, then 7-gcell repair steps to 951, 239, 119, 92, 50, 46, ended by route.stop after iteration 6; own extraction: setup -75.9 ps, hold -175.6 ps at a split u_t_lines sink whose new buffer hangs on the gate's trunk net rerouted over 10.1 kOhm; 2 h 47 min, 48.97 GB high-water with up to 28 GB of swap"
 p7_eco_vt,lanes8_reduced,eco_vt,-66.4,-2499.5,,,,,"flow/eco_vt.tcl at commit f9f2d29 on p5_fill's extraction: 6,376 cells to SLVT (as p6_eco_vt); useful skew, 244 registers behind 214 buffer-chain buffers in 84 groups (707 port-path registers left out); 354 delay cells, 22 hold inputs left on comb-guided leaves; 42 tie cells; figures from a new session on its database (in the stage the timer read -861.5 ps after the hold step); 7 min, 7.4 GB"
 p7_eco,lanes8_reduced,final,-78.4,-2834.7,1.6,,95,,"flow/eco.tcl on p7_eco_vt (commit f9f2d29): scan_en port buffer, 6 slew nets (14 buffers, 4 resizes), 14 hold buffers; 19 detoured clock and scan-enable nets given comb guides; 1,102 nets routed again: 3,774 violations after the incremental pass, 1,246 after one 14-gcell step (27 min, 43.7 GB), then 7-gcell steps to 95, ended by route.stop after iteration 13; own extraction: setup -78.4 ps at a u_ref_shift register behind a hold cell of eco_vt, hold +1.6 ps; 2 h 22 min, 45.8 GB high-water, no swap"
+p8a_eco,lanes8_reduced,final (stopped),,,,,,,"flow/eco_vt.tcl with a first slew step (every driver of a pin over 250 ps at SS on p5_fill's extraction to SLVT and a larger size at once: 605 cells) and flow/eco.tcl; the ECO route of 2,773 nets had 18,555 violations at 80% of its first pass (p7_eco: 3,774 after the whole pass), since each larger cell moved; stopped by hand, build/s8a"
+p8b_eco,lanes8_reduced,final (stopped),,,,,,,"flavor first, size only past 290 ps (576 swaps, 17 resized), but the swaps came after global_route -start_incremental, which sent 2,702 nets to the ECO route; stopped by hand before its first pass, and the swaps moved ahead of the incremental route"
+p8_eco_vt,lanes8_reduced,eco_vt,-66.4,,,,,,"flow/eco_vt.tcl at commit 4af0f2e on p5_fill's extraction: 6,376 cells to SLVT for setup; slew: 576 drivers to SLVT (5,529 pins over 250 ps at SS to 1,208), 17 to a larger size (250 pins over 290 ps to 142, on registers, clock, tie and delay cells left alone); useful skew 244 registers behind 214 buffers; 346 delay cells where setup at SS takes their fitted delay, 29 hold inputs left; 42 tie cells; in-stage timer after the hold step -66.4 ps (re-read); 14 min, 11.0 GB"
+p8_eco,lanes8_reduced,final,-60.9,-2615.5,1.7,,174,,"flow/eco.tcl on p8_eco_vt (commit 4af0f2e): scan_en port buffer, 4 slew nets (7 buffers, 1 resize), 15 hold buffers; 18 detoured nets given comb guides three gcells wide; 1,113 nets routed again: 4,078 violations after the incremental pass, 1,496 after one 14-gcell step (43 min), then 7-gcell steps to 174, ended by route.stop after iteration 7 (90 of the 174 on clknet_0 of g_bank[1].u_ref_shift's reference clock, a comb-guided trunk across g_bank[0].u_ref_shift); own extraction: setup -60.9 ps (u_fetch cand_addr[16] copy, u_best_two param2), hold +1.7 ps; 2 h 11 min, 45.1 GB high-water, no swap"
