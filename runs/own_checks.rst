@@ -115,3 +115,17 @@ commit f9f2d29), all five passed:
   cloned registers reported
 - SLVT share: 8.29% of standard cells (12,677 of 152,867)
 - utilization: floorplan 52.39% of the L (start 52%), final 60.06%
+
+Seventh pass
+------------
+
+``make own-checks`` on run p8_eco (build/flow/final.odb taken from build/s8,
+commit 4af0f2e), all five passed:
+
+- scan shift: 16 chains, 25,768 flops, each pattern after exactly its chain
+  length (216 s)
+- reset X: 2 runs
+- register loads: no register above 24 loads (most 24, 1,310 above 20), 481
+  cloned registers reported
+- SLVT share: 8.67% of standard cells (13,253 of 152,853)
+- utilization: floorplan 52.39% of the L (start 52%), final 60.06%
