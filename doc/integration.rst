@@ -13,21 +13,22 @@ Views
 ``make views gds`` writes the views from the final database into
 ``build/flow/views/`` and ``build/flow/final.gds``, and checks them
 (flow/check_handoff.py; ``make views-fault`` plants seven faults, each of
-which the check must catch; all seven were caught). Run p7_eco's views
-(commit f9f2d29) passed that check::
+which the check must catch; all seven were caught). Run p8_eco's views
+(commit 4af0f2e) passed that check::
 
     lef: SIZE 303.48 x 216.81 um, notch 121.392 x 108.540 um, 435 pins, OBS on 15 layers
-    lib slow: 714 arcs, 435 pins, nominal 0.63 V, mean clock to output 741.5 ps over 101 arcs
-    lib typical: 714 arcs, 435 pins, nominal 0.7 V, mean clock to output 540.6 ps over 101 arcs
-    lib fast: 714 arcs, 435 pins, nominal 0.77 V, mean clock to output 427.5 ps over 101 arcs
-    spef: 151540 nets in each corner's file
-    netlists: 152877 cells in timd.v, 822596 in timd_pg.v (669719 physical)
+    lib slow: 714 arcs, 435 pins, nominal 0.63 V, mean clock to output 741.6 ps over 101 arcs
+    lib typical: 714 arcs, 435 pins, nominal 0.7 V, mean clock to output 540.8 ps over 101 arcs
+    lib fast: 714 arcs, 435 pins, nominal 0.77 V, mean clock to output 427.6 ps over 101 arcs
+    spef: 151526 nets in each corner's file
+    netlists: 152863 cells in timd.v, 822622 in timd_pg.v (669759 physical)
     sdc timd_func.sdc: period 1000.0000; sdc timd_shift.sdc: period 5000.0000
 
-That layout is release 1.0 and is not signed off (runs/pass6.rst,
-runs/release.rst): its setup misses by 78 ps at SS (200 endpoints), hold
-passes at every corner, 41 clock pins are over the 60 ps slew limit at TT,
-and the routing keeps 45 checker markers and 25 shorts. The views describe
+That layout is release 1.0 and is not signed off (runs/pass7.rst,
+runs/release.rst): its setup misses by 61 ps at SS (181 endpoints), hold
+passes at every corner, 5 pins are over the 0.32 ns slew limit at SS and 39
+clock pins over the 60 ps limit at TT, and the routing keeps 101 checker
+markers and 46 shorts. The views describe
 it as it is.
 
 =====================  ==========================================================
@@ -88,7 +89,7 @@ static drop is analysed with those bumps as sources and the macro powers of
 the specification. The top's drop adds to it. On the release layout the
 sign-off's ir check read a worst static drop of 13.9 mV on VDD (1.99% of
 0.7 V) and 7.3 mV on VSS (1.05%), at the power of the sign-off's power
-check on the bench's workload at TT, 68.24 mW (runs/release.rst).
+check on the bench's workload at TT, 68.25 mW (runs/release.rst).
 
 Clock and reset
 ---------------
@@ -99,22 +100,22 @@ port delay, so the top must balance its own registers to the block's
 insertion delay, which the timing models give as the clock pin's latency.
 Each SRAM clock pin has two buffers of its own, fed from the register tree's
 last level, so that it arrives with the registers. On the release layout
-(run p7_eco, extracted, func mode; the sink rows of the release run's timer
+(run p8_eco, extracted, func mode; the sink rows of the release run's timer
 in build/signoff/timd/timing/func/CORNER/sta.tsv, 25,770 clock sinks) the
 clock arrives after the clk pin at:
 
 ======  ========  ========  ========
 Corner  Mean      Earliest  Latest
 ======  ========  ========  ========
-SS      519.5 ps  482.5 ps  632.8 ps
-TT      384.6 ps  355.6 ps  470.2 ps
-FF      309.0 ps  284.6 ps  378.7 ps
+SS      520.0 ps  482.8 ps  632.2 ps
+TT      385.0 ps  355.9 ps  470.2 ps
+FF      309.3 ps  284.7 ps  378.7 ps
 ======  ========  ========  ========
 
 The latest arrivals are registers that take their clock late on purpose:
 the useful-skew chains of the ECO put up to six buffers between a leaf and
 the capture registers of the worst setup paths (u_fetch cand_addr copies,
-u_best_two; runs/pass6.rst). No register on a port's path is among them, so
+u_best_two; runs/pass6.rst, runs/pass7.rst). No register on a port's path is among them, so
 the port budgets still count from the mean. The timing models carry the
 insertion delay as the clock pin's latency.
 

@@ -139,3 +139,44 @@ The worst paths are the ones that useful skew could not take: the u_fetch
 cand_addr[16] copy (-60.9 ps) and cand_addr[17] (-56.7 ps), and u_best_two
 param2 (-48.5 to -57.2 ps). The u_ref_shift register behind a delay cell
 that led p7_eco is gone from the list. SLVT is 8.7% of cells.
+
+Sign-off of run p8_eco
+----------------------
+
+``signoff run signoff/timd.toml --release -j 7`` at commit 4af0f2e, beside a
+recording run (runs/release.rst, 2 h 10 min): SIGNOFF FAIL, 22 checks pass,
+the same seven failing as on p7_eco. Against that run:
+
+=========================  =========================  ==========================
+Figure                      p7_eco                     p8_eco
+=========================  =========================  ==========================
+setup, SS, func             -78.4 ps, 200 endpoints,   -60.9 ps, 181 endpoints,
+                            TNS -3.57 ns               TNS -3.43 ns
+hold, SS / TT / FF          +6.4 / +5.6 / +1.7 ps      +6.7 / +5.8 / +1.7 ps
+slew pins over, SS          257 (worst 0.510 ns)       5 (worst 0.353 ns)
+slew pins over, TT / FF     3 / 3                      0 / 0
+clock slew, TT              110.9 ps, 41 pins over     111.9 ps, 39 pins over
+clock arrival mean, SS      519.5 ps                   520.0 ps
+router checker markers      45                         101
+trace shorts                25                         46
+LVS shorts                  9                          19
+DRC violations              2                          14
+IR drop VDD / VSS           1.99% / 1.05%              1.99% / 1.05%
+power, workload, TT         68.24 mW                   68.25 mW
+=========================  =========================  ==========================
+
+The slew step did what the diagnosis asked: the pins left over the limit
+are inputs behind scan flops, which it leaves alone. The hold step's new
+guard took out the worst path, and the worst paths left are the two kinds
+that useful skew cannot reach. The layout got worse at the one place that
+the wider combs were meant to mend: the trunk of g_bank[1].u_ref_shift's
+reference clock still crosses g_bank[0].u_ref_shift, now with 90 of the
+ECO route's 174 violations, and the ECO route was ended after 7 repair
+steps against 13 on p7_eco. The global router had taken that trunk round
+the area for want of room; the comb guides take every detoured net straight
+over its pins, and this one has no room there at any width. What the next
+round would do, not run here: comb only leaves whose detour costs slew or
+hold (the u_fetch leaves) and leave tree trunks on the global router's
+route; give the u_fetch leaves' far sinks a leaf of their own when the tree
+is built again, for the clock slew at TT; and let the slew step size
+registers with their clock leaf kept.

@@ -2,7 +2,7 @@ name,figure,value
 timd,bench_cu16_cycles,104
 timd,bench_lanes,8
 timd,bench_latency4_cycles,50
-timd,cell_area_um2,22998.8
+timd,cell_area_um2,22997.6
 timd,core_area_um2,64678.3
 timd,cu16_cycles_over,0
 timd,die_area_um2,65797.5
@@ -10,10 +10,10 @@ timd,excepted_endpoints,8
 timd,exceptions,6
 timd,hold_slack_ns,0.001677
 timd,latency4_cycles_over,0
-timd,max_delays_ns,7.03905
+timd,max_delays_ns,7.03998
 timd,period_ns,1
-timd,power_mw,68.2422
-timd,setup_slack_ns,-0.078426
+timd,power_mw,68.2459
+timd,setup_slack_ns,-0.060873
 timd,synth_cells,139634
 timd,timed_endpoints,105354
-timd,wire_length_um,1.40387e+06
+timd,wire_length_um,1.40359e+06
