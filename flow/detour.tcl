@@ -45,13 +45,28 @@ proc net_pin_points {net} {
     return [concat $driver $sinks]
 }
 
-# A clock or scan enable net is detoured when its guides run at least twice its pins'
-# half perimeter plus 10 um, and 60 um in all (20 nets on run p6's routed layout).
+# A clock net that drives a register's or clock gate's clock pin (CLK), and a scan enable
+# net, is detoured when its guides run at least twice its pins' half perimeter plus 10 um,
+# and 60 um in all (20 nets on run p6's routed layout). Tree trunks, whose loads are all
+# tree buffers, keep the global router's route: on run p8_eco the comb of the trunk
+# clknet_0 of g_bank[1].u_ref_shift's reference clock, which carries the tree's double
+# spacing, crossed g_bank[0].u_ref_shift where the global router had found no room, and
+# 90 of the ECO route's 174 violations were on it. A trunk's slew is not at a register.
+proc drives_clock_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+            return 1
+        }
+    }
+    return 0
+}
 proc find_detoured_nets {block} {
     set dbu [$block getDbUnitsPerMicron]
     set found {}
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" && ![string match scan_en_net_* [$net getName]]} continue
+        if {[$net getSigType] eq "CLOCK"} {
+            if {![drives_clock_pin $net]} continue
+        } elseif {![string match scan_en_net_* [$net getName]]} continue
         set points [net_pin_points $net]
         if {[llength $points] < 2} continue
         set xs [lmap point $points {lindex $point 0}]

@@ -102,10 +102,11 @@ report_stage_timing eco_vt
 # 0.32 ns, since this extraction is the typical one and the sign-off extracts at each
 # corner (on p7_eco: 0.510 ns there at the worst pin). A resized cell is legalized with
 # the new cells below, and the ECO stage routes its nets again. Tie, clock and hold cells
-# and registers are left alone.
+# are left alone, and registers keep their size.
 set slew_bound_ps [env_or_default TIMD_ECO_SLEW_BOUND 250]
 set slew_size_bound_ps [env_or_default TIMD_ECO_SLEW_SIZE_BOUND 290]
 set slew_target_ps 200.0
+set slew_reg_bound_ps [env_or_default TIMD_ECO_SLEW_REG_BOUND 270]
 # Drive of a size name: x1 1, x2 2, xp5 0.5, x1p5 1.5, x6f 6.
 proc drive_of {size} {
     if {[regexp {^p(\d+)$} $size -> fraction]} {
@@ -194,9 +195,11 @@ proc slew_phase {phase bound} {
             set inst [$block findInst $name]
             set master [[$inst getMaster] getName]
             # Registers keep their size: a moved register would take its clock leaf into the
-            # ECO stage's route.
-            if {[string match TIE* $master] || [string match HB* $master] || [on_clock_net $inst] \
-                    || [$inst findITerm CLK] ne "NULL"} continue
+            # ECO stage's route. They take SLVT, which keeps the layout, where a pin that they
+            # drive is over the register bound: on run p8_eco the sign-off's last five slew
+            # pins at SS (0.33 to 0.35 ns) were inputs behind scan flops (SDFHx1 QN).
+            if {[string match TIE* $master] || [string match HB* $master] || [on_clock_net $inst]} continue
+            if {[$inst findITerm CLK] ne "NULL" && ($phase ne "flavor" || $slew <= $::slew_reg_bound_ps)} continue
             if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavor]} continue
             set flavor_to [expr {$flavor ne "SL" && $slvt < $slvt_max ? "SL" : $flavor}]
             if {$phase eq "flavor"} {
@@ -236,6 +239,71 @@ puts [format "eco_vt: slew: %d drivers to SLVT, %d to a larger size; %d pins ove
     $slew_swapped $slew_resized $over $slew_bound_ps $worst \
     [sta::worst_slack -max] [sta::total_negative_slack -max]]
 
+# CLOCK SLEW AT FAR REGISTERS
+# The sign-off holds clock slew at the registers to 60 ps at TT. On run p8_eco it read up
+# to 111.9 ps there, on 39 pins: registers 25 to 50 um from the leaf buffer that drives
+# them (the row_q[9] and col_q[9] registers of u_fetch's line buffers, 40 to 60 um west of
+# the rest of their group; three u_pred_bank lane registers 40 um from their leaf buffer;
+# a copy of rst_blend that cloning hung on a tree net near a leaf's edge), and the clock
+# gate of u_filter_table 67 um from its delay buffer. The near pins of those nets read 16
+# to 35 ps, so the slew is the wire's, not the driver's. Each such register or clock gate
+# (slew at SS over the bound below on this extraction, which read 6% over TT at those
+# pins on p8_eco) gets its clock from a buffer of its own at the centre of the far pins of
+# its net, fed by that net: the wire to the buffer no longer reaches a clock pin. Their
+# clock comes later by about the buffer's delay less the wire's; the steps below read it
+# on estimates only, so these registers, like those on a combed leaf, are left to the
+# ECO stage's hold repair.
+set clock_slew_bound_ps [env_or_default TIMD_ECO_CLOCK_SLEW_BOUND 55]
+set clock_split_buffer BUFx4f_ASAP7_75t_L
+set far_clock_pins {}
+set far_worst 0
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $clock_slew_bound_ps} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+        error "clock slew: pin [get_full_name $pin] not in the database"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    dict lappend far_clock_pins [$net getName] $iterm
+    set far_worst [expr {max($far_worst, $slew)}]
+}
+set clock_split 0
+set clock_split_regs {}
+dict for {net_name iterms} $far_clock_pins {
+    set leaf [$block findNet $net_name]
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] ix iy
+        incr x $ix
+        incr y $iy
+    }
+    incr clock_split
+    set far_net [odb::dbNet_create $block eco_clkslewnet_$clock_split]
+    $far_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_split_buffer] \
+        eco_clkslewbuf_$clock_split]
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm Y] connect $far_net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $far_net
+        dict set clock_split_regs [[$iterm getInst] getName] 1
+    }
+    $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+    $buffer setPlacementStatus PLACED
+    if {[$leaf getWire] ne "NULL"} {
+        odb::dbWire_destroy [$leaf getWire]
+    }
+    puts [format "eco_vt: clock slew: %s, %d clock pins to buffer %d" \
+        [string map {\\ ""} $net_name] [llength $iterms] $clock_split]
+}
+puts [format "eco_vt: clock slew: %d clock pins over %s ps at SS (worst %.1f ps) on %d nets, each given a buffer; setup %.1f ps, hold %.1f ps" \
+    [dict size $clock_split_regs] $clock_slew_bound_ps $far_worst $clock_split \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+
 # USEFUL SKEW AT CAPTURE REGISTERS
 # After the swaps, the worst paths end at registers whose own paths have room: on run
 # p6_eco the cand_addr copies of u_fetch missed setup by 73 to 76 ps at SS with 157 to
@@ -257,6 +325,9 @@ foreach net [find_detoured_nets $block] {
     foreach iterm [$net getITerms] {
         dict set moving_clock [[$iterm getInst] getName] 1
     }
+}
+dict for {name _} $clock_split_regs {
+    dict set moving_clock $name 1
 }
 set skew_margin_ps 5
 set skew_hold_ps [env_or_default TIMD_ECO_HOLD_MARGIN 4]
@@ -615,7 +686,7 @@ proc split_wide_ties {block} {
 # other wire moves.
 # The fillers go first; the ECO stage places them again.
 set new_ties [split_wide_ties $block]
-if {$new_ties + $hold_added + $skew_buffers + $slew_resized > 0} {
+if {$new_ties + $hold_added + $skew_buffers + $slew_resized + $clock_split > 0} {
     remove_fillers
     set locked {}
     foreach inst [$block getInsts] {
@@ -691,6 +762,6 @@ if {![grt::have_routes]} {
     error "the global router holds no routes after the incremental route"
 }
 puts "eco_vt: $local_nets local nets given guides"
-puts "eco_vt: $new_ties tie cells added, $hold_added delay cells, $skew_buffers clock buffers for useful skew, $slew_swapped drivers to SLVT and $slew_resized resized for slew"
+puts "eco_vt: $new_ties tie cells added, $hold_added delay cells, $skew_buffers clock buffers for useful skew, $clock_split for clock slew, $slew_swapped drivers to SLVT and $slew_resized resized for slew"
 
 write_db $build_dir/eco_vt.odb
