@@ -129,3 +129,17 @@ commit 4af0f2e), all five passed:
   cloned registers reported
 - SLVT share: 8.67% of standard cells (13,253 of 152,853)
 - utilization: floorplan 52.39% of the L (start 52%), final 60.06%
+
+Eighth pass
+-----------
+
+``make own-checks`` on run p9_eco (build/flow/final.odb taken from build/s9,
+commit 1c56299), all five passed:
+
+- scan shift: 16 chains, 25,768 flops, each pattern after exactly its chain
+  length (261 s)
+- reset X: 2 runs
+- register loads: no register above 24 loads (most 24, 1,310 above 20), 481
+  cloned registers reported
+- SLVT share: 8.71% of standard cells (13,306 of 152,769)
+- utilization: floorplan 52.39% of the L (start 52%), final 60.05%

@@ -45,3 +45,5 @@ p8a_eco,lanes8_reduced,final (stopped),,,,,,,"flow/eco_vt.tcl with a first slew 
 p8b_eco,lanes8_reduced,final (stopped),,,,,,,"flavor first, size only past 290 ps (576 swaps, 17 resized), but the swaps came after global_route -start_incremental, which sent 2,702 nets to the ECO route; stopped by hand before its first pass, and the swaps moved ahead of the incremental route"
 p8_eco_vt,lanes8_reduced,eco_vt,-66.4,,,,,,"flow/eco_vt.tcl at commit 4af0f2e on p5_fill's extraction: 6,376 cells to SLVT for setup; slew: 576 drivers to SLVT (5,529 pins over 250 ps at SS to 1,208), 17 to a larger size (250 pins over 290 ps to 142, on registers, clock, tie and delay cells left alone); useful skew 244 registers behind 214 buffers; 346 delay cells where setup at SS takes their fitted delay, 29 hold inputs left; 42 tie cells; in-stage timer after the hold step -66.4 ps (re-read); 14 min, 11.0 GB"
 p8_eco,lanes8_reduced,final,-60.9,-2615.5,1.7,,174,,"flow/eco.tcl on p8_eco_vt (commit 4af0f2e): scan_en port buffer, 4 slew nets (7 buffers, 1 resize), 15 hold buffers; 18 detoured nets given comb guides three gcells wide; 1,113 nets routed again: 4,078 violations after the incremental pass, 1,496 after one 14-gcell step (43 min), then 7-gcell steps to 174, ended by route.stop after iteration 7 (90 of the 174 on clknet_0 of g_bank[1].u_ref_shift's reference clock, a comb-guided trunk across g_bank[0].u_ref_shift); own extraction: setup -60.9 ps (u_fetch cand_addr[16] copy, u_best_two param2), hold +1.7 ps; 2 h 11 min, 45.1 GB high-water, no swap"
+p9_eco_vt,lanes8_reduced,eco_vt,-66.4,,,,,,"flow/eco_vt.tcl at commit 1c56299 on p5_fill's extraction: 6,376 cells to SLVT for setup; slew: 629 drivers to SLVT (53 of them registers, new: pins over 270 ps), 17 to a larger size; clock slew (new): 91 clock pins over 55 ps at SS on 21 nets, each net's far pins behind a BUFx4f of their own (the u_fetch line-buffer leaves, three u_pred_bank leaves, a copy of rst_blend, and the clock gates of u_filter_table and g_bank[1].u_ref_shift); useful skew 244 registers behind 213 buffers; 243 delay cells, 5 hold inputs left; 42 tie cells; in-stage timer after the hold step -66.4 ps; 16 min, 11.0 GB"
+p9_eco,lanes8_reduced,final,-65.5,-1765.3,-24.1,,87,,"flow/eco.tcl on p9_eco_vt (commit 1c56299): scan_en port buffer, 4 slew nets (7 buffers, 1 resize), 14 hold buffers; 6 detoured u_fetch leaves combed (tree trunks no longer); 934 nets routed again: 3,972 violations after the incremental pass, 1,355 after one 14-gcell step, then 7-gcell steps to 87, ended by route.stop after iteration 7 (most at x = 20 to 50 um, y = 30 to 50 um on coef nets into g_bank[0].u_pred_bank); own extraction: setup -65.5 ps (u_fetch cand_addr[16] copy, u_best_two param2), TNS -1.77 ns; hold -24.1 ps at FF on 290 endpoints (254 in g_bank[1].u_ref_shift, 34 in u_filter_table: the clock-slew buffers in front of those two clock gates moved their trees 8 and 19 ps later at FF, which the in-stage timer did not read); 2 h 52 min, 45.1 GB high-water, no swap"
