@@ -129,4 +129,4 @@ Own checks and pictures
 ``make own-checks`` on run p6_eco passed all five (runs/own_checks.rst):
 scan shift through 16 chains and 25,768 flops, four-state reset, no
 register above 24 loads, SLVT 8.31%, utilization 52.39% at the floorplan and
-60.00% at the end. runs/routed.png is that layout.
+60.00% at the end. runs/routed.png showed that layout then; it now shows the release layout (runs/release.rst).

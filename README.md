@@ -7,8 +7,8 @@ flat ASAP7 macro with ten SRAM macros in an L-shaped outline, clocked at 1.0 GHz
 
 <img src="runs/routed.png" width="320" alt="routed layout">
 
-The design is not signed off. Release 1.0 is the layout of run p8_eco (seventh pass, runs/pass7.rst), built by
-the committed scripts at commit 4af0f2e and judged there by `signoff run signoff/timd.toml --release`:
+The design is not signed off. Release 1.0 is the layout of run p9_eco (eighth pass, runs/pass8.rst), built by
+the committed scripts at commit 1c56299 and judged there by `signoff run signoff/timd.toml --release`:
 SIGNOFF FAIL, 22 checks pass (runs/release.rst). The flow runs from synthesis through the clock tree, global and detailed routing,
 fill and two ECO stages to the GDS and the hand-off views, and `make signoff` runs the whole chain, the `signoff`
 command and our own scripts. The first pass (runs/route.rst, runs/signoff.rst) routed with only the router's first
@@ -26,7 +26,11 @@ setup TNS falls from 9.95 to 3.57 ns. The seventh pass (runs/pass7.rst) itemizes
 sign-off's own extraction, repairs slew on the extracted wires (257 pins over the limit at SS fall to 5), holds
 delay cells to their delay at SS (worst setup -78.4 to -60.9 ps), and finds why equiv leaves 149 registers
 undecided (a stored bit that every write clears); its wider comb guides did not give the u_ref_shift clock trunk
-room, and the layout keeps more router leftovers than the sixth pass's.
+room, and the layout keeps more router leftovers than the sixth pass's. The eighth pass (runs/pass8.rst) leaves tree
+trunks on the global router's route, gives the far clock pins of 21 nets a buffer of their own and lets registers
+take SLVT for slew: slew passes, clock slew falls from 39 pins to 10, router markers from 101 to 70 and LVS shorts
+from 19 to 14, but two of those buffers stand in front of clock gates, whose trees moved later unseen by the
+stage's timer, and hold now misses by up to 24.1 ps at FF.
 
 ## Targets and results
 
@@ -62,15 +66,18 @@ room, and the layout keeps more router leftovers than the sixth pass's.
 | Router violations after the ECO route, sixth pass | none | 95 (3,774 after the incremental pass of 1,102 nets; ended by route.stop after 13 repair steps) | run p7_eco, runs/pass6.rst |
 | Setup and hold, seventh pass, own extraction after the ECO stages | at least 0 | setup -60.9 ps (TNS -2.62 ns) after slew repair on the extracted wires (576 drivers to SLVT, 17 resized) and delay cells held to their delay at SS; hold +1.7 ps | run p8_eco, commit 4af0f2e, runs/pass7.rst |
 | Router violations after the ECO route, seventh pass | none | 174 (4,078 after the incremental pass of 1,113 nets; ended by route.stop after 7 repair steps; 90 on one comb-guided u_ref_shift clock trunk) | run p8_eco, runs/pass7.rst |
-| Release 1.0: `signoff run signoff/timd.toml --release` | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; equiv, routing, drc, lvs, slack, clocks and electrical fail, each on its pending row; 2 h 10 min | run p8_eco, commit 4af0f2e, runs/release.rst |
+| Setup and hold, eighth pass, own extraction after the ECO stages | at least 0 | setup -65.5 ps (TNS -1.77 ns); hold -24.1 ps at FF (290 endpoints behind two clock gates that the clock-slew step buffered) | run p9_eco, commit 1c56299, runs/pass8.rst |
+| Router violations after the ECO route, eighth pass | none | 87 (3,972 after the incremental pass of 934 nets; ended by route.stop after 7 repair steps; none on a clock trunk) | run p9_eco, runs/pass8.rst |
+| Release 1.0: `signoff run signoff/timd.toml --release` | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; equiv, routing, drc, lvs, slack and clocks fail, each on its pending row, and electrical on its stale pending row alone (removed after the run); 2 h 0 min | run p9_eco, commit 1c56299, runs/release.rst |
+| Release 1.0 as declared on the seventh pass | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; the same seven fail; setup -60.9 ps, hold passing, 5 slew pins, clock slew 111.9 ps on 39 pins, 101 markers, 46 shorts, LVS 19 shorts, DRC 14 | run p8_eco, commit 4af0f2e, runs/release.rst |
 | Release 1.0 as declared on the sixth pass | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; equiv, routing, drc, lvs, slack, clocks and electrical fail; setup -78.4 ps, 257 slew pins, 45 markers, 25 shorts, LVS 9 shorts, DRC 2 | run p7_eco, commit ada4b30, runs/release.rst |
-| Setup and hold, release run, extracted, both modes | at least 0 | setup -60.9 ps at SS (181 endpoints, TNS -3.43 ns); hold +6.7 ps at SS, +5.8 ps at TT, +1.7 ps at FF | release run, `slack`, runs/release.rst |
-| Slew, capacitance, fanout, release run | within limits | slew over on 5 pins at SS (worst 0.353 ns, inputs driven by scan flops); TT and FF, capacitance, fanout and port buffers pass | release run, `electrical` |
-| Clock slew at the registers, TT, release run | at most 60 ps | 111.9 ps, 39 of 25,770 pins over (36 on ten u_fetch gated leaves, runs/pass7.rst); port registers within 46.9 ps of the mean | release run, `clocks` |
+| Setup and hold, release run, extracted, both modes | at least 0 | setup -65.5 ps at SS (195 endpoints, TNS -3.71 ns); hold -17.3 ps at SS, -21.8 ps at TT, -24.1 ps at FF (7, 26 and 289 endpoints) | release run, `slack`, runs/release.rst |
+| Slew, capacitance, fanout, release run | within limits | pass at every corner, the scan-enable and clock trees included | release run, `electrical` |
+| Clock slew at the registers, TT, release run | at most 60 ps | 69.4 ps, 10 of 25,770 pins over (all on three nets of the clock-slew step, runs/pass8.rst); port registers within 40.1 ps of the mean | release run, `clocks` |
 | Static IR drop, release run | at most 2% | VDD 1.99% (13.9 mV), VSS 1.05% (7.32 mV) | release run, `ir`, runs/release.rst |
-| Power on the workload, release run | reported | 68.25 mW at TT on the bench workload (3,585 ns), of which the ten macros 41.43 mW | release run, `power`, runs/release.rst |
-| DRC and LVS, release run | clean | DRC 14 violations in 6 rules, each on a router leftover; LVS 19 shorts, no open | release run, `drc`, `lvs` |
-| Routing check, release run | no marker, open or short | 101 markers, 46 shorts, no open; most at the comb-guided clock trunk of g_bank[1].u_ref_shift where it crosses g_bank[0].u_ref_shift, the rest in g_bank[0].u_pred_bank | release run, `routing` |
+| Power on the workload, release run | reported | 68.26 mW at TT on the bench workload (3,585 ns), of which the ten macros 41.43 mW | release run, `power`, runs/release.rst |
+| DRC and LVS, release run | clean | DRC 3 violations (V4, V5, V6 spacing), each on a router leftover; LVS 14 shorts, no open | release run, `drc`, `lvs` |
+| Routing check, release run | no marker, open or short | 70 markers, 23 shorts, no open; nearly all at the coef nets into g_bank[0].u_pred_bank | release run, `routing` |
 | Equivalence, release run | proved | rtl passes; equiv leaves 149 registers undecided (u_desc_in/header[58] copy; cause in runs/pass7.rst) | release run, `rtl`, `equiv` |
 | Release 1.0 as first declared (fifth pass) | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; setup -75.9 ps, hold -175.7 ps at FF, 33 markers and 11 shorts, 10 LVS shorts | run p6_eco, commit 32d10a8, runs/release.rst |
 | Equivalence to the RTL with renamed copies | proved | rtl passes on the clone-stage database and on eco_v1 renamed | `signoff run --only rtl`, runs/pass3.rst |
@@ -81,36 +88,39 @@ room, and the layout keeps more router leftovers than the sixth pass's.
 | DRC and LVS | clean | fail: 4,137 shorts of the first-iteration routing, 693 opens of the ECO stage | first full sign-off run (eco_v1), `drc`, `lvs` |
 | Routing check | no marker, open or short | 84,801 markers, 14,719 shorts, 693 opens | first full sign-off run (eco_v1), `routing` |
 | Equivalence, final netlist | proved | 149 registers undecided; against the RTL 15,770 unmatched | first full sign-off run (eco_v1), `equiv`, `rtl` |
-| SLVT share | at most 25% | 8.67% | `make own-checks` on run p8_eco, commit 4af0f2e, runs/own_checks.rst |
-| Register loads | at most 24 | pass, no register above 24 loads (481 cloned registers) | `make own-checks` on run p8_eco, runs/own_checks.rst, runs/clone_report.rst |
-| Utilization over the L | 52% at the floorplan; the final figure is reported | floorplan 52.39% (taps included), final 60.06% | `make own-checks` on run p8_eco |
-| Scan shift through 16 chains, final netlist | pass | pass, 25,768 flops | `make own-checks` on run p8_eco, runs/own_checks.rst |
+| SLVT share | at most 25% | 8.71% | `make own-checks` on run p9_eco, commit 1c56299, runs/own_checks.rst |
+| Register loads | at most 24 | pass, no register above 24 loads (481 cloned registers) | `make own-checks` on run p9_eco, runs/own_checks.rst, runs/clone_report.rst |
+| Utilization over the L | 52% at the floorplan; the final figure is reported | floorplan 52.39% (taps included), final 60.05% | `make own-checks` on run p9_eco |
+| Scan shift through 16 chains, final netlist | pass | pass, 25,768 flops | `make own-checks` on run p9_eco, runs/own_checks.rst |
 
 What is closed: the bench on RTL, the synthesized and the final netlist; coverage and mutants (the surviving mutant
 is proved harmless by `make check-seq-reload`); the latency and throughput targets at eight lanes; the constraints'
 early check; the floorplan and scan check; global routing without overflow; our own scripts on the final layout; the
-GDS and the hand-off views with their own check; RTL freeze; on the release layout, hold at every corner in both
-modes, the RTL comparison (`rtl`), port-register skew, static IR drop on the committed grid, power on the workload,
+GDS and the hand-off views with their own check; RTL freeze; on the release layout, slew, capacitance and fanout
+everywhere (`electrical`), the RTL comparison (`rtl`), port-register skew, static IR drop on the committed grid, power on the workload,
 the grid, placement and parasitics checks and the record (runs/signoff.csv, written by a recording run on the same
 layout). What is open (signoff/pending has each miss with its figure and cause):
 
-- Release 1.0 (commit 4af0f2e, run p8_eco) ends SIGNOFF FAIL under `--release` (runs/release.rst): 22 checks pass;
-  slack, electrical, clocks, routing, drc, lvs and equiv fail on the misses below.
-- Setup: -60.9 ps at SS on the release layout (181 endpoints, TNS -3.43 ns). Five attempts are recorded in
-  signoff/pending; the last two, useful skew at 244 capture registers and delay cells held to their delay at SS,
-  took TNS from 9.95 to 3.43 ns and the worst path from -78.4 to -60.9 ps, but not the worst paths themselves:
+- Release 1.0 (commit 1c56299, run p9_eco) ends SIGNOFF FAIL under `--release` (runs/release.rst): 22 checks pass;
+  slack, clocks, routing, drc, lvs and equiv fail on the misses below, and electrical failed only on its pending
+  row, which had nothing left under it and was removed after the run.
+- Hold: -24.1 ps at FF (289 endpoints), -21.8 ps at TT (26) and -17.3 ps at SS (7) on the release layout, at
+  u_filter_table and g_bank[1].u_ref_shift registers. The eighth pass's clock-slew step put the clock gates of those
+  two units behind a buffer, which moved their trees 19 and 8 ps later at FF, and the stage's timer, reading the
+  edited nets without wire, repaired nothing there (runs/pass8.rst). Hold passed at every corner on the seventh
+  pass's layout (run p8_eco). The next round would leave clock gates out of that step.
+- Setup: -65.5 ps at SS on the release layout (195 endpoints, TNS -3.71 ns). Six attempts are recorded in
+  signoff/pending; useful skew at 244 capture registers and delay cells held to their delay at SS took TNS from
+  9.95 to 3.43 ns and the worst path from -78.4 to -60.9 ps (p8_eco), but not the worst paths themselves:
   u_fetch's state copy to cand_addr[16] and [17], whose own launched paths leave no room for a later clock, and
-  u_best_two's param2 (runs/pass7.rst). The miss stays.
-- Layout: the ECO route of 1,113 nets ended with 174 violations (route.stop after 7 repair steps); the routing check
-  finds 101 markers and 46 shorts, LVS 19 shorts and DRC 14 violations, each at a router leftover: most where the comb-guided
-  clock trunk of g_bank[1].u_ref_shift (double spacing) crosses g_bank[0].u_ref_shift, the rest in
-  g_bank[0].u_pred_bank. Combs three gcells wide (seventh pass) did not give that trunk room; the next round would
-  leave such trunks on the global router's own route and comb only the leaves whose detour costs slew or hold.
-- Slew: 5 pins over 0.32 ns at SS (worst 0.353 ns), inputs driven by scan flops; the ECO's slew step leaves
-  registers at their size, since a larger register moves and takes its clock leaf into the ECO route.
-- Clock slew at TT: 111.9 ps against 60 ps on 39 of 25,770 clock pins: 36 on ten u_fetch gated leaves whose
-  row_q[9] and col_q[9] sinks sit 40 to 60 um from the rest of their group, 3 on a u_pred_bank lane clock leaf,
-  the worst at a rst_blend copy (runs/pass7.rst); this needs the tree built again.
+  u_best_two's param2 (runs/pass7.rst, runs/pass8.rst). The miss stays.
+- Layout: the ECO route of 934 nets ended with 87 violations (route.stop after 7 repair steps); the routing check
+  finds 70 markers and 23 shorts, LVS 14 shorts and DRC 3 violations, nearly all at the coef nets from
+  u_filter_table into g_bank[0].u_pred_bank, which the ECO route takes again where the slew step resized their
+  drivers. Tree trunks are no longer combed, and none of the leftovers is on a clock net (runs/pass8.rst).
+- Clock slew at TT: 69.4 ps against 60 ps on 10 of 25,770 clock pins, all on three of the clock-slew step's new
+  nets: one BUFx4f for 17 registers, and two u_fetch groups whose far registers lie on both sides of their leaf
+  buffer, with the new buffer between them (runs/pass8.rst).
 - Equivalence: equiv leaves 149 registers undecided, all tied to the copy of u_desc_in/header[58]. That register is
   header.lo[0][2], a bit that every write clears (range_lo[0] is 0 to 2), so it holds only its power-up value; with a
   copy paired to it the check leaves the registers that carry the bit undecided, whatever the copy's loads, gate or
@@ -197,4 +207,4 @@ violations remain, which peaked at 41.6 GB at 14 threads (run p5_route, runs/pas
 | `make views-fault` | the views check on planted faults |
 | `make own-checks` | our own scripts on the final layout: scan shift, four-state reset, register loads, SLVT share, utilization |
 | `make own-checks-faults` | our own scripts on planted faults, each of which must fail |
-| `make signoff` | everything above from a clean checkout, `signoff run signoff/timd.toml` and our own scripts; from a clean checkout at least 9 hours on this machine (detailed route 5 h 7 min at 14 threads, ECO stages 2 h 25 min on run p8, sign-off run about 2 h 10 min at -j 7), not yet run from one |
+| `make signoff` | everything above from a clean checkout, `signoff run signoff/timd.toml` and our own scripts; from a clean checkout at least 9 hours on this machine (detailed route 5 h 7 min at 14 threads, ECO stages 3 h 8 min on run p9, sign-off run about 2 h at -j 7), not yet run from one |
