@@ -246,17 +246,32 @@ puts [format "eco_vt: slew: %d drivers to SLVT, %d to a larger size; %d pins ove
 # the rest of their group; three u_pred_bank lane registers 40 um from their leaf buffer;
 # a copy of rst_blend that cloning hung on a tree net near a leaf's edge), and the clock
 # gate of u_filter_table 67 um from its delay buffer. The near pins of those nets read 16
-# to 35 ps, so the slew is the wire's, not the driver's. Each such register or clock gate
-# (slew at SS over the bound below on this extraction, which read 6% over TT at those
-# pins on p8_eco) gets its clock from a buffer of its own at the centre of the far pins of
-# its net, fed by that net: the wire to the buffer no longer reaches a clock pin. Their
-# clock comes later by about the buffer's delay less the wire's; the steps below read it
-# on estimates only, so these registers, like those on a combed leaf, are left to the
-# ECO stage's hold repair.
+# to 35 ps, so the slew is the wire's, not the driver's. Each such register (slew at SS
+# over the bound below on this extraction, which read 6% over TT at those pins on
+# p8_eco) gets its clock from a buffer near it, fed by that net: the wire to the buffer
+# no longer reaches a clock pin. Their clock comes later by about the buffer's delay less
+# the wire's; the steps below read it on estimates only, so these registers, like those
+# on a combed leaf, are left to the ECO stage's hold repair.
+#
+# The far pins of a net are grouped so that each group fits a box of the span below, and
+# each group gets its own buffer at its centre, sized by its pin count. On run p9_eco one
+# buffer at the centre of all far pins of a net left 10 pins at 57 to 69 ps at TT: a
+# BUFx4f for 17 u_ref_shift registers, one of them 31 um from the rest, and two u_fetch
+# nets whose far registers lay on both sides of the leaf buffer, so that the new buffer
+# stood between them.
+#
+# Clock gates are left out. A buffer before a gate moves its whole subtree, and this
+# stage's timer reads the edited nets without wire, so neither it nor the hold repair
+# sees the move: on run p9_eco the gates of u_filter_table and g_bank[1].u_ref_shift took
+# a buffer each, their trees came 19 and 8 ps later at FF, and hold missed by up to
+# 24.1 ps there (it passed at every corner on p8_eco).
 set clock_slew_bound_ps [env_or_default TIMD_ECO_CLOCK_SLEW_BOUND 55]
-set clock_split_buffer BUFx4f_ASAP7_75t_L
+set clock_split_span_um 20
+# Buffer by the pin count of a group: the first with at least that many pins.
+set clock_split_buffers {4 BUFx4f_ASAP7_75t_L 10 BUFx6f_ASAP7_75t_L 1000 BUFx8_ASAP7_75t_L}
 set far_clock_pins {}
 set far_worst 0
+set gates_left {}
 foreach pin [get_pins -hierarchical */CLK] {
     set slew [get_property $pin slew_max]
     if {![string is double -strict $slew] || $slew <= $clock_slew_bound_ps} continue
@@ -266,43 +281,90 @@ foreach pin [get_pins -hierarchical */CLK] {
     }
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
+        lappend gates_left [format "%s %.1f ps" [get_full_name $pin] $slew]
+        continue
+    }
     dict lappend far_clock_pins [$net getName] $iterm
     set far_worst [expr {max($far_worst, $slew)}]
 }
+foreach gate $gates_left {
+    puts "eco_vt: clock slew: clock gate left out: $gate"
+}
+# Groups of the pins of one net, each within a box of the given span (database units),
+# taken west to east.
+proc clock_pin_groups {iterms span} {
+    set placed {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend placed [list $x $y $iterm]
+    }
+    set groups {}
+    foreach item [lsort -integer -index 0 $placed] {
+        lassign $item x y iterm
+        set joined 0
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            lassign [lindex $groups $i] x0 y0 x1 y1 members
+            set nx0 [expr {min($x0, $x)}]
+            set ny0 [expr {min($y0, $y)}]
+            set nx1 [expr {max($x1, $x)}]
+            set ny1 [expr {max($y1, $y)}]
+            if {$nx1 - $nx0 <= $span && $ny1 - $ny0 <= $span} {
+                lset groups $i [list $nx0 $ny0 $nx1 $ny1 [linsert $members end $iterm]]
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            lappend groups [list $x $y $x $y [list $iterm]]
+        }
+    }
+    set result {}
+    foreach group $groups {
+        lappend result [lindex $group 4]
+    }
+    return $result
+}
 set clock_split 0
 set clock_split_regs {}
-dict for {net_name iterms} $far_clock_pins {
+set span_dbu [expr {int($clock_split_span_um * [$block getDbUnitsPerMicron])}]
+dict for {net_name net_iterms} $far_clock_pins {
     set leaf [$block findNet $net_name]
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] ix iy
-        incr x $ix
-        incr y $iy
+    foreach iterms [clock_pin_groups $net_iterms $span_dbu] {
+        set x 0
+        set y 0
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] ix iy
+            incr x $ix
+            incr y $iy
+        }
+        dict for {most cell} $clock_split_buffers {
+            if {[llength $iterms] <= $most} break
+        }
+        incr clock_split
+        set far_net [odb::dbNet_create $block eco_clkslewnet_$clock_split]
+        $far_net setSigType CLOCK
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] \
+            eco_clkslewbuf_$clock_split]
+        [$buffer findITerm A] connect $leaf
+        [$buffer findITerm Y] connect $far_net
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $far_net
+            dict set clock_split_regs [[$iterm getInst] getName] 1
+        }
+        $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+        $buffer setPlacementStatus PLACED
+        puts [format "eco_vt: clock slew: %s, %d clock pins to buffer %d (%s)" \
+            [string map {\\ ""} $net_name] [llength $iterms] $clock_split $cell]
     }
-    incr clock_split
-    set far_net [odb::dbNet_create $block eco_clkslewnet_$clock_split]
-    $far_net setSigType CLOCK
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_split_buffer] \
-        eco_clkslewbuf_$clock_split]
-    [$buffer findITerm A] connect $leaf
-    [$buffer findITerm Y] connect $far_net
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $far_net
-        dict set clock_split_regs [[$iterm getInst] getName] 1
-    }
-    $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
-    $buffer setPlacementStatus PLACED
     if {[$leaf getWire] ne "NULL"} {
         odb::dbWire_destroy [$leaf getWire]
     }
-    puts [format "eco_vt: clock slew: %s, %d clock pins to buffer %d" \
-        [string map {\\ ""} $net_name] [llength $iterms] $clock_split]
 }
-puts [format "eco_vt: clock slew: %d clock pins over %s ps at SS (worst %.1f ps) on %d nets, each given a buffer; setup %.1f ps, hold %.1f ps" \
-    [dict size $clock_split_regs] $clock_slew_bound_ps $far_worst $clock_split \
-    [sta::worst_slack -max] [sta::worst_slack -min]]
+puts [format "eco_vt: clock slew: %d register clock pins over %s ps at SS (worst %.1f ps) on %d nets, %d buffers; %d clock gates left out; setup %.1f ps, hold %.1f ps" \
+    [dict size $clock_split_regs] $clock_slew_bound_ps $far_worst [dict size $far_clock_pins] \
+    $clock_split [llength $gates_left] [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # USEFUL SKEW AT CAPTURE REGISTERS
 # After the swaps, the worst paths end at registers whose own paths have room: on run
