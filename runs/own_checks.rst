@@ -143,3 +143,17 @@ commit 1c56299), all five passed:
   cloned registers reported
 - SLVT share: 8.71% of standard cells (13,306 of 152,769)
 - utilization: floorplan 52.39% of the L (start 52%), final 60.05%
+
+Ninth pass
+----------
+
+``make own-checks`` on run p10_eco (build/flow/final.odb taken from
+build/s10, commit 324061d), all five passed:
+
+- scan shift: 16 chains, 25,768 flops, each pattern after exactly its chain
+  length (138 s)
+- reset X: 2 runs
+- register loads: no register above 24 loads (most 24, 1,310 above 20), 481
+  cloned registers reported
+- SLVT share: 8.70% of standard cells (13,306 of 152,874)
+- utilization: floorplan 52.39% of the L (start 52%), final 60.07%

@@ -47,3 +47,5 @@ p8_eco_vt,lanes8_reduced,eco_vt,-66.4,,,,,,"flow/eco_vt.tcl at commit 4af0f2e on
 p8_eco,lanes8_reduced,final,-60.9,-2615.5,1.7,,174,,"flow/eco.tcl on p8_eco_vt (commit 4af0f2e): scan_en port buffer, 4 slew nets (7 buffers, 1 resize), 15 hold buffers; 18 detoured nets given comb guides three gcells wide; 1,113 nets routed again: 4,078 violations after the incremental pass, 1,496 after one 14-gcell step (43 min), then 7-gcell steps to 174, ended by route.stop after iteration 7 (90 of the 174 on clknet_0 of g_bank[1].u_ref_shift's reference clock, a comb-guided trunk across g_bank[0].u_ref_shift); own extraction: setup -60.9 ps (u_fetch cand_addr[16] copy, u_best_two param2), hold +1.7 ps; 2 h 11 min, 45.1 GB high-water, no swap"
 p9_eco_vt,lanes8_reduced,eco_vt,-66.4,,,,,,"flow/eco_vt.tcl at commit 1c56299 on p5_fill's extraction: 6,376 cells to SLVT for setup; slew: 629 drivers to SLVT (53 of them registers, new: pins over 270 ps), 17 to a larger size; clock slew (new): 91 clock pins over 55 ps at SS on 21 nets, each net's far pins behind a BUFx4f of their own (the u_fetch line-buffer leaves, three u_pred_bank leaves, a copy of rst_blend, and the clock gates of u_filter_table and g_bank[1].u_ref_shift); useful skew 244 registers behind 213 buffers; 243 delay cells, 5 hold inputs left; 42 tie cells; in-stage timer after the hold step -66.4 ps; 16 min, 11.0 GB"
 p9_eco,lanes8_reduced,final,-65.5,-1765.3,-24.1,,87,,"flow/eco.tcl on p9_eco_vt (commit 1c56299): scan_en port buffer, 4 slew nets (7 buffers, 1 resize), 14 hold buffers; 6 detoured u_fetch leaves combed (tree trunks no longer); 934 nets routed again: 3,972 violations after the incremental pass, 1,355 after one 14-gcell step, then 7-gcell steps to 87, ended by route.stop after iteration 7 (most at x = 20 to 50 um, y = 30 to 50 um on coef nets into g_bank[0].u_pred_bank); own extraction: setup -65.5 ps (u_fetch cand_addr[16] copy, u_best_two param2), TNS -1.77 ns; hold -24.1 ps at FF on 290 endpoints (254 in g_bank[1].u_ref_shift, 34 in u_filter_table: the clock-slew buffers in front of those two clock gates moved their trees 8 and 19 ps later at FF, which the in-stage timer did not read); 2 h 52 min, 45.1 GB high-water, no swap"
+p10_eco_vt,lanes8_reduced,eco_vt,-66.4,,,,,,"flow/eco_vt.tcl at commit 324061d on p5_fill's extraction: the same 6,376 Vt swaps, 629 slew drivers to SLVT and 17 resized as on p9; clock slew: 88 register clock pins over 55 ps at SS on 18 nets, grouped into boxes of 20 um with a buffer each (23 buffers: BUFx4f up to 4 pins, BUFx6f up to 10, BUFx8 above), the three clock gates over 55 ps left out; useful skew 244 registers behind 213 buffers; 346 delay cells (353 inputs under 4 ps in the first round, 241 on p9, whose timer read the two buffered gates' trees where they had been), 12 hold inputs left; 42 tie cells; in-stage timer after the hold step -66.4 ps; 12 min, 11.0 GB"
+p10_eco,lanes8_reduced,final,-61.1,-2565.0,-5.6,,88,,"flow/eco.tcl on p10_eco_vt (commit 324061d): scan_en port buffer, 4 slew nets (7 buffers, 1 resize), 14 hold buffers; 6 detoured u_fetch leaves combed; 1,138 nets routed again: 3,935 violations after the incremental pass, 1,345 after one 14-gcell step, then 7-gcell steps 154, 104, 95, 88, 88, ended by route.stop after iteration 6 (42 at x = 25 to 50 um, y = 25 to 50 um on coef nets into the u_pred_bank of both banks, 30 at x = 75 to 125 um, y = 75 to 100 um in u_template_store); own extraction: setup -61.1 ps (u_fetch state[1] copy to cand_addr[16] copy), TNS -2.57 ns; hold -5.6 ps at the worst corner; 2 h 31 min, 45.3 GB high-water, no swap"
