@@ -7,8 +7,8 @@ flat ASAP7 macro with ten SRAM macros in an L-shaped outline, clocked at 1.0 GHz
 
 <img src="runs/routed.png" width="320" alt="routed layout">
 
-The design is not signed off. Release 1.0 is the layout of run p9_eco (eighth pass, runs/pass8.rst), built by
-the committed scripts at commit 1c56299 and judged there by `signoff run signoff/timd.toml --release`:
+The design is not signed off. Release 1.0 is the layout of run p10_eco (ninth pass, runs/pass9.rst), built by
+the committed scripts at commit 324061d and judged there by `signoff run signoff/timd.toml --release`:
 SIGNOFF FAIL, 22 checks pass (runs/release.rst). The flow runs from synthesis through the clock tree, global and detailed routing,
 fill and two ECO stages to the GDS and the hand-off views, and `make signoff` runs the whole chain, the `signoff`
 command and our own scripts. The first pass (runs/route.rst, runs/signoff.rst) routed with only the router's first
@@ -30,7 +30,9 @@ room, and the layout keeps more router leftovers than the sixth pass's. The eigh
 trunks on the global router's route, gives the far clock pins of 21 nets a buffer of their own and lets registers
 take SLVT for slew: slew passes, clock slew falls from 39 pins to 10, router markers from 101 to 70 and LVS shorts
 from 19 to 14, but two of those buffers stand in front of clock gates, whose trees moved later unseen by the
-stage's timer, and hold now misses by up to 24.1 ps at FF.
+stage's timer, and hold now misses by up to 24.1 ps at FF. The ninth pass (runs/pass9.rst) leaves the clock gates
+alone and gives each compact group of far registers its own buffer: clock slew passes (worst 47.4 ps at TT), hold
+misses only at FF, by 5.6 ps on 4 endpoints, setup is -61.1 ps, but 4 slew pins at SS now read up to 5.4 ps over.
 
 ## Targets and results
 
@@ -68,16 +70,19 @@ stage's timer, and hold now misses by up to 24.1 ps at FF.
 | Router violations after the ECO route, seventh pass | none | 174 (4,078 after the incremental pass of 1,113 nets; ended by route.stop after 7 repair steps; 90 on one comb-guided u_ref_shift clock trunk) | run p8_eco, runs/pass7.rst |
 | Setup and hold, eighth pass, own extraction after the ECO stages | at least 0 | setup -65.5 ps (TNS -1.77 ns); hold -24.1 ps at FF (290 endpoints behind two clock gates that the clock-slew step buffered) | run p9_eco, commit 1c56299, runs/pass8.rst |
 | Router violations after the ECO route, eighth pass | none | 87 (3,972 after the incremental pass of 934 nets; ended by route.stop after 7 repair steps; none on a clock trunk) | run p9_eco, runs/pass8.rst |
-| Release 1.0: `signoff run signoff/timd.toml --release` | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; equiv, routing, drc, lvs, slack and clocks fail, each on its pending row, and electrical on its stale pending row alone (removed after the run); 2 h 0 min | run p9_eco, commit 1c56299, runs/release.rst |
+| Setup and hold, ninth pass, own extraction after the ECO stages | at least 0 | setup -61.1 ps (TNS -2.57 ns); hold -5.6 ps at the worst corner | run p10_eco, commit 324061d, runs/pass9.rst |
+| Router violations after the ECO route, ninth pass | none | 88 (3,935 after the incremental pass of 1,138 nets; ended by route.stop after 6 repair steps) | run p10_eco, runs/pass9.rst |
+| Release 1.0: `signoff run signoff/timd.toml --release` | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; equiv, routing, drc, lvs and slack fail, each on its pending row, electrical on 4 slew pins (row added after the run), and clocks on its stale pending row alone (removed after the run); 1 h 22 min | run p10_eco, commit 324061d, runs/release.rst |
+| Release 1.0 as declared on the eighth pass | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; the same seven fail; setup -65.5 ps, hold -24.1 ps at FF (289 endpoints), electrical passing, clock slew 69.4 ps on 10 pins, 70 markers, 23 shorts, LVS 14 shorts, DRC 3 | run p9_eco, commit 1c56299, runs/release.rst |
 | Release 1.0 as declared on the seventh pass | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; the same seven fail; setup -60.9 ps, hold passing, 5 slew pins, clock slew 111.9 ps on 39 pins, 101 markers, 46 shorts, LVS 19 shorts, DRC 14 | run p8_eco, commit 4af0f2e, runs/release.rst |
 | Release 1.0 as declared on the sixth pass | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; equiv, routing, drc, lvs, slack, clocks and electrical fail; setup -78.4 ps, 257 slew pins, 45 markers, 25 shorts, LVS 9 shorts, DRC 2 | run p7_eco, commit ada4b30, runs/release.rst |
-| Setup and hold, release run, extracted, both modes | at least 0 | setup -65.5 ps at SS (195 endpoints, TNS -3.71 ns); hold -17.3 ps at SS, -21.8 ps at TT, -24.1 ps at FF (7, 26 and 289 endpoints) | release run, `slack`, runs/release.rst |
-| Slew, capacitance, fanout, release run | within limits | pass at every corner, the scan-enable and clock trees included | release run, `electrical` |
-| Clock slew at the registers, TT, release run | at most 60 ps | 69.4 ps, 10 of 25,770 pins over (all on three nets of the clock-slew step, runs/pass8.rst); port registers within 40.1 ps of the mean | release run, `clocks` |
+| Setup and hold, release run, extracted, both modes | at least 0 | setup -61.1 ps at SS (183 endpoints, TNS -3.47 ns); hold +1.8 ps at SS, +0.8 ps at TT, -5.6 ps at FF (4 endpoints) | release run, `slack`, runs/release.rst |
+| Slew, capacitance, fanout, release run | within limits | capacitance and fanout pass everywhere; slew passes at TT and FF, and at SS 4 pins of one u_template_store net read up to 0.3254 ns against 0.32 | release run, `electrical` |
+| Clock slew at the registers, TT, release run | at most 60 ps | 47.4 ps, no pin over; port registers within 43.5 ps of the mean | release run, `clocks` |
 | Static IR drop, release run | at most 2% | VDD 1.99% (13.9 mV), VSS 1.05% (7.32 mV) | release run, `ir`, runs/release.rst |
-| Power on the workload, release run | reported | 68.26 mW at TT on the bench workload (3,585 ns), of which the ten macros 41.43 mW | release run, `power`, runs/release.rst |
-| DRC and LVS, release run | clean | DRC 3 violations (V4, V5, V6 spacing), each on a router leftover; LVS 14 shorts, no open | release run, `drc`, `lvs` |
-| Routing check, release run | no marker, open or short | 70 markers, 23 shorts, no open; nearly all at the coef nets into g_bank[0].u_pred_bank | release run, `routing` |
+| Power on the workload, release run | reported | 68.25 mW at TT on the bench workload (3,585 ns), of which the ten macros 41.43 mW | release run, `power`, runs/release.rst |
+| DRC and LVS, release run | clean | DRC 3 violations (M4 and V4 spacing), each on a router leftover; LVS 14 shorts, no open | release run, `drc`, `lvs` |
+| Routing check, release run | no marker, open or short | 78 markers, 20 shorts, no open; most at the coef nets into the u_pred_bank of both banks and at u_template_store's entry clock nets | release run, `routing` |
 | Equivalence, release run | proved | rtl passes; equiv leaves 149 registers undecided (u_desc_in/header[58] copy; cause in runs/pass7.rst) | release run, `rtl`, `equiv` |
 | Release 1.0 as first declared (fifth pass) | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; setup -75.9 ps, hold -175.7 ps at FF, 33 markers and 11 shorts, 10 LVS shorts | run p6_eco, commit 32d10a8, runs/release.rst |
 | Equivalence to the RTL with renamed copies | proved | rtl passes on the clone-stage database and on eco_v1 renamed | `signoff run --only rtl`, runs/pass3.rst |
@@ -88,39 +93,43 @@ stage's timer, and hold now misses by up to 24.1 ps at FF.
 | DRC and LVS | clean | fail: 4,137 shorts of the first-iteration routing, 693 opens of the ECO stage | first full sign-off run (eco_v1), `drc`, `lvs` |
 | Routing check | no marker, open or short | 84,801 markers, 14,719 shorts, 693 opens | first full sign-off run (eco_v1), `routing` |
 | Equivalence, final netlist | proved | 149 registers undecided; against the RTL 15,770 unmatched | first full sign-off run (eco_v1), `equiv`, `rtl` |
-| SLVT share | at most 25% | 8.71% | `make own-checks` on run p9_eco, commit 1c56299, runs/own_checks.rst |
-| Register loads | at most 24 | pass, no register above 24 loads (481 cloned registers) | `make own-checks` on run p9_eco, runs/own_checks.rst, runs/clone_report.rst |
-| Utilization over the L | 52% at the floorplan; the final figure is reported | floorplan 52.39% (taps included), final 60.05% | `make own-checks` on run p9_eco |
-| Scan shift through 16 chains, final netlist | pass | pass, 25,768 flops | `make own-checks` on run p9_eco, runs/own_checks.rst |
+| SLVT share | at most 25% | 8.70% | `make own-checks` on run p10_eco, commit 324061d, runs/own_checks.rst |
+| Register loads | at most 24 | pass, no register above 24 loads (481 cloned registers) | `make own-checks` on run p10_eco, runs/own_checks.rst, runs/clone_report.rst |
+| Utilization over the L | 52% at the floorplan; the final figure is reported | floorplan 52.39% (taps included), final 60.07% | `make own-checks` on run p10_eco |
+| Scan shift through 16 chains, final netlist | pass | pass, 25,768 flops | `make own-checks` on run p10_eco, runs/own_checks.rst |
 
 What is closed: the bench on RTL, the synthesized and the final netlist; coverage and mutants (the surviving mutant
 is proved harmless by `make check-seq-reload`); the latency and throughput targets at eight lanes; the constraints'
 early check; the floorplan and scan check; global routing without overflow; our own scripts on the final layout; the
-GDS and the hand-off views with their own check; RTL freeze; on the release layout, slew, capacitance and fanout
-everywhere (`electrical`), the RTL comparison (`rtl`), port-register skew, static IR drop on the committed grid, power on the workload,
+GDS and the hand-off views with their own check; RTL freeze; on the release layout, capacitance and fanout
+everywhere, clock slew at the registers and port-register skew (`clocks`), the RTL comparison (`rtl`), static IR drop on the committed grid, power on the workload,
 the grid, placement and parasitics checks and the record (runs/signoff.csv, written by a recording run on the same
 layout). What is open (signoff/pending has each miss with its figure and cause):
 
-- Release 1.0 (commit 1c56299, run p9_eco) ends SIGNOFF FAIL under `--release` (runs/release.rst): 22 checks pass;
-  slack, clocks, routing, drc, lvs and equiv fail on the misses below, and electrical failed only on its pending
+- Release 1.0 (commit 324061d, run p10_eco) ends SIGNOFF FAIL under `--release` (runs/release.rst): 22 checks pass;
+  slack, electrical, routing, drc, lvs and equiv fail on the misses below, and clocks failed only on its pending
   row, which had nothing left under it and was removed after the run.
-- Hold: -24.1 ps at FF (289 endpoints), -21.8 ps at TT (26) and -17.3 ps at SS (7) on the release layout, at
-  u_filter_table and g_bank[1].u_ref_shift registers. The eighth pass's clock-slew step put the clock gates of those
-  two units behind a buffer, which moved their trees 19 and 8 ps later at FF, and the stage's timer, reading the
-  edited nets without wire, repaired nothing there (runs/pass8.rst). Hold passed at every corner on the seventh
-  pass's layout (run p8_eco). The next round would leave clock gates out of that step.
-- Setup: -65.5 ps at SS on the release layout (195 endpoints, TNS -3.71 ns). Six attempts are recorded in
+- Hold: -5.6 ps at FF on 4 endpoints of the release layout (SS and TT pass), g_bank[1].u_ref_shift registers behind
+  the reference gate, whose clock comes 77 ps after that of the u_fetch line-buffer registers that launch into them;
+  none of the four got a delay cell in the ECO stages, and the stage's log does not say whether its timer read them
+  as met or its setup guard kept the cell out (runs/pass9.rst). On the eighth pass's layout hold missed at every
+  corner, by up to 24.1 ps, behind two clock gates that its clock-slew step had buffered; the ninth pass leaves the
+  gates out of that step.
+- Setup: -61.1 ps at SS on the release layout (183 endpoints, TNS -3.47 ns). Seven attempts are recorded in
   signoff/pending; useful skew at 244 capture registers and delay cells held to their delay at SS took TNS from
-  9.95 to 3.43 ns and the worst path from -78.4 to -60.9 ps (p8_eco), but not the worst paths themselves:
-  u_fetch's state copy to cand_addr[16] and [17], whose own launched paths leave no room for a later clock, and
-  u_best_two's param2 (runs/pass7.rst, runs/pass8.rst). The miss stays.
-- Layout: the ECO route of 934 nets ended with 87 violations (route.stop after 7 repair steps); the routing check
-  finds 70 markers and 23 shorts, LVS 14 shorts and DRC 3 violations, nearly all at the coef nets from
-  u_filter_table into g_bank[0].u_pred_bank, which the ECO route takes again where the slew step resized their
-  drivers. Tree trunks are no longer combed, and none of the leftovers is on a clock net (runs/pass8.rst).
-- Clock slew at TT: 69.4 ps against 60 ps on 10 of 25,770 clock pins, all on three of the clock-slew step's new
-  nets: one BUFx4f for 17 registers, and two u_fetch groups whose far registers lie on both sides of their leaf
-  buffer, with the new buffer between them (runs/pass8.rst).
+  9.95 to 3.43 ns and the worst path from -78.4 to about -61 ps (p8_eco, p10_eco), but not the worst paths
+  themselves: u_fetch's state copy to cand_addr[16] and [17], whose own launched paths leave no room for a later
+  clock, and u_best_two's param2 (runs/pass7.rst to runs/pass9.rst). The miss stays.
+- Slew at SS: 4 pins over 0.32 ns (worst 0.3254 ns), the loads of one u_template_store net driven by a BUFx4 with
+  10 loads (36.7 fF; 35.6 fF and passing on p9_eco). The ECO stage's slew step reads the typical extraction and
+  resizes above 290 ps there, so a pin a few ps under the sign-off's bound is not seen (runs/pass9.rst).
+- Layout: the ECO route of 1,138 nets ended with 88 violations (route.stop after 6 repair steps); the routing check
+  finds 78 markers and 20 shorts, LVS 14 shorts and DRC 3 violations, most at the coef nets from u_filter_table into
+  the u_pred_bank of both banks, which the ECO route takes again where the slew step resized their drivers, and a
+  new group at u_template_store's entry clock nets (runs/pass9.rst).
+- Clock gate input slew: u_filter_table's clock gate takes its clock over 67 um of wire from a latency buffer
+  (83.1 ps at SS on the fill stage's extraction). The sign-off's clocks check passes, and its timer's clock sink rows
+  name no gate pin; the gate's own input slew stays a weakness of this layout (runs/pass9.rst).
 - Equivalence: equiv leaves 149 registers undecided, all tied to the copy of u_desc_in/header[58]. That register is
   header.lo[0][2], a bit that every write clears (range_lo[0] is 0 to 2), so it holds only its power-up value; with a
   copy paired to it the check leaves the registers that carry the bit undecided, whatever the copy's loads, gate or
