@@ -24,6 +24,10 @@ failed any more (every clock item passes, clock slew 47.4 ps at TT); the
 row was removed after the run. electrical failed on 4 slew pins at SS and
 had no row; one was added after the run. Every failing check has its row in
 signoff/pending, brought to this run's figures after it.
+With the rows so changed, ``signoff run signoff/timd.toml --only
+clocks,electrical -j 12 --out build/signoff_pending_check`` on the same
+layout and commit ended SIGNOFF PARTIAL: clocks PASS (10 of 10 items),
+electrical OPEN on its new row (17 of 19 items, the two SS slew items).
 
 Checks::
 
