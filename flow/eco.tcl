@@ -188,22 +188,17 @@ filler_placement $fill_cells
 connect_supplies
 check_placement -verbose
 
-# FINAL DATABASE
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
-# The picture is drawn without a display.
-set ::env(QT_QPA_PLATFORM) offscreen
-save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build_dir/final.png
+# ECO DATABASE
+write_db $build_dir/eco.odb
 
 # CHECKS
 # Extraction drops the router's patches from the database in memory, so it follows the
-# writes.
+# write. The eco_fix stage reads it.
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
+write_spef $build_dir/eco.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/final.spef
+    read_spef -corner $corner $build_dir/eco.spef
 }
 check_constrained
 report_clock_skew -digits 1

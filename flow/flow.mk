@@ -75,6 +75,8 @@ $(FLOW_BUILD)/eco_vt.hash: $(FLOW_BUILD)/fill.hash flow-stamps
 	$(call stamp,$< flow/eco_vt.tcl flow/detour.tcl)
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/eco_vt.hash flow-stamps
 	$(call stamp,$< flow/eco.tcl flow/route_steps.tcl flow/detour.tcl,$(TIMD_ECO_END_ITER) $(TIMD_ROUTE_CLIP))
+$(FLOW_BUILD)/eco_fix.hash: $(FLOW_BUILD)/eco.hash flow-stamps
+	$(call stamp,$< flow/eco_fix_plan.tcl flow/eco_fix.tcl flow/route_steps.tcl,$(TIMD_FIX_END_ITER) $(TIMD_ROUTE_CLIP))
 
 # SYNTHESIS
 # ORFS keeps its own results, so they are cleared whenever the inputs change.
@@ -111,11 +113,15 @@ $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route.hash $(FLOW_BUILD)/gl
 $(FLOW_BUILD)/fill.odb: $(FLOW_BUILD)/fill.hash $(FLOW_BUILD)/detail_route.odb
 	$(call run_stage,fill)
 # Setup by Vt swaps on the extracted fill stage, then hold by buffers and the routing of
-# what changed: the ECO stage writes the final database, its DEF and netlist.
+# what changed, then the last hold and slew misses on the routed wires: the eco_fix stage
+# writes the final database, its DEF and netlist.
 $(FLOW_BUILD)/eco_vt.odb: $(FLOW_BUILD)/eco_vt.hash $(FLOW_BUILD)/fill.odb
 	$(call run_stage,eco_vt)
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.hash $(FLOW_BUILD)/eco_vt.odb
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.hash $(FLOW_BUILD)/eco_vt.odb
 	$(call run_stage,eco)
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco_fix.hash $(FLOW_BUILD)/eco.odb
+	$(call run_stage,eco_fix_plan)
+	$(call run_stage,eco_fix)
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb

@@ -1,0 +1,213 @@
+source flow/setup.tcl
+load_stage eco
+set ::clock_tree_built 1
+read_constraints $func_sdc
+
+# LAST FIXES ON THE ROUTED WIRES
+# The ECO stage repairs on placement estimates and then routes over a thousand nets again,
+# so a few misses come out of its route that no earlier step saw: on run p10_eco, hold at
+# FF by up to 5.6 ps at four u_ref_shift inputs (their setup slack at SS 36 to 78 ps) and
+# slew at SS up to 0.3254 ns at four loads of one net. Here the timer reads the stage's
+# own extraction, which gave exactly the sign-off's figures on that run. The cells that it
+# asks for are written to a plan, which the eco_fix stage carries out in a session of its
+# own: with both corners' parasitics held beside the router, the first trial of this
+# stage used 47 GB and 25 GB of swap in its second routing step.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/eco.spef
+}
+set block [ord::get_db_block]
+puts [format "eco_fix_plan: before: setup %.1f ps at SS, hold %.1f ps at SS, %.1f ps at FF" \
+    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] \
+    [sta::worst_slack -min -corner fast]]
+set plan {}
+
+# SLEW MADE BY THE WIRE
+# A stronger driver does not help where the wire makes the slew: on p10_eco the net
+# u_template_store/_09840_, taken from BUFx2 to BUFx4 in the eco_vt stage, read 121.6 ps
+# at its output and 312 to 325 ps at six loads 30 to 45 um east, over 36.7 fF of wire.
+# A net with a load over the bound below at SS and a driver under 60% of that slew has
+# its loads over 75% of the worst grouped into boxes of the span below, and each group
+# with a load over the bound gets a buffer at its centre. Any other pin over the bound
+# is listed. The bound lies 20 ps under the sign-off's 0.32 ns, since the net is routed
+# again.
+set slew_bound_ps [env_or_default TIMD_FIX_SLEW_BOUND 300]
+set split_span [expr {20 * [$block getDbUnitsPerMicron]}]
+set split_cell BUFx4f_ASAP7_75t_SL
+set_max_transition $slew_bound_ps [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -corner slow
+set slew_log [sta::redirect_string_end]
+set slew_nets {}
+foreach line [split $slew_log \n] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+} $line -> pin_name limit slew]} continue
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "slew: pin $pin_name not found"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        puts "eco_fix_plan: slew left: $pin_name $slew ps, no net"
+        continue
+    }
+    set name [get_full_name $net]
+    if {![dict exists $slew_nets $name] || [lindex [dict get $slew_nets $name] 0] < $slew} {
+        dict set slew_nets $name [list $slew $net]
+    }
+}
+
+# Groups of pins, each within a square of the given span, taken west to east.
+proc pin_groups {iterms span} {
+    set placed {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend placed [list $x $y $iterm]
+    }
+    set groups {}
+    foreach item [lsort -integer -index 0 $placed] {
+        lassign $item x y iterm
+        set joined 0
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            lassign [lindex $groups $i] x0 y0 x1 y1 members
+            set nx0 [expr {min($x0, $x)}]
+            set ny0 [expr {min($y0, $y)}]
+            set nx1 [expr {max($x1, $x)}]
+            set ny1 [expr {max($y1, $y)}]
+            if {$nx1 - $nx0 <= $span && $ny1 - $ny0 <= $span} {
+                lset groups $i [list $nx0 $ny0 $nx1 $ny1 [linsert $members end $iterm]]
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            lappend groups [list $x $y $x $y [list $iterm]]
+        }
+    }
+    return [lmap group $groups {lindex $group 4}]
+}
+
+set split_buffers 0
+dict for {name item} $slew_nets {
+    lassign $item worst net
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    set driver_slew [expr {[llength $drivers] == 1 ? [get_property [lindex $drivers 0] slew_max] : ""}]
+    set db_net [expr {[llength $drivers] == 1 ? [[sta::sta_to_db_pin [lindex $drivers 0]] getNet] : "NULL"}]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || ![string is double -strict $driver_slew] \
+            || $driver_slew >= 0.6 * $worst} {
+        puts [format "eco_fix_plan: slew left: net %s, %.1f ps at SS, driver %s ps" $name $worst $driver_slew]
+        continue
+    }
+    set far {}
+    set over {}
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set slew [get_property $load slew_max]
+        if {![string is double -strict $slew] || $slew <= 0.75 * $worst} continue
+        set iterm [sta::sta_to_db_pin $load]
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        lappend far $iterm
+        if {$slew > $slew_bound_ps} {
+            dict set over $iterm 1
+        }
+    }
+    set buffers 0
+    foreach iterms [pin_groups $far $split_span] {
+        set any_over 0
+        foreach iterm $iterms {
+            if {[dict exists $over $iterm]} {
+                set any_over 1
+            }
+        }
+        if {!$any_over} continue
+        set x 0
+        set y 0
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] ix iy
+            incr x $ix
+            incr y $iy
+        }
+        incr split_buffers
+        incr buffers
+        set far_net [odb::dbNet_create $block eco_fix_slewnet_$split_buffers]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $split_cell] eco_fix_slewbuf_$split_buffers]
+        [$buffer findITerm A] connect $db_net
+        [$buffer findITerm Y] connect $far_net
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $far_net
+        }
+        $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+        lappend plan [list split [$db_net getName] $split_cell [expr {$x / [llength $iterms]}] \
+            [expr {$y / [llength $iterms]}] [lmap iterm $iterms {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+    }
+    puts [format "eco_fix_plan: slew: net %s, driver %.1f ps, loads up to %.1f ps at SS: %d far loads, %d buffers" \
+        $name $driver_slew $worst [llength $far] $buffers]
+}
+puts [format "eco_fix_plan: slew: %d nets with a pin over %s ps at SS, %d buffers" \
+    [dict size $slew_nets] $slew_bound_ps $split_buffers]
+
+# HOLD
+# Each register input under the margin at either corner gets the delay cell that its miss
+# asks for at FF, or a smaller one, if the timer still reads 5 ps of setup at SS through
+# it. The new net carries no parasitics, so the timer reads it as a wire of no delay. An
+# input that no cell fits is listed.
+set hold_margin_ps [env_or_default TIMD_FIX_HOLD_MARGIN 3]
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set misses {}
+foreach corner {slow fast} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+            -endpoint_path_count 1 -slack_max $hold_margin_ps] {
+        set pin [$path_end pin]
+        set key [get_full_name $pin]
+        set slack [expr {[$path_end slack] * 1e12}]
+        if {![dict exists $misses $key] || [lindex [dict get $misses $key] 1] > $slack} {
+            dict set misses $key [list $pin $slack]
+        }
+    }
+}
+set hold_added 0
+dict for {key item} $misses {
+    lassign $item pin slack
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [[[$iterm getInst] getMaster] isBlock]} {
+        puts [format "eco_fix_plan: hold left: %s, %.1f ps, not a cell input" $key $slack]
+        continue
+    }
+    set need [expr {$hold_margin_ps - $slack}]
+    set index [expr {min(3, max(0, int(ceil(($need - 10.0) / 8.0))))}]
+    set net [$iterm getNet]
+    set placed ""
+    for {} {$index >= 0} {incr index -1} {
+        set cell [lindex $hold_cells $index]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_fix_hold_[expr {$hold_added + 1}]]
+        set hold_net [odb::dbNet_create $block eco_fix_holdnet_[expr {$hold_added + 1}]]
+        $iterm disconnect
+        $iterm connect $hold_net
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $hold_net
+        set setup [get_property $pin slack_max]
+        if {![string is double -strict $setup] || $setup >= 5.0} {
+            set placed $cell
+            break
+        }
+        $iterm disconnect
+        $iterm connect $net
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $hold_net
+    }
+    if {$placed eq ""} {
+        puts [format "eco_fix_plan: hold left: %s, %.1f ps, no delay cell leaves 5 ps of setup at SS" $key $slack]
+        continue
+    }
+    incr hold_added
+    lappend plan [list hold [[$iterm getInst] getName] [[$iterm getMTerm] getName] $placed]
+    puts [format "eco_fix_plan: hold: %s, %.1f ps: %s, setup %.1f ps at SS" $key $slack $placed $setup]
+}
+puts [format "eco_fix_plan: hold: %d inputs under %s ps, %d delay cells" [dict size $misses] $hold_margin_ps $hold_added]
+
+
+# PLAN
+set file [open $build_dir/eco_fix_plan.txt w]
+foreach line $plan {
+    puts $file $line
+}
+close $file
+puts "eco_fix_plan: [llength $plan] edits written"
