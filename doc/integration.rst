@@ -13,23 +13,22 @@ Views
 ``make views gds`` writes the views from the final database into
 ``build/flow/views/`` and ``build/flow/final.gds``, and checks them
 (flow/check_handoff.py; ``make views-fault`` plants seven faults, each of
-which the check must catch; all seven were caught). Run p10_eco's views
-(commit 324061d) passed that check::
+which the check must catch; all seven were caught). Run p11_eco_fix's views
+(commit dc5f65e) passed that check::
 
     lef: SIZE 303.48 x 216.81 um, notch 121.392 x 108.540 um, 435 pins, OBS on 15 layers
-    lib slow: 714 arcs, 435 pins, nominal 0.63 V, mean clock to output 740.9 ps over 101 arcs
-    lib typical: 714 arcs, 435 pins, nominal 0.7 V, mean clock to output 540.1 ps over 101 arcs
-    lib fast: 714 arcs, 435 pins, nominal 0.77 V, mean clock to output 426.9 ps over 101 arcs
-    spef: 151547 nets in each corner's file
-    netlists: 152884 cells in timd.v, 822544 in timd_pg.v (669660 physical)
+    lib slow: 714 arcs, 435 pins, nominal 0.63 V, mean clock to output 740.8 ps over 101 arcs
+    lib typical: 714 arcs, 435 pins, nominal 0.7 V, mean clock to output 540.0 ps over 101 arcs
+    lib fast: 714 arcs, 435 pins, nominal 0.77 V, mean clock to output 426.8 ps over 101 arcs
+    spef: 151564 nets in each corner's file
+    netlists: 152901 cells in timd.v, 822524 in timd_pg.v (669623 physical)
     sdc timd_func.sdc: period 1000.0000; sdc timd_shift.sdc: period 5000.0000
 
-That layout is release 1.0 and is not signed off (runs/pass9.rst,
+That layout is release 1.0 and is not signed off (runs/pass10.rst,
 runs/release.rst): its setup misses by 61.1 ps at SS (183 endpoints), hold
-misses by 5.6 ps at FF (4 endpoints in g_bank[1].u_ref_shift), slew is over
-on 4 pins at SS (up to 0.3254 ns), clock slew passes at TT (47.4 ps), and
-the routing keeps 78 checker markers and 20 shorts. The views describe
-it as it is.
+passes at every corner (+1.0 ps at FF), slew, capacitance and fanout pass,
+clock slew passes at TT (47.4 ps), and the routing keeps 93 checker markers
+and 23 shorts. The views describe it as it is.
 
 =====================  ==========================================================
 File                   Contents
@@ -100,16 +99,16 @@ port delay, so the top must balance its own registers to the block's
 insertion delay, which the timing models give as the clock pin's latency.
 Each SRAM clock pin has two buffers of its own, fed from the register tree's
 last level, so that it arrives with the registers. On the release layout
-(run p10_eco, extracted, func mode; the sink rows of the release run's timer
+(run p11_eco_fix, extracted, func mode; the sink rows of the release run's timer
 in build/signoff/timd/timing/func/CORNER/sta.tsv, 25,770 clock sinks) the
 clock arrives after the clk pin at:
 
 ======  ========  ========  ========
 Corner  Mean      Earliest  Latest
 ======  ========  ========  ========
-SS      520.8 ps  482.7 ps  632.4 ps
-TT      385.7 ps  355.8 ps  471.5 ps
-FF      310.0 ps  284.7 ps  389.8 ps
+SS      520.6 ps  482.5 ps  632.0 ps
+TT      385.5 ps  355.6 ps  471.4 ps
+FF      309.9 ps  284.5 ps  389.7 ps
 ======  ========  ========  ========
 
 The latest arrivals are registers that take their clock late on purpose:
@@ -117,7 +116,7 @@ the useful-skew chains of the ECO put up to six buffers between a leaf and
 the capture registers of the worst setup paths (u_fetch cand_addr copies,
 u_best_two; runs/pass6.rst, runs/pass7.rst), and the buffers that the ninth pass put in front of groups of far clock pins (runs/pass9.rst). No register on a port's path
 is behind a useful-skew chain, and the sign-off's clocks check finds every
-port register within 43.5 ps of the mean at SS (limit 50), so the port
+port register within 43.6 ps of the mean at SS (limit 50), so the port
 budgets still count from the mean. The timing models carry the
 insertion delay as the clock pin's latency.
 

@@ -10,8 +10,7 @@ read_constraints $func_sdc
 # slew at SS up to 0.3254 ns at four loads of one net. Here the timer reads the stage's
 # own extraction, which gave exactly the sign-off's figures on that run. The cells that it
 # asks for are written to a plan, which the eco_fix stage carries out in a session of its
-# own: with both corners' parasitics held beside the router, the first trial of this
-# stage used 47 GB and 25 GB of swap in its second routing step.
+# own, so that no parasitics are held beside the router.
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/eco.spef
 }

@@ -157,3 +157,17 @@ build/s10, commit 324061d), all five passed:
   cloned registers reported
 - SLVT share: 8.70% of standard cells (13,306 of 152,874)
 - utilization: floorplan 52.39% of the L (start 52%), final 60.07%
+
+Tenth pass
+----------
+
+``make own-checks`` on run p11_eco_fix (build/flow/final.odb taken from
+build/s11, commit dc5f65e), all five passed:
+
+- scan shift: 16 chains, 25,768 flops, each pattern after exactly its chain
+  length (201 s)
+- reset X: 2 runs
+- register loads: no register above 24 loads (most 24, 1,310 above 20), 481
+  cloned registers reported
+- SLVT share: 8.70% of standard cells (13,308 of 152,891)
+- utilization: floorplan 52.39% of the L (start 52%), final 60.07%

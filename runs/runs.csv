@@ -49,3 +49,5 @@ p9_eco_vt,lanes8_reduced,eco_vt,-66.4,,,,,,"flow/eco_vt.tcl at commit 1c56299 on
 p9_eco,lanes8_reduced,final,-65.5,-1765.3,-24.1,,87,,"flow/eco.tcl on p9_eco_vt (commit 1c56299): scan_en port buffer, 4 slew nets (7 buffers, 1 resize), 14 hold buffers; 6 detoured u_fetch leaves combed (tree trunks no longer); 934 nets routed again: 3,972 violations after the incremental pass, 1,355 after one 14-gcell step, then 7-gcell steps to 87, ended by route.stop after iteration 7 (most at x = 20 to 50 um, y = 30 to 50 um on coef nets into g_bank[0].u_pred_bank); own extraction: setup -65.5 ps (u_fetch cand_addr[16] copy, u_best_two param2), TNS -1.77 ns; hold -24.1 ps at FF on 290 endpoints (254 in g_bank[1].u_ref_shift, 34 in u_filter_table: the clock-slew buffers in front of those two clock gates moved their trees 8 and 19 ps later at FF, which the in-stage timer did not read); 2 h 52 min, 45.1 GB high-water, no swap"
 p10_eco_vt,lanes8_reduced,eco_vt,-66.4,,,,,,"flow/eco_vt.tcl at commit 324061d on p5_fill's extraction: the same 6,376 Vt swaps, 629 slew drivers to SLVT and 17 resized as on p9; clock slew: 88 register clock pins over 55 ps at SS on 18 nets, grouped into boxes of 20 um with a buffer each (23 buffers: BUFx4f up to 4 pins, BUFx6f up to 10, BUFx8 above), the three clock gates over 55 ps left out; useful skew 244 registers behind 213 buffers; 346 delay cells (353 inputs under 4 ps in the first round, 241 on p9, whose timer read the two buffered gates' trees where they had been), 12 hold inputs left; 42 tie cells; in-stage timer after the hold step -66.4 ps; 12 min, 11.0 GB"
 p10_eco,lanes8_reduced,final,-61.1,-2565.0,-5.6,,88,,"flow/eco.tcl on p10_eco_vt (commit 324061d): scan_en port buffer, 4 slew nets (7 buffers, 1 resize), 14 hold buffers; 6 detoured u_fetch leaves combed; 1,138 nets routed again: 3,935 violations after the incremental pass, 1,345 after one 14-gcell step, then 7-gcell steps 154, 104, 95, 88, 88, ended by route.stop after iteration 6 (42 at x = 25 to 50 um, y = 25 to 50 um on coef nets into the u_pred_bank of both banks, 30 at x = 75 to 125 um, y = 75 to 100 um in u_template_store); own extraction: setup -61.1 ps (u_fetch state[1] copy to cand_addr[16] copy), TNS -2.57 ns; hold -5.6 ps at the worst corner; 2 h 31 min, 45.3 GB high-water, no swap"
+p11_eco_fix_trial,lanes8_reduced,eco_fix (stopped),,,,,,,"flow/eco_fix.tcl in one session (not committed): both corners' extraction of p10_eco held beside the router; the same 15 delay cells and 2 slew buffers; the first routing pass ended at 1,075 violations and the next 7-gcell step ran with 47 GB resident and 25 GB in swap; stopped at 40% of that step to split the stage in two sessions"
+p11_eco_fix,lanes8_reduced,final,-61.1,-2578.8,1.0,,108,,"flow/eco_fix_plan.tcl and flow/eco_fix.tcl (commit dc5f65e) on p10_eco's final database and extraction: 2 buffers at the far loads of u_template_store/_09840_ (0.3254 ns at SS, wire-made), 15 HB1 delay cells at the hold inputs under 3 ps (the four FF misses among them); 33 nets routed again: 1,075 violations after the first pass, then 7-gcell steps 152, 115, 108 (end of the stage's schedule after iteration 3); the second step used the machine's 48 GB and about 28 GB of swap; own extraction: setup -61.1 ps, hold +8.2 ps at SS and +1.0 ps at FF, no pin over 0.32 ns at SS (worst 313.0 ps); plan 2 min 46 s, 5.2 GB; route stage 1 h 24 min"

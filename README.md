@@ -7,10 +7,10 @@ flat ASAP7 macro with ten SRAM macros in an L-shaped outline, clocked at 1.0 GHz
 
 <img src="runs/routed.png" width="320" alt="routed layout">
 
-The design is not signed off. Release 1.0 is the layout of run p10_eco (ninth pass, runs/pass9.rst), built by
-the committed scripts at commit 324061d and judged there by `signoff run signoff/timd.toml --release`:
-SIGNOFF FAIL, 22 checks pass (runs/release.rst). The flow runs from synthesis through the clock tree, global and detailed routing,
-fill and two ECO stages to the GDS and the hand-off views, and `make signoff` runs the whole chain, the `signoff`
+The design is not signed off. Release 1.0 is the layout of run p11_eco_fix (tenth pass, runs/pass10.rst), built by
+the committed scripts at commit dc5f65e and judged there by `signoff run signoff/timd.toml --release`:
+SIGNOFF FAIL, 23 checks pass (runs/release.rst). The flow runs from synthesis through the clock tree, global and detailed routing,
+fill and three ECO stages to the GDS and the hand-off views, and `make signoff` runs the whole chain, the `signoff`
 command and our own scripts. The first pass (runs/route.rst, runs/signoff.rst) routed with only the router's first
 iteration. The second pass (runs/pass2.rst) fitted the wire estimates and changed the port buffers, hold cells,
 clusters, reset bound and supply grid. The third pass (runs/pass3.rst) finds where the detailed router's memory
@@ -33,6 +33,10 @@ from 19 to 14, but two of those buffers stand in front of clock gates, whose tre
 stage's timer, and hold now misses by up to 24.1 ps at FF. The ninth pass (runs/pass9.rst) leaves the clock gates
 alone and gives each compact group of far registers its own buffer: clock slew passes (worst 47.4 ps at TT), hold
 misses only at FF, by 5.6 ps on 4 endpoints, setup is -61.1 ps, but 4 slew pins at SS now read up to 5.4 ps over.
+The tenth pass (runs/pass10.rst) adds a last ECO stage on the routed wires, which reads the ECO stage's own
+extraction (it gave exactly the sign-off's figures) and puts 15 delay cells at the hold inputs and two buffers at
+the far loads of the one net whose slew the wire makes: hold and slew pass, setup stays at -61.1 ps, and the
+layout's router leftovers grow from 78 to 93 markers and from 20 to 23 shorts.
 
 ## Targets and results
 
@@ -72,17 +76,21 @@ misses only at FF, by 5.6 ps on 4 endpoints, setup is -61.1 ps, but 4 slew pins 
 | Router violations after the ECO route, eighth pass | none | 87 (3,972 after the incremental pass of 934 nets; ended by route.stop after 7 repair steps; none on a clock trunk) | run p9_eco, runs/pass8.rst |
 | Setup and hold, ninth pass, own extraction after the ECO stages | at least 0 | setup -61.1 ps (TNS -2.57 ns); hold -5.6 ps at the worst corner | run p10_eco, commit 324061d, runs/pass9.rst |
 | Router violations after the ECO route, ninth pass | none | 88 (3,935 after the incremental pass of 1,138 nets; ended by route.stop after 6 repair steps) | run p10_eco, runs/pass9.rst |
-| Release 1.0: `signoff run signoff/timd.toml --release` | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; equiv, routing, drc, lvs and slack fail, each on its pending row, electrical on 4 slew pins (row added after the run), and clocks on its stale pending row alone (removed after the run); 1 h 22 min | run p10_eco, commit 324061d, runs/release.rst |
+| Setup and hold, tenth pass, own extraction after the eco_fix stage | at least 0 | setup -61.1 ps (TNS -2.58 ns); hold +8.2 ps at SS, +1.0 ps at FF | run p11_eco_fix, commit dc5f65e, runs/pass10.rst |
+| Router violations after the eco_fix route, tenth pass | none | 108 (1,075 after the pass over 33 nets; end of the stage's schedule after 3 repair steps) | run p11_eco_fix, runs/pass10.rst |
+| Router memory in the eco_fix route | within the 48 GB machine | 48.9 GB resident and about 28 GB of swap in its first 7-gcell repair step (1,075 violations) | run p11_eco_fix, runs/pass10.rst |
+| Release 1.0: `signoff run signoff/timd.toml --release` | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; equiv, routing, drc, lvs and slack fail, each on its pending row, and electrical on its stale pending row alone (removed after the run); 1 h 27 min | run p11_eco_fix, commit dc5f65e, runs/release.rst |
+| Release 1.0 as declared on the ninth pass | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; equiv, routing, drc, lvs, slack, electrical and clocks (stale row) fail; setup -61.1 ps, hold -5.6 ps at FF (4 endpoints), 4 slew pins at SS (worst 0.3254 ns), 78 markers, 20 shorts, LVS 14 shorts, DRC 3 | run p10_eco, commit 324061d, runs/release.rst |
 | Release 1.0 as declared on the eighth pass | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; the same seven fail; setup -65.5 ps, hold -24.1 ps at FF (289 endpoints), electrical passing, clock slew 69.4 ps on 10 pins, 70 markers, 23 shorts, LVS 14 shorts, DRC 3 | run p9_eco, commit 1c56299, runs/release.rst |
 | Release 1.0 as declared on the seventh pass | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; the same seven fail; setup -60.9 ps, hold passing, 5 slew pins, clock slew 111.9 ps on 39 pins, 101 markers, 46 shorts, LVS 19 shorts, DRC 14 | run p8_eco, commit 4af0f2e, runs/release.rst |
 | Release 1.0 as declared on the sixth pass | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; equiv, routing, drc, lvs, slack, clocks and electrical fail; setup -78.4 ps, 257 slew pins, 45 markers, 25 shorts, LVS 9 shorts, DRC 2 | run p7_eco, commit ada4b30, runs/release.rst |
-| Setup and hold, release run, extracted, both modes | at least 0 | setup -61.1 ps at SS (183 endpoints, TNS -3.47 ns); hold +1.8 ps at SS, +0.8 ps at TT, -5.6 ps at FF (4 endpoints) | release run, `slack`, runs/release.rst |
-| Slew, capacitance, fanout, release run | within limits | capacitance and fanout pass everywhere; slew passes at TT and FF, and at SS 4 pins of one u_template_store net read up to 0.3254 ns against 0.32 | release run, `electrical` |
-| Clock slew at the registers, TT, release run | at most 60 ps | 47.4 ps, no pin over; port registers within 43.5 ps of the mean | release run, `clocks` |
+| Setup and hold, release run, extracted, both modes | at least 0 | setup -61.1 ps at SS (183 endpoints, TNS -3.49 ns); hold +8.2 ps at SS, +5.5 ps at TT, +1.0 ps at FF | release run, `slack`, runs/release.rst |
+| Slew, capacitance, fanout, release run | within limits | pass at every corner in both modes (worst slew 0.313 ns at SS) | release run, `electrical` |
+| Clock slew at the registers, TT, release run | at most 60 ps | 47.4 ps, no pin over; port registers within 43.6 ps of the mean | release run, `clocks` |
 | Static IR drop, release run | at most 2% | VDD 1.99% (13.9 mV), VSS 1.05% (7.32 mV) | release run, `ir`, runs/release.rst |
 | Power on the workload, release run | reported | 68.25 mW at TT on the bench workload (3,585 ns), of which the ten macros 41.43 mW | release run, `power`, runs/release.rst |
-| DRC and LVS, release run | clean | DRC 3 violations (M4 and V4 spacing), each on a router leftover; LVS 14 shorts, no open | release run, `drc`, `lvs` |
-| Routing check, release run | no marker, open or short | 78 markers, 20 shorts, no open; most at the coef nets into the u_pred_bank of both banks and at u_template_store's entry clock nets | release run, `routing` |
+| DRC and LVS, release run | clean | DRC 3 violations (M4 and V4 spacing), each on a router leftover; LVS 16 shorts, no open | release run, `drc`, `lvs` |
+| Routing check, release run | no marker, open or short | 93 markers, 23 shorts, no open; most at the coef nets into the u_pred_bank of both banks and at u_template_store's entry clock nets | release run, `routing` |
 | Equivalence, release run | proved | rtl passes; equiv leaves 149 registers undecided (u_desc_in/header[58] copy; cause in runs/pass7.rst) | release run, `rtl`, `equiv` |
 | Release 1.0 as first declared (fifth pass) | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; setup -75.9 ps, hold -175.7 ps at FF, 33 markers and 11 shorts, 10 LVS shorts | run p6_eco, commit 32d10a8, runs/release.rst |
 | Equivalence to the RTL with renamed copies | proved | rtl passes on the clone-stage database and on eco_v1 renamed | `signoff run --only rtl`, runs/pass3.rst |
@@ -93,40 +101,35 @@ misses only at FF, by 5.6 ps on 4 endpoints, setup is -61.1 ps, but 4 slew pins 
 | DRC and LVS | clean | fail: 4,137 shorts of the first-iteration routing, 693 opens of the ECO stage | first full sign-off run (eco_v1), `drc`, `lvs` |
 | Routing check | no marker, open or short | 84,801 markers, 14,719 shorts, 693 opens | first full sign-off run (eco_v1), `routing` |
 | Equivalence, final netlist | proved | 149 registers undecided; against the RTL 15,770 unmatched | first full sign-off run (eco_v1), `equiv`, `rtl` |
-| SLVT share | at most 25% | 8.70% | `make own-checks` on run p10_eco, commit 324061d, runs/own_checks.rst |
-| Register loads | at most 24 | pass, no register above 24 loads (481 cloned registers) | `make own-checks` on run p10_eco, runs/own_checks.rst, runs/clone_report.rst |
-| Utilization over the L | 52% at the floorplan; the final figure is reported | floorplan 52.39% (taps included), final 60.07% | `make own-checks` on run p10_eco |
-| Scan shift through 16 chains, final netlist | pass | pass, 25,768 flops | `make own-checks` on run p10_eco, runs/own_checks.rst |
+| SLVT share | at most 25% | 8.70% | `make own-checks` on run p11_eco_fix, commit dc5f65e, runs/own_checks.rst |
+| Register loads | at most 24 | pass, no register above 24 loads (481 cloned registers) | `make own-checks` on run p11_eco_fix, runs/own_checks.rst, runs/clone_report.rst |
+| Utilization over the L | 52% at the floorplan; the final figure is reported | floorplan 52.39% (taps included), final 60.07% | `make own-checks` on run p11_eco_fix |
+| Scan shift through 16 chains, final netlist | pass | pass, 25,768 flops | `make own-checks` on run p11_eco_fix, runs/own_checks.rst |
 
 What is closed: the bench on RTL, the synthesized and the final netlist; coverage and mutants (the surviving mutant
 is proved harmless by `make check-seq-reload`); the latency and throughput targets at eight lanes; the constraints'
 early check; the floorplan and scan check; global routing without overflow; our own scripts on the final layout; the
-GDS and the hand-off views with their own check; RTL freeze; on the release layout, capacitance and fanout
-everywhere, clock slew at the registers and port-register skew (`clocks`), the RTL comparison (`rtl`), static IR drop on the committed grid, power on the workload,
+GDS and the hand-off views with their own check; RTL freeze; on the release layout, hold at every corner, slew,
+capacitance and fanout everywhere (`electrical`), clock slew at the registers and port-register skew (`clocks`), the RTL comparison (`rtl`), static IR drop on the committed grid, power on the workload,
 the grid, placement and parasitics checks and the record (runs/signoff.csv, written by a recording run on the same
 layout). What is open (signoff/pending has each miss with its figure and cause):
 
-- Release 1.0 (commit 324061d, run p10_eco) ends SIGNOFF FAIL under `--release` (runs/release.rst): 22 checks pass;
-  slack, electrical, routing, drc, lvs and equiv fail on the misses below, and clocks failed only on its pending
-  row, which had nothing left under it and was removed after the run.
-- Hold: -5.6 ps at FF on 4 endpoints of the release layout (SS and TT pass), g_bank[1].u_ref_shift registers behind
-  the reference gate, whose clock comes 77 ps after that of the u_fetch line-buffer registers that launch into them;
-  none of the four got a delay cell in the ECO stages, and the stage's log does not say whether its timer read them
-  as met or its setup guard kept the cell out (runs/pass9.rst). On the eighth pass's layout hold missed at every
-  corner, by up to 24.1 ps, behind two clock gates that its clock-slew step had buffered; the ninth pass leaves the
-  gates out of that step.
-- Setup: -61.1 ps at SS on the release layout (183 endpoints, TNS -3.47 ns). Seven attempts are recorded in
+- Release 1.0 (commit dc5f65e, run p11_eco_fix) ends SIGNOFF FAIL under `--release` (runs/release.rst): 23 checks
+  pass; slack, routing, drc, lvs and equiv fail on the misses below, and electrical failed only on its pending row,
+  which had nothing left under it and was removed after the run.
+- Setup: -61.1 ps at SS on the release layout (183 endpoints, TNS -3.49 ns). Seven attempts are recorded in
   signoff/pending; useful skew at 244 capture registers and delay cells held to their delay at SS took TNS from
   9.95 to 3.43 ns and the worst path from -78.4 to about -61 ps (p8_eco, p10_eco), but not the worst paths
   themselves: u_fetch's state copy to cand_addr[16] and [17], whose own launched paths leave no room for a later
   clock, and u_best_two's param2 (runs/pass7.rst to runs/pass9.rst). The miss stays.
-- Slew at SS: 4 pins over 0.32 ns (worst 0.3254 ns), the loads of one u_template_store net driven by a BUFx4 with
-  10 loads (36.7 fF; 35.6 fF and passing on p9_eco). The ECO stage's slew step reads the typical extraction and
-  resizes above 290 ps there, so a pin a few ps under the sign-off's bound is not seen (runs/pass9.rst).
-- Layout: the ECO route of 1,138 nets ended with 88 violations (route.stop after 6 repair steps); the routing check
-  finds 78 markers and 20 shorts, LVS 14 shorts and DRC 3 violations, most at the coef nets from u_filter_table into
-  the u_pred_bank of both banks, which the ECO route takes again where the slew step resized their drivers, and a
-  new group at u_template_store's entry clock nets (runs/pass9.rst).
+- Layout: the eco_fix route of 33 nets ended with 108 violations after 3 repair steps (88 on the ninth pass's layout);
+  the routing check finds 93 markers and 23 shorts, LVS 16 shorts and DRC 3 violations, most at the coef nets from
+  u_filter_table into the u_pred_bank of both banks, which the ECO route takes again where the slew step resized
+  their drivers, and at u_template_store's entry clock nets, where the eco_fix stage's two slew buffers stand
+  (runs/pass10.rst). Four attempts at the ECO routes' leftovers are recorded in signoff/pending.
+- Router memory: the eco_fix route's first 7-gcell repair step, over the 1,075 violations that its first pass left,
+  held 48.9 GB resident with about 28 GB in swap; the main detailed route (41.6 GB) and the ECO stage's route
+  (45.3 GB) stay within the machine (runs/pass10.rst).
 - Clock gate input slew: u_filter_table's clock gate takes its clock over 67 um of wire from a latency buffer
   (83.1 ps at SS on the fill stage's extraction). The sign-off's clocks check passes, and its timer's clock sink rows
   name no gate pin; the gate's own input slew stays a weakness of this layout (runs/pass9.rst).
@@ -216,4 +219,4 @@ violations remain, which peaked at 41.6 GB at 14 threads (run p5_route, runs/pas
 | `make views-fault` | the views check on planted faults |
 | `make own-checks` | our own scripts on the final layout: scan shift, four-state reset, register loads, SLVT share, utilization |
 | `make own-checks-faults` | our own scripts on planted faults, each of which must fail |
-| `make signoff` | everything above from a clean checkout, `signoff run signoff/timd.toml` and our own scripts; from a clean checkout at least 9 hours on this machine (detailed route 5 h 7 min at 14 threads, ECO stages 3 h 8 min on run p9, sign-off run about 2 h at -j 7), not yet run from one |
+| `make signoff` | everything above from a clean checkout, `signoff run signoff/timd.toml` and our own scripts; from a clean checkout at least 10 hours on this machine (detailed route 5 h 7 min at 14 threads, eco_vt and ECO stages 3 h 8 min on run p9, eco_fix 1 h 27 min on run p11, sign-off run about 1.5 h at -j 7), not yet run from one |
