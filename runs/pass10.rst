@@ -117,7 +117,10 @@ power, workload, TT         68.25 mW                   68.25 mW
 Hold and slew close, as read on the stage's own extraction before the run.
 The layout loses ground: 15 more router markers and 3 more shorts, at the
 same two places, the u_template_store group grown around the two new
-buffers. The electrical row was removed after the run.
+buffers. The electrical row was removed after the run, and ``signoff run
+signoff/timd.toml --only electrical,slack -j 12 --out
+build/signoff_pending_check`` on the same layout then ended SIGNOFF PARTIAL
+with electrical passing and slack open on its row.
 
 Release 1.0 is re-declared on this run (runs/release.rst): hold and slew
 pass, and the layout's leftovers grow by about a fifth.
@@ -129,7 +132,9 @@ step over them did not fit in the machine
 (this needs a change to flow/route_steps.tcl, which every routing stage
 reads, so the layout would be routed again from the detailed route); slew
 buffers kept out of the u_template_store group, or their nets given guides
-around it.
+around it. flow/eco_fix_plan.tcl repeats the pin grouping and the
+delay-cell insertion of flow/eco_vt.tcl; sharing them would change
+eco_vt.tcl and so run that stage and every stage after it again.
 
 runs/routed.png is this run's build/flow/final.png (written by the eco_fix
 stage's save_image), scaled to 800 pixels wide by ``convert -resize 800x``.

@@ -26,7 +26,10 @@ failure here. electrical failed only on its pending row, under which
 nothing failed any more (every slew, capacitance and fanout item passes, the
 worst slew 0.313 ns at SS); the row was removed after the run. Every other
 failing check has its row in signoff/pending, brought to this run's figures
-after it.
+after it. With the rows so changed, ``signoff run signoff/timd.toml --only
+electrical,slack -j 12 --out build/signoff_pending_check`` on the same layout
+and scripts (23 minutes) ended SIGNOFF PARTIAL: electrical PASS (19 of 19
+items), slack OPEN on its row (41 of 42 items, setup at SS in func).
 
 Checks::
 

@@ -126,7 +126,8 @@ layout). What is open (signoff/pending has each miss with its figure and cause):
   the routing check finds 93 markers and 23 shorts, LVS 16 shorts and DRC 3 violations, most at the coef nets from
   u_filter_table into the u_pred_bank of both banks, which the ECO route takes again where the slew step resized
   their drivers, and at u_template_store's entry clock nets, where the eco_fix stage's two slew buffers stand
-  (runs/pass10.rst). Four attempts at the ECO routes' leftovers are recorded in signoff/pending.
+  (runs/pass10.rst). Three attempts at the ECO routes' leftovers are recorded in signoff/pending; the fewest
+  leftovers were on the fifth pass's layout (33 markers, 11 shorts), before the slew and useful-skew steps.
 - Router memory: the eco_fix route's first 7-gcell repair step, over the 1,075 violations that its first pass left,
   held 48.9 GB resident with about 28 GB in swap; the main detailed route (41.6 GB) and the ECO stage's route
   (45.3 GB) stay within the machine (runs/pass10.rst).
