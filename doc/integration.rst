@@ -28,7 +28,10 @@ That layout is release 1.0 and is not signed off (runs/pass10.rst,
 runs/release.rst): its setup misses by 61.1 ps at SS (183 endpoints), hold
 passes at every corner (+1.0 ps at FF), slew, capacitance and fanout pass,
 clock slew passes at TT (47.4 ps), and the routing keeps 93 checker markers
-and 23 shorts. The views describe it as it is.
+and 23 shorts. The views describe it as it is. Hold inside the block has
+only 1.0 ps of margin at FF, so a flat analysis of a top that includes the
+block can show internal hold misses; the block has not been timed flat
+inside a top.
 
 =====================  ==========================================================
 File                   Contents
