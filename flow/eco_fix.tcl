@@ -31,29 +31,60 @@ set hold_added 0
 set file [open $build_dir/eco_fix_plan.txt]
 set lines [split [string trim [read $file]] \n]
 close $file
+set repeats 0
+set taps 0
+set resized 0
+set merged 0
+# A new buffer on a net: its input on net, its output on a new net that takes the pins.
+proc add_buffer {block cell inst_name net_name net pins x y} {
+    set far_net [odb::dbNet_create $block $net_name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $inst_name]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $far_net
+    foreach pin $pins {
+        set iterm [find_iterm $block {*}$pin]
+        if {[$iterm getNet] ne $net} {
+            error "plan: $pin is not on [$net getName]"
+        }
+        $iterm disconnect
+        $iterm connect $far_net
+    }
+    $inst setLocation $x $y
+    return $inst
+}
+proc find_net {block name} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "plan: no net $name"
+    }
+    return $net
+}
+proc find_inst {block name} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "plan: no instance $name"
+    }
+    return $inst
+}
 foreach line $lines {
     if {$line eq ""} continue
+    set inst ""
     switch [lindex $line 0] {
         split {
             lassign $line kind net_name cell x y pins
-            set net [$block findNet $net_name]
-            if {$net eq "NULL"} {
-                error "plan: no net $net_name"
-            }
+            set net [find_net $block $net_name]
             incr split_buffers
-            set far_net [odb::dbNet_create $block eco_fix_slewnet_$split_buffers]
-            set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_fix_slewbuf_$split_buffers]
-            [$inst findITerm A] connect $net
-            [$inst findITerm Y] connect $far_net
-            foreach pin $pins {
-                set iterm [find_iterm $block {*}$pin]
-                if {[$iterm getNet] ne $net} {
-                    error "plan: $pin is not on $net_name"
-                }
-                $iterm disconnect
-                $iterm connect $far_net
-            }
-            $inst setLocation $x $y
+            set inst [add_buffer $block $cell eco_fix_slewbuf_$split_buffers \
+                eco_fix_slewnet_$split_buffers $net $pins $x $y]
+            dict set changed $net_name 1
+        }
+        repeat {
+            lassign $line kind net_name cell x y pins
+            set net [find_net $block $net_name]
+            incr repeats
+            set inst [add_buffer $block $cell eco_fix_repeat_$repeats eco_fix_repeatnet_$repeats \
+                $net $pins $x $y]
+            dict set changed $net_name 1
         }
         hold {
             lassign $line kind inst_name pin_name cell
@@ -67,16 +98,60 @@ foreach line $lines {
             [$inst findITerm A] connect $net
             [$inst findITerm Y] connect $hold_net
             $inst setLocation {*}[[$iterm getInst] getLocation]
+            dict set changed [$net getName] 1
+        }
+        tap {
+            lassign $line kind inst_name pin_name driver_name driver_pin
+            set iterm [find_iterm $block $inst_name $pin_name]
+            set net [[find_iterm $block $driver_name $driver_pin] getNet]
+            dict set changed [[$iterm getNet] getName] 1
+            dict set changed [$net getName] 1
+            $iterm disconnect
+            $iterm connect $net
+            incr taps
+        }
+        resize {
+            lassign $line kind inst_name cell
+            set inst [find_inst $block $inst_name]
+            $inst swapMaster [[ord::get_db] findMaster $cell]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                    dict set changed [[$iterm getNet] getName] 1
+                }
+            }
+            incr resized
+        }
+        merge {
+            lassign $line kind copy_name original_name cell x y pins
+            set net ""
+            foreach iterm [[find_inst $block $original_name] getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set net [$iterm getNet]
+                }
+            }
+            if {$net eq ""} {
+                error "plan: $original_name drives no net"
+            }
+            set copy_net [[find_iterm $block {*}[lindex $pins 0]] getNet]
+            incr merged
+            set inst [add_buffer $block $cell eco_fix_merge_$merged eco_fix_mergenet_$merged \
+                $copy_net $pins $x $y]
+            # The buffer reads the original, not the copy.
+            [$inst findITerm A] disconnect
+            [$inst findITerm A] connect $net
+            dict set changed [$net getName] 1
+            dict set changed [$copy_net getName] 1
         }
         default {
             error "plan: unknown edit: $line"
         }
     }
-    $inst setPlacementStatus PLACED
-    lappend added $inst
-    dict set changed [$net getName] 1
+    if {$inst ne ""} {
+        $inst setPlacementStatus PLACED
+        lappend added $inst
+    }
 }
-puts "eco_fix: $split_buffers slew buffers, $hold_added delay cells"
+puts "eco_fix: $split_buffers slew buffers, $hold_added delay cells, $repeats midpoint buffers, $taps taps, $resized resized, $merged register copies merged"
 
 # PLACEMENT OF THE NEW CELLS
 # Every other cell is locked while the new ones are legalized. The fillers go first and
@@ -116,9 +191,45 @@ foreach net [$block getNets] {
     }
 }
 puts "eco_fix: [llength $unrouted] nets without wires"
+# The stage has a schedule of its own (the steps are flow/route_steps.tcl's). On run
+# p11_eco_fix the ECO schedule's first pass, with no cost on the wires that stand, left
+# 1,075 violations for 33 nets, and its next step on 7-gcell clips loaded every clip with
+# a violation: 48 GB resident and 28 GB in swap. Here the first pass routes the nets
+# without wires at four times the shape cost on other nets' shapes and on markers, so
+# that they go round the wires that stand, and the repair steps stay on 14-gcell clips
+# while 300 violations or more are left. The schedule ends after TIMD_FIX_END_ITER.
+proc fix_route {report end_iteration} {
+    global route_iteration
+    set shape 8
+    set marker 32
+    set wide_clip [env_or_default TIMD_ROUTE_CLIP 14]
+    detailed_route -single_step_dr -output_drc $report -save_guide_updates -verbose 1
+    set route_iteration 0
+    route_step $wide_clip 0 3 [expr {4 * $shape}] $marker $shape 0.95 3 1
+    set phases {
+        {8 1 1 2 0.95} {8 2 1 3 0.95} {8 4 1 10 0.95} {8 8 2 10 0.95}
+        {8 16 4 50 0.95} {16 16 4 100 0.99} {32 32 8 100 0.999} {64 64 16 100 0.999}
+    }
+    foreach phase $phases {
+        lassign $phase maze drc mark fixed decay
+        foreach offset {0 -1 -2 -3 -4 -5 -6} {
+            set violations [detailed_route_num_drvs]
+            if {$violations == 0 || $route_iteration > $end_iteration || [route_stop_asked]} break
+            set size [expr {$violations < 300 ? 7 : $wide_clip}]
+            set shift [expr {$offset * $size / 7}]
+            if {$offset == -3} {
+                route_step $size $shift $maze $shape $marker [expr {$fixed * $shape}] $decay 2 0
+            } else {
+                route_step $size $shift $maze [expr {$drc * $shape}] [expr {$mark * $marker}] \
+                    [expr {$fixed * $shape}] $decay 0 0
+            }
+        }
+    }
+    drt::step_end
+    puts "eco_fix: route: [detailed_route_num_drvs] violations after $route_iteration iterations"
+}
 if {[llength $unrouted] > 0} {
-    set ::env(TIMD_ECO_END_ITER) [env_or_default TIMD_FIX_END_ITER 3]
-    route_in_steps $build_dir/reports/eco_fix_route_drc.rpt 1
+    fix_route $build_dir/reports/eco_fix_route_drc.rpt [env_or_default TIMD_FIX_END_ITER 6]
 }
 connect_supplies
 check_placement -verbose

@@ -203,6 +203,188 @@ dict for {key item} $misses {
 puts [format "eco_fix_plan: hold: %d inputs under %s ps, %d delay cells" [dict size $misses] $hold_margin_ps $hold_added]
 
 
+# SETUP
+# The worst path to each failing endpoint at SS goes to flow/eco_fix_setup.py, which
+# names the edits that the path shows a cause for (see that script): a pin taken off a
+# winding run of buffers onto the run's first net, a buffer at the midpoint of a long
+# wire, a larger size for a slow buffer. Each edit makes a path faster, so it is taken
+# only where the paths through the pins that it speeds up keep more hold slack at FF and
+# at SS than the delay that it can remove (for a tap, the run's delay; for a midpoint
+# buffer, half the wire's; for a resize, half the stage's) plus 5 ps. The edits are made
+# here too, so that the report below reads them, though their nets carry no parasitics
+# until the route.
+proc hold_through {pins} {
+    set worst 1e9
+    foreach corner {slow fast} {
+        foreach path_end [find_timing_paths -path_delay min -corner $corner -through $pins \
+                -group_path_count 1 -endpoint_path_count 1] {
+            set worst [expr {min($worst, [$path_end slack] * 1e12)}]
+        }
+    }
+    return $worst
+}
+proc db_pin {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "setup: pin $name not found"
+    }
+    return [sta::sta_to_db_pin $pin]
+}
+proc db_inst {name} {
+    set inst [sta::find_instance $name]
+    if {$inst eq "NULL" || $inst eq ""} {
+        error "setup: instance $name not found"
+    }
+    return [sta::sta_to_db_inst $inst]
+}
+proc pin_name {iterm} {
+    return [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+}
+set paths_file $build_dir/eco_fix_setup_paths.json
+report_checks -path_delay max -corner slow -slack_max 0 -group_path_count 1000 \
+    -endpoint_path_count 1 -format json > $paths_file
+set setup_lines [split [string trim [exec python3 flow/eco_fix_setup.py $paths_file]] \n]
+set dbu [$block getDbUnitsPerMicron]
+set repeat_cell BUFx12f_ASAP7_75t_SL
+set taps 0
+set repeats 0
+set resizes 0
+foreach line $setup_lines {
+    if {$line eq ""} continue
+    switch [lindex $line 0] {
+        tap {
+            lassign $line kind inst_name pin_name driver_name driver_pin gain
+            set iterm [db_pin $inst_name/$pin_name]
+            set driver [db_pin $driver_name/$driver_pin]
+            set hold [hold_through [sta::find_pin $inst_name/$pin_name]]
+            if {$hold < $gain + 5} {
+                puts [format "eco_fix_plan: setup left: tap %s/%s, hold %.1f ps under %.1f ps" \
+                    $inst_name $pin_name $hold [expr {$gain + 5}]]
+                continue
+            }
+            set net [$driver getNet]
+            $iterm disconnect
+            $iterm connect $net
+            incr taps
+            lappend plan [list tap {*}[pin_name $iterm] {*}[pin_name $driver]]
+            puts [format "eco_fix_plan: setup: tap %s/%s onto %s (%.1f ps through the run), hold %.1f ps" \
+                $inst_name $pin_name [$net getName] $gain $hold]
+        }
+        repeat {
+            lassign $line kind driver_name driver_pin load_name load_pin wire x y
+            set driver [db_pin $driver_name/$driver_pin]
+            set load [db_pin $load_name/$load_pin]
+            set net [$driver getNet]
+            if {[$load getNet] ne $net} {
+                puts "eco_fix_plan: setup left: repeat $driver_name to $load_name, not one net any more"
+                continue
+            }
+            # The loads nearer the far load than the driver go behind the buffer.
+            lassign [$driver getAvgXY] ok dx dy
+            lassign [$load getAvgXY] ok lx ly
+            set far {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                lassign [$iterm getAvgXY] ok ix iy
+                if {abs($ix - $lx) + abs($iy - $ly) < abs($ix - $dx) + abs($iy - $dy)} {
+                    lappend far $iterm
+                }
+            }
+            set far_pins [lmap iterm $far {sta::find_pin [join [pin_name $iterm] /]}]
+            set hold [hold_through $far_pins]
+            if {$hold < $wire / 2 + 5} {
+                puts [format "eco_fix_plan: setup left: repeat %s to %s, hold %.1f ps under %.1f ps" \
+                    $driver_name $load_name $hold [expr {$wire / 2 + 5}]]
+                continue
+            }
+            incr repeats
+            set bx [expr {round($x * $dbu)}]
+            set by [expr {round($y * $dbu)}]
+            set far_net [odb::dbNet_create $block eco_fix_repeatnet_$repeats]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $repeat_cell] eco_fix_repeat_$repeats]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $far_net
+            foreach iterm $far {
+                $iterm disconnect
+                $iterm connect $far_net
+            }
+            $buffer setLocation $bx $by
+            lappend plan [list repeat [$net getName] $repeat_cell $bx $by [lmap iterm $far {pin_name $iterm}]]
+            puts [format "eco_fix_plan: setup: repeat on %s (%.1f ps of wire to %s), %d loads behind it, hold %.1f ps" \
+                [$net getName] $wire $load_name [llength $far] $hold]
+        }
+        resize {
+            lassign $line kind inst_name stage
+            set inst [db_inst $inst_name]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^BUFx[0-9]+f?(_ASAP7_75t_[A-Z]+)$} $master -> flavor]} {
+                error "setup: $inst_name is $master, not a buffer"
+            }
+            set output [sta::find_pin $inst_name/Y]
+            set hold [hold_through $output]
+            if {$hold < $stage / 2 + 5} {
+                puts [format "eco_fix_plan: setup left: resize %s, hold %.1f ps under %.1f ps" \
+                    $inst_name $hold [expr {$stage / 2 + 5}]]
+                continue
+            }
+            set cell BUFx6f$flavor
+            replace_cell [sta::find_instance $inst_name] $cell
+            incr resizes
+            lappend plan [list resize [$inst getName] $cell]
+            puts [format "eco_fix_plan: setup: %s from %s to %s (stage %.1f ps), hold %.1f ps" \
+                $inst_name $master $cell $stage $hold]
+        }
+        default {
+            error "setup: unknown edit: $line"
+        }
+    }
+}
+puts [format "eco_fix_plan: setup: %d edits named, %d taps, %d midpoint buffers, %d resizes" \
+    [llength $setup_lines] $taps $repeats $resizes]
+puts [format "eco_fix_plan: after the setup edits, nets without parasitics: setup %.1f ps at SS" \
+    [sta::worst_slack -max -corner slow]]
+
+# REGISTER COPY OF u_desc_in/header[58]
+# equiv leaves 149 registers undecided on every layout with this copy, and passed on the
+# clone stage's database with the copy left out (runs/pass3.rst, runs/pass7.rst): the
+# register is bit 2 of range_lo[0], which every write clears, so it holds only its
+# power-up value until then, and the check cannot pair a copy that differs from the
+# original only in that value. Its function loads go onto the original's output through
+# a buffer at their centre; the copy keeps its place in the scan chain and nothing else.
+set merged_copies {{u_desc_in/header[58]$_SDFFCE_PN0P_$clone0} {u_desc_in/header[58]$_SDFFCE_PN0P_}}
+set merge_cell BUFx4f_ASAP7_75t_SL
+foreach {copy_name original_name} $merged_copies {
+    set copy [db_inst $copy_name]
+    set original [db_inst $original_name]
+    set copy_out ""
+    set original_out ""
+    foreach iterm [$copy getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set copy_out $iterm }
+    }
+    foreach iterm [$original getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set original_out $iterm }
+    }
+    if {$copy_out eq "" || $original_out eq ""} {
+        error "merge: no output net on $copy_name or $original_name"
+    }
+    set loads {}
+    set x 0
+    set y 0
+    foreach iterm [[$copy_out getNet] getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+        lappend loads $iterm
+        lassign [[$iterm getInst] getLocation] ix iy
+        incr x $ix
+        incr y $iy
+    }
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+    lappend plan [list merge [$copy getName] [$original getName] $merge_cell $x $y \
+        [lmap iterm $loads {pin_name $iterm}]]
+    puts "eco_fix_plan: merge: [llength $loads] loads of $copy_name onto $original_name through $merge_cell"
+}
+
+
 # PLAN
 set file [open $build_dir/eco_fix_plan.txt w]
 foreach line $plan {

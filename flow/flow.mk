@@ -23,8 +23,10 @@ export TIMD_BOX_WIDTH ?= 303.5
 export TIMD_ROUTE_END_ITER ?=
 export TIMD_ROUTE_CLIP ?=
 export TIMD_ROUTE_FULL_PASSES ?=
-# The ECO stage's router stops after this iteration (empty: 4).
+# The ECO stage's router stops after this iteration (empty: 18), the eco_fix stage's
+# after TIMD_FIX_END_ITER (empty: 6).
 export TIMD_ECO_END_ITER ?=
+export TIMD_FIX_END_ITER ?=
 
 OPENROAD_RUN = TIMD_BUILD=$(FLOW_BUILD) openroad -no_init -exit -threads $(FLOW_THREADS)
 
@@ -76,7 +78,7 @@ $(FLOW_BUILD)/eco_vt.hash: $(FLOW_BUILD)/fill.hash flow-stamps
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/eco_vt.hash flow-stamps
 	$(call stamp,$< flow/eco.tcl flow/route_steps.tcl flow/detour.tcl,$(TIMD_ECO_END_ITER) $(TIMD_ROUTE_CLIP))
 $(FLOW_BUILD)/eco_fix.hash: $(FLOW_BUILD)/eco.hash flow-stamps
-	$(call stamp,$< flow/eco_fix_plan.tcl flow/eco_fix.tcl flow/route_steps.tcl,$(TIMD_FIX_END_ITER) $(TIMD_ROUTE_CLIP))
+	$(call stamp,$< flow/eco_fix_plan.tcl flow/eco_fix_setup.py flow/eco_fix.tcl flow/route_steps.tcl,$(TIMD_FIX_END_ITER) $(TIMD_ROUTE_CLIP))
 
 # SYNTHESIS
 # ORFS keeps its own results, so they are cleared whenever the inputs change.
