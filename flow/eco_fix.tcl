@@ -35,6 +35,7 @@ set repeats 0
 set taps 0
 set resized 0
 set merged 0
+set swapped 0
 # A new buffer on a net: its input on net, its output on a new net that takes the pins.
 proc add_buffer {block cell inst_name net_name net pins x y} {
     set far_net [odb::dbNet_create $block $net_name]
@@ -121,6 +122,12 @@ foreach line $lines {
             }
             incr resized
         }
+        vt {
+            # Same layout, so the wires stay.
+            lassign $line kind inst_name cell
+            [find_inst $block $inst_name] swapMaster [[ord::get_db] findMaster $cell]
+            incr swapped
+        }
         merge {
             lassign $line kind copy_name original_name cell x y pins
             set net ""
@@ -151,7 +158,7 @@ foreach line $lines {
         lappend added $inst
     }
 }
-puts "eco_fix: $split_buffers slew buffers, $hold_added delay cells, $repeats midpoint buffers, $taps taps, $resized resized, $merged register copies merged"
+puts "eco_fix: $split_buffers slew buffers, $hold_added delay cells, $repeats midpoint buffers, $taps taps, $resized resized, $swapped Vt swaps, $merged register copies merged"
 
 # PLACEMENT OF THE NEW CELLS
 # Every other cell is locked while the new ones are legalized. The fillers go first and

@@ -207,11 +207,12 @@ puts [format "eco_fix_plan: hold: %d inputs under %s ps, %d delay cells" [dict s
 # The worst path to each failing endpoint at SS goes to flow/eco_fix_setup.py, which
 # names the edits that the path shows a cause for (see that script): a pin taken off a
 # winding run of buffers onto the run's first net, a buffer at the midpoint of a long
-# wire, a larger size for a slow buffer. Each edit makes a path faster, so it is taken
-# only where the paths through the pins that it speeds up keep more hold slack at FF and
-# at SS than the delay that it can remove (for a tap, the run's delay; for a midpoint
-# buffer, half the wire's; for a resize, half the stage's) plus 5 ps. The edits are made
-# here too, so that the report below reads them, though their nets carry no parasitics
+# wire, a larger size for a slow buffer, SLVT for a logic cell of another flavor. Each
+# edit makes a path faster, so it is taken only where the paths through the pins that it
+# speeds up keep more hold slack at FF and at SS than the delay that it can remove (for
+# a tap, the run's delay; for a midpoint buffer, half the wire's; for a resize, half the
+# stage's; for a swap, 35% of it) plus 5 ps. The edits are made here too, so that the
+# next round reads them, though the nets of a tap or a new buffer carry no parasitics
 # until the route.
 proc hold_through {pins} {
     set worst 1e9
@@ -240,17 +241,27 @@ proc db_inst {name} {
 proc pin_name {iterm} {
     return [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
 }
-set paths_file $build_dir/eco_fix_setup_paths.json
-report_checks -path_delay max -corner slow -slack_max 0 -group_path_count 1000 \
-    -endpoint_path_count 1 -format json > $paths_file
-set setup_lines [split [string trim [exec python3 flow/eco_fix_setup.py $paths_file]] \n]
 set dbu [$block getDbUnitsPerMicron]
 set repeat_cell BUFx12f_ASAP7_75t_SL
 set taps 0
 set repeats 0
 set resizes 0
+set vts 0
+set edited {}
+set named 0
+# Four rounds: an edit can bring forward another path to the same endpoint, which the
+# next round reads (up to five paths an endpoint, each through other pins).
+for {set round 1} {$round <= 4} {incr round} {
+set paths_file $build_dir/eco_fix_setup_paths_$round.json
+report_checks -path_delay max -corner slow -slack_max 0 -group_path_count 2000 \
+    -endpoint_path_count 5 -unique_paths_to_endpoint -format json > $paths_file
+set setup_lines [split [string trim [exec python3 flow/eco_fix_setup.py $paths_file]] \n]
 foreach line $setup_lines {
     if {$line eq ""} continue
+    set key [lrange $line 0 [dict get {tap 2 repeat 4 resize 1 vt 1} [lindex $line 0]]]
+    if {[dict exists $edited $key]} continue
+    dict set edited $key 1
+    incr named
     switch [lindex $line 0] {
         tap {
             lassign $line kind inst_name pin_name driver_name driver_pin gain
@@ -334,15 +345,41 @@ foreach line $setup_lines {
             puts [format "eco_fix_plan: setup: %s from %s to %s (stage %.1f ps), hold %.1f ps" \
                 $inst_name $master $cell $stage $hold]
         }
+        vt {
+            lassign $line kind inst_name stage
+            set inst [db_inst $inst_name]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
+                error "setup: $inst_name is $master, not of the low or regular threshold"
+            }
+            set cell ${stem}SL
+            if {[[ord::get_db] findMaster $cell] eq "NULL"} {
+                puts "eco_fix_plan: setup left: vt $inst_name, no $cell"
+                continue
+            }
+            set output [get_pins -quiet -of_objects [sta::find_instance $inst_name] -filter "direction==output"]
+            set hold [hold_through $output]
+            if {$hold < 0.35 * $stage + 5} {
+                puts [format "eco_fix_plan: setup left: vt %s, hold %.1f ps under %.1f ps" \
+                    $inst_name $hold [expr {0.35 * $stage + 5}]]
+                continue
+            }
+            replace_cell [sta::find_instance $inst_name] $cell
+            incr vts
+            lappend plan [list vt [$inst getName] $cell]
+            puts [format "eco_fix_plan: setup: %s from %s to %s (stage %.1f ps), hold %.1f ps" \
+                $inst_name $master $cell $stage $hold]
+        }
         default {
             error "setup: unknown edit: $line"
         }
     }
 }
-puts [format "eco_fix_plan: setup: %d edits named, %d taps, %d midpoint buffers, %d resizes" \
-    [llength $setup_lines] $taps $repeats $resizes]
-puts [format "eco_fix_plan: after the setup edits, nets without parasitics: setup %.1f ps at SS" \
-    [sta::worst_slack -max -corner slow]]
+puts [format "eco_fix_plan: setup round %d: setup %.1f ps at SS (changed nets without parasitics)" \
+    $round [sta::worst_slack -max -corner slow]]
+}
+puts [format "eco_fix_plan: setup: %d edits named, %d taps, %d midpoint buffers, %d resizes, %d Vt swaps" \
+    $named $taps $repeats $resizes $vts]
 
 # REGISTER COPY OF u_desc_in/header[58]
 # equiv leaves 149 registers undecided on every layout with this copy, and passed on the

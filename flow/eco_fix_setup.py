@@ -17,6 +17,11 @@ script lists three kinds of edit, each at a cause that the path shows, one a lin
   resize <inst> <stage ps>
       A buffer of size 2 to 4 whose stage takes over 45 ps on the path: it goes to
       the 6-drive buffer of its flavor.
+  vt <inst> <stage ps>
+      A logic cell of the low or regular threshold on the path: it goes to SLVT,
+      which has the same layout, so no wire changes. Delay cells and clock cells keep
+      their flavor. (The eco_vt stage swapped on the fill stage's extraction; the ECO
+      stage's repair and route came after it.)
 
 The Tcl plan checks each edit against hold at FF and SS before taking it.
 Usage: python3 flow/eco_fix_setup.py PATHS.json
@@ -31,6 +36,8 @@ REPEAT_MIN_PS = 40.0
 REPEAT_MIN_UM = 60.0
 RESIZE_MIN_PS = 45.0
 RESIZE_FROM = ("BUFx2_", "BUFx3_", "BUFx4_", "BUFx4f_")
+VT_FROM = ("_ASAP7_75t_R", "_ASAP7_75t_L")
+VT_KEEP = ("HB", "DFF", "SDF", "ICG", "DHL", "DLL", "TIE")
 
 
 def is_buffer(cell):
@@ -51,7 +58,7 @@ def distance_um(a, b):
 
 
 def edits(checks):
-    taps, repeats, resizes = {}, {}, {}
+    taps, repeats, resizes, swaps = {}, {}, {}, {}
     for check in checks:
         if check["slack"] >= 0:
             continue
@@ -86,6 +93,8 @@ def edits(checks):
             elif a["instance"] == b["instance"] and is_output(b):
                 if b["cell"].startswith(RESIZE_FROM) and delay > RESIZE_MIN_PS:
                     resizes[a["instance"]] = max(delay, resizes.get(a["instance"], 0.0))
+                elif b["cell"].endswith(VT_FROM) and not b["cell"].startswith(VT_KEEP):
+                    swaps[a["instance"]] = max(delay, swaps.get(a["instance"], 0.0))
     # A pin that a tap takes off its run needs no other edit on that run.
     lines = []
     for pin, (driver, gain) in sorted(taps.items()):
@@ -95,6 +104,9 @@ def edits(checks):
             *split_pin(driver), *split_pin(load), delay, x, y))
     for inst, delay in sorted(resizes.items()):
         lines.append("resize %s %.1f" % (inst, delay))
+    for inst, delay in sorted(swaps.items()):
+        if inst not in resizes:
+            lines.append("vt %s %.1f" % (inst, delay))
     return lines
 
 
