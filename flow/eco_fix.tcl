@@ -235,8 +235,11 @@ proc fix_route {report end_iteration} {
     drt::step_end
     puts "eco_fix: route: [detailed_route_num_drvs] violations after $route_iteration iterations"
 }
+# On run p12 the steps went 1,569, 432 and 85 violations (iterations 0 to 2), and a
+# 7-gcell step then took 27 minutes for 83; the schedule ends after iteration 2.
 if {[llength $unrouted] > 0} {
-    fix_route $build_dir/reports/eco_fix_route_drc.rpt [env_or_default TIMD_FIX_END_ITER 6]
+    file mkdir $build_dir/reports
+    fix_route $build_dir/reports/eco_fix_route_drc.rpt [env_or_default TIMD_FIX_END_ITER 2]
 }
 connect_supplies
 check_placement -verbose

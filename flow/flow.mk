@@ -24,7 +24,7 @@ export TIMD_ROUTE_END_ITER ?=
 export TIMD_ROUTE_CLIP ?=
 export TIMD_ROUTE_FULL_PASSES ?=
 # The ECO stage's router stops after this iteration (empty: 18), the eco_fix stage's
-# after TIMD_FIX_END_ITER (empty: 6).
+# after TIMD_FIX_END_ITER (empty: 2).
 export TIMD_ECO_END_ITER ?=
 export TIMD_FIX_END_ITER ?=
 
