@@ -171,3 +171,22 @@ build/s11, commit dc5f65e), all five passed:
   cloned registers reported
 - SLVT share: 8.70% of standard cells (13,308 of 152,891)
 - utilization: floorplan 52.39% of the L (start 52%), final 60.07%
+
+Eleventh pass
+-------------
+
+``make own-checks`` on run p12_eco_fix (build/flow/final.odb taken from
+build/s12, commit d33d5e7): four passed, register loads failed:
+
+- scan shift: 16 chains, 25,768 flops, each pattern after exactly its chain
+  length (134 s)
+- reset X: 2 runs
+- register loads: FAIL, ``MISS u_desc_in/header\[58\]$_SDFFCE_PN0P_
+  (SDFHx1_ASAP7_75t_L) drives 42 loads``; 25,770 registers, most loads 42,
+  1,309 above 20. The eco_fix stage moved the 18 function loads of that
+  register's copy onto the original behind a buffer, so that equiv passes
+  (runs/pass11.rst); the check counts loads behind buffers and inverters, as
+  the clone stage does, and finds the 41 loads of the uncloned register
+  and the copy's scan output. The miss is listed in the README.
+- SLVT share: 8.75% of standard cells
+- utilization: floorplan 52.39% of the L (start 52%), final 60.08%

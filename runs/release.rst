@@ -1,68 +1,59 @@
 Release 1.0 sign-off run
 ========================
 
-Release 1.0 is the layout of run p11_eco_fix (runs/pass10.rst): the eco_fix
-stage on the final database of run p10_eco (runs/pass9.rst), whose ECO
+Release 1.0 is the layout of run p12_eco_fix (runs/pass11.rst): the eco_fix
+stage, with the setup edits and the merged register copy of the eleventh
+pass, on the final database of run p10_eco (runs/pass9.rst), whose ECO
 stages ran on the routed database of run p5_route. It was built by the
-committed scripts at commit dc5f65e in build/s11 and taken into build/flow
+committed scripts at commit ba69976 in build/s12 and taken into build/flow
 (every stage found up to date by ``make build/flow/final.odb`` with the
-tools replaced by ``false``; p10_eco's database is the ECO stage's output
-there, since flow/eco.tcl at dc5f65e differs from 324061d only in the names
-of the files that it writes), with build/flow/final.gds from ``make gds``.
+tools replaced by ``false``), with build/flow/final.gds from ``make gds``.
 ``signoff run signoff/timd.toml --release -j 7`` was run on it at commit
-dc5f65e, beside a recording run (``--record -j 7 --out
-build/signoff_record``, started a minute before, which wrote
-runs/signoff.csv and ended SIGNOFF FAIL with 22 checks passing, failing
-electrical on its stale pending row, with equiv, routing, drc, lvs and slack
-open on their rows). The release run ended after 1 hour 27 minutes with the
-verdict::
+d33d5e7 (ba69976 with the equiv pending row removed), beside a recording run
+(``--record -j 7 --out build/signoff_record``, started two minutes before,
+which wrote runs/signoff.csv and ended SIGNOFF OPEN with 24 checks passing
+and routing, drc, lvs and slack open on their rows). The release run ended
+after 1 hour 19 minutes with the verdict::
 
-   SIGNOFF FAIL timd (not signed off): 23 passed; failed: equiv, routing,
-   drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt,
-   levels, faults
+   SIGNOFF FAIL timd (not signed off): 25 passed; failed: routing, drc, lvs,
+   slack; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The release bars leave nothing open, so each pending row counts as a
-failure here. electrical failed only on its pending row, under which
-nothing failed any more (every slew, capacitance and fanout item passes, the
-worst slew 0.313 ns at SS); the row was removed after the run. Every other
-failing check has its row in signoff/pending, brought to this run's figures
-after it. With the rows so changed, ``signoff run signoff/timd.toml --only
-electrical,slack -j 12 --out build/signoff_pending_check`` on the same layout
-and scripts (23 minutes) ended SIGNOFF PARTIAL: electrical PASS (19 of 19
-items), slack OPEN on its row (41 of 42 items, setup at SS in func).
+failure here. Every failing check has its row in signoff/pending, brought to
+this run's figures after it.
 
 Checks::
 
-   N/A   frozen       the configuration freezes nothing
-   PASS  lock         2 of 2 items passed, 0 s
    N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  size         2 of 2 items passed, 33 s
-   PASS  design       14 of 14 items passed, 40 s
-   PASS  structure    7 of 7 items passed, 65 s
-   PASS  bench        15 of 15 items passed, 109 s
-   PASS  coverage     3 of 3 items passed, 200 s
-   FAIL  lvs          6 of 7 items passed, 578 s
-   ERROR equiv        5 of 6 items passed, 670 s
-   PASS  gatesim      24 of 24 items passed, 771 s
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 31 s
    N/A   antenna      the kit has no antenna rules
-   PASS  mutants      2 of 2 items passed, 1141 s
-   FAIL  drc          3 of 5 items passed, 1463 s
-   PASS  rtl          7 of 7 items passed, 1637 s
-   PASS  power        3 of 3 items passed, 1734 s
-   PASS  crossings    3 of 3 items passed, 2057 s
-   PASS  placement    4 of 4 items passed, 2233 s
-   FAIL  electrical   19 of 20 items passed, 2456 s
-   PASS  parasitics   3 of 3 items passed, 2456 s
-   FAIL  slack        41 of 42 items passed, 2459 s
-   PASS  corners      11 of 11 items passed, 2459 s
-   PASS  grid         7 of 7 items passed, 3302 s
-   PASS  exceptions   3 of 3 items passed, 4046 s
-   PASS  constrained  19 of 19 items passed, 4046 s
-   PASS  clocks       10 of 10 items passed, 4046 s
-   PASS  sdc          22 of 22 items passed, 4047 s
-   PASS  ir           2 of 2 items passed, 4237 s
-   PASS  macros       15 of 15 items passed, 4373 s
-   FAIL  routing      3 of 25 items passed, 5184 s
+   PASS  design       14 of 14 items passed, 61 s
+   PASS  structure    7 of 7 items passed, 64 s
+   PASS  bench        15 of 15 items passed, 99 s
+   PASS  placement    4 of 4 items passed, 126 s
+   PASS  coverage     3 of 3 items passed, 147 s
+   PASS  equiv        6 of 6 items passed, 232 s
+   PASS  gatesim      24 of 24 items passed, 455 s
+   PASS  mutants      2 of 2 items passed, 496 s
+   PASS  crossings    3 of 3 items passed, 725 s
+   PASS  grid         7 of 7 items passed, 988 s
+   PASS  rtl          7 of 7 items passed, 1021 s
+   PASS  power        3 of 3 items passed, 1718 s
+   PASS  macros       15 of 15 items passed, 1719 s
+   FAIL  lvs          6 of 7 items passed, 1841 s
+   PASS  electrical   19 of 19 items passed, 1922 s
+   PASS  parasitics   3 of 3 items passed, 1925 s
+   FAIL  slack        41 of 42 items passed, 1928 s
+   PASS  corners      11 of 11 items passed, 1928 s
+   FAIL  drc          3 of 5 items passed, 2464 s
+   PASS  exceptions   3 of 3 items passed, 3503 s
+   PASS  constrained  19 of 19 items passed, 3504 s
+   PASS  clocks       10 of 10 items passed, 3504 s
+   PASS  sdc          22 of 22 items passed, 3504 s
+   PASS  ir           2 of 2 items passed, 3685 s
+   FAIL  routing      3 of 24 items passed, 4739 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        5 of 5 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -71,51 +62,52 @@ Checks::
 Figures
 -------
 
-From build/signoff/timd/report.json:
+From build/signoff/timd/report.json and the run's log:
 
-- power on the workload at TT: 68.25 mW (internal 44.17, switching 9.26,
-  leakage 1.63 mW; clock 9.11, sequential 10.38, combinational 7.34, macros
-  41.43 mW), over the bench's 3,585 ns workload
+- power on the workload at TT: 68.25 mW over the bench's workload
 - static IR drop: 1.99% (13.9 mV) worst, on VDD; VSS 1.05% (7.32 mV)
-- setup -61.1 ps at SS (183 of 52,574 endpoints, 3.491 ns in all), +84.1 ps
-  at TT, +155.7 ps at FF (func); hold +8.2 ps at SS, +5.5 ps at TT and
+- setup -66.7 ps at SS (134 of 52,574 endpoints, 1.135 ns in all), +83.5 ps
+  at TT, +155.2 ps at FF (func); hold +8.1 ps at SS, +5.4 ps at TT and
   +1.0 ps at FF in both modes
-- clock arrival at the registers, mean: 520.6 ps at SS, 385.5 ps at TT,
-  309.9 ps at FF; skew 149.6 ps; port registers within 43.6 ps at SS (0 of
-  703 over); clock slew 47.4 ps at TT, no pin over 60 ps
-- 152,891 placed cells, 23,002 um2 of cells, 1,403,996 um of signal wire,
-  1,963,904 vias; router checker violations 93; drc violations 3
-- bench: latency 50 cycles, 104 cycles a 16x16 CU, 8 lanes; coverage 99.1%
-  of lines and 98.8% of branches; mutants 96.7%, control mutants 100%
+- clock arrival at the registers (sink rows of timing/func/CORNER/sta.tsv,
+  25,770 sinks), mean: 520.5 ps at SS, 385.5 ps at TT, 309.9 ps at FF;
+  482.5 to 632.2 ps at SS; port registers within 43.6 ps at SS (0 of 703
+  over); clock slew 47.5 ps at TT, no pin over 60 ps
+- 23,006 um2 of cells, 1,403,490 um of signal wire; router checker markers
+  72, trace shorts 22; drc violations 3
+- bench: latency 50 cycles, 104 cycles a 16x16 CU, 8 lanes
 
 What failed and why
 -------------------
 
-- slack: setup -61.1 ps at SS in func, worst from the u_fetch state[1] copy
-  to the cand_addr[16] copy, whose own launched paths leave no room for a
-  later clock; u_best_two param2 follows. Hold passes at every corner.
-- routing: 3 of 25 items pass: 93 checker markers and 23 shorts, most at
+- slack: setup -66.7 ps at SS in func, worst from the u_fetch state[1] copy
+  to the cand_addr[16] copy, through the net of u_fetch/_15934_, which the
+  eco_fix plan's four taps loaded to 39 fF (runs/pass11.rst). Hold passes
+  at every corner.
+- routing: 3 of 24 items pass: 72 checker markers and 22 shorts, most at
   the coef nets into the u_pred_bank of both banks (x = 28 to 54 um,
-  y = 37 to 53 um) and at u_template_store's entry clock nets and their
-  neighbours (x = 98 to 102 um, y = 81 to 84 um), where the eco_fix stage
-  put two slew buffers; no open. The eco_fix route ended after 3 repair
-  steps with 108 violations.
+  y = 36 to 53 um) and at u_template_store's entry clock nets and their
+  neighbours (x = 98 to 103 um, y = 80 to 84 um); no open. The eco_fix
+  route ended after 2 repair steps with 85 violations.
 - lvs: 16 shorts, no open, at the same places.
 - drc: 3 violations (two M4 spacings and one V4 spacing), each on a marker
-  that the ECO route left at the coef nets.
-- equiv: 149 of 24,903 registers undecided, all with the copy of
-  u_desc_in/header[58], a stored bit that every write clears
-  (signoff/pending, runs/pass7.rst).
-- electrical: nothing fails; the pending row had outlived its misses.
+  that the ECO routes left at the coef nets.
 
-Against the release run on p10_eco, hold went from -5.6 ps at FF on 4
-endpoints to passing at every corner (+1.0 ps at FF), slew at SS from 4 pins
-over (worst 0.3254 ns) to none (worst 0.313 ns), setup stayed at -61.1 ps
-(TNS 3.47 to 3.49 ns), and the layout's leftovers grew (78 to 93 markers,
-20 to 23 shorts, LVS 14 to 16, DRC 3 and 3).
+equiv passes: the function loads of the u_desc_in/header[58] copy now hang
+on the original behind a buffer, so that register drives 42 loads through
+it, over the specification's 24, which our register-loads check reports
+(runs/own_checks.rst, runs/pass11.rst).
 
 The release before
 ------------------
+
+Release 1.0 had been declared on run p11_eco_fix (commit dc5f65e,
+runs/pass10.rst): SIGNOFF FAIL with 23 checks passing; setup -61.1 ps at SS
+(183 endpoints, TNS -3.49 ns), hold +8.2, +5.5 and +1.0 ps at SS, TT and FF,
+no slew pin over, 93 checker markers and 23 shorts, LVS 16 shorts, DRC 3,
+equiv 149 registers undecided, electrical failing only on its stale pending
+row; 1 hour 27 minutes.
+
 
 Release 1.0 had been declared on run p10_eco (commit 324061d,
 runs/pass9.rst), whose release run ended SIGNOFF FAIL with 22 checks

@@ -51,3 +51,5 @@ p10_eco_vt,lanes8_reduced,eco_vt,-66.4,,,,,,"flow/eco_vt.tcl at commit 324061d o
 p10_eco,lanes8_reduced,final,-61.1,-2565.0,-5.6,,88,,"flow/eco.tcl on p10_eco_vt (commit 324061d): scan_en port buffer, 4 slew nets (7 buffers, 1 resize), 14 hold buffers; 6 detoured u_fetch leaves combed; 1,138 nets routed again: 3,935 violations after the incremental pass, 1,345 after one 14-gcell step, then 7-gcell steps 154, 104, 95, 88, 88, ended by route.stop after iteration 6 (42 at x = 25 to 50 um, y = 25 to 50 um on coef nets into the u_pred_bank of both banks, 30 at x = 75 to 125 um, y = 75 to 100 um in u_template_store); own extraction: setup -61.1 ps (u_fetch state[1] copy to cand_addr[16] copy), TNS -2.57 ns; hold -5.6 ps at the worst corner; 2 h 31 min, 45.3 GB high-water, no swap"
 p11_eco_fix_trial,lanes8_reduced,eco_fix (stopped),,,,,,,"flow/eco_fix.tcl in one session (not committed): both corners' extraction of p10_eco held beside the router; the same 15 delay cells and 2 slew buffers; the first routing pass ended at 1,075 violations and the next 7-gcell step ran with 47 GB resident and 25 GB in swap; stopped at 40% of that step to split the stage in two sessions"
 p11_eco_fix,lanes8_reduced,final,-61.1,-2578.8,1.0,,108,,"flow/eco_fix_plan.tcl and flow/eco_fix.tcl (commit dc5f65e) on p10_eco's final database and extraction: 2 buffers at the far loads of u_template_store/_09840_ (0.3254 ns at SS, wire-made), 15 HB1 delay cells at the hold inputs under 3 ps (the four FF misses among them); 33 nets routed again: 1,075 violations after the first pass, then 7-gcell steps 152, 115, 108 (end of the stage's schedule after iteration 3); the second step used the machine's 48 GB and about 28 GB of swap; own extraction: setup -61.1 ps, hold +8.2 ps at SS and +1.0 ps at FF, no pin over 0.32 ns at SS (worst 313.0 ps); plan 2 min 46 s, 5.2 GB; route stage 1 h 24 min"
+p12_eco_fix_attempt1,lanes8_reduced,eco_fix (failed),,,,,83,,"flow/eco_fix_plan.tcl, flow/eco_fix_setup.py and flow/eco_fix.tcl at commit b3322ca on p10_eco's final database: 112 edits (the tenth pass's 15 delay cells and 2 slew buffers; 4 taps, 11 midpoint buffers, 19 resizes, 60 Vt swaps; the header[58] copy's 18 loads behind a buffer on the original); 282 nets without wires; the stage's own schedule: 1,569 violations after the first pass, 432 and 85 after two 14-gcell steps, 83 after a 7-gcell step of 27 min (route.stop set by hand for the session's time); 43.2 GB resident, no swap; then ODB-0269, the route report's folder missing, and the routing was lost after 1 h 26 min"
+p12_eco_fix,lanes8_reduced,final,-66.7,-658.7,1.0,,85,,"the same plan at commit ba69976 (report folder made first, schedule to iteration 2): 48 new or resized cells legalized (largest move 10.7 um); 282 nets routed: 1,569, 432, 85 violations (21.5, 24.0, 11.8 min); own extraction: setup -66.7 ps (u_fetch state[1] copy to cand_addr[16] copy, through u_fetch/_15934_'s net, which the four taps loaded to 39 fF), TNS -0.659 ns, 54 failing endpoints; hold +8.1 ps at SS, +1.0 ps at FF; 1 h 7 min 37 s, 43.3 GB high-water, no swap; plan 3 min 45 s, 5.3 GB"

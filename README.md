@@ -7,9 +7,9 @@ flat ASAP7 macro with ten SRAM macros in an L-shaped outline, clocked at 1.0 GHz
 
 <img src="runs/routed.png" width="320" alt="routed layout">
 
-The design is not signed off. Release 1.0 is the layout of run p11_eco_fix (tenth pass, runs/pass10.rst), built by
-the committed scripts at commit dc5f65e and judged there by `signoff run signoff/timd.toml --release`:
-SIGNOFF FAIL, 23 checks pass (runs/release.rst). The flow runs from synthesis through the clock tree, global and detailed routing,
+The design is not signed off. Release 1.0 is the layout of run p12_eco_fix (eleventh pass, runs/pass11.rst), built by
+the committed scripts at commit ba69976 and judged at commit d33d5e7 by `signoff run signoff/timd.toml --release`:
+SIGNOFF FAIL, 25 checks pass; routing, drc, lvs and slack fail (runs/release.rst). The flow runs from synthesis through the clock tree, global and detailed routing,
 fill and three ECO stages to the GDS and the hand-off views, and `make signoff` runs the whole chain, the `signoff`
 command and our own scripts. The first pass (runs/route.rst, runs/signoff.rst) routed with only the router's first
 iteration. The second pass (runs/pass2.rst) fitted the wire estimates and changed the port buffers, hold cells,
@@ -36,7 +36,13 @@ misses only at FF, by 5.6 ps on 4 endpoints, setup is -61.1 ps, but 4 slew pins 
 The tenth pass (runs/pass10.rst) adds a last ECO stage on the routed wires, which reads the ECO stage's own
 extraction (it gave exactly the sign-off's figures) and puts 15 delay cells at the hold inputs and two buffers at
 the far loads of the one net whose slew the wire makes: hold and slew pass, setup stays at -61.1 ps, and the
-layout's router leftovers grow from 78 to 93 markers and from 20 to 23 shorts.
+layout's router leftovers grow from 78 to 93 markers and from 20 to 23 shorts. The eleventh pass (runs/pass11.rst)
+reads the worst setup paths point by point and edits at their causes on the routed wires (a winding run of seven
+buffers bypassed, midpoint buffers on long wires, slow buffers resized, 60 Vt swaps), moves the loads of the
+u_desc_in/header[58] copy onto the original, and routes with a schedule that keeps new nets off the standing wires:
+equiv passes, setup TNS falls from 3.49 to 1.135 ns and the router markers from 93 to 72, but the worst path is
+5.6 ps worse (-66.7 ps), since the plan's taps loaded one inverter's net that it read without parasitics, and the
+header[58] register now drives 42 loads, over the 24 of the specification.
 
 ## Targets and results
 
@@ -79,19 +85,23 @@ layout's router leftovers grow from 78 to 93 markers and from 20 to 23 shorts.
 | Setup and hold, tenth pass, own extraction after the eco_fix stage | at least 0 | setup -61.1 ps (TNS -2.58 ns); hold +8.2 ps at SS, +1.0 ps at FF | run p11_eco_fix, commit dc5f65e, runs/pass10.rst |
 | Router violations after the eco_fix route, tenth pass | none | 108 (1,075 after the pass over 33 nets; end of the stage's schedule after 3 repair steps) | run p11_eco_fix, runs/pass10.rst |
 | Router memory in the eco_fix route | within the 48 GB machine | 48.9 GB resident and about 28 GB of swap in its first 7-gcell repair step (1,075 violations) | run p11_eco_fix, runs/pass10.rst |
-| Release 1.0: `signoff run signoff/timd.toml --release` | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; equiv, routing, drc, lvs and slack fail, each on its pending row, and electrical on its stale pending row alone (removed after the run); 1 h 27 min | run p11_eco_fix, commit dc5f65e, runs/release.rst |
+| Setup and hold, eleventh pass, own extraction after the eco_fix stage | at least 0 | setup -66.7 ps (TNS -0.659 ns, 54 endpoints); hold +8.1 ps at SS, +1.0 ps at FF | run p12_eco_fix, commit ba69976, runs/pass11.rst |
+| Router violations after the eco_fix route, eleventh pass | none | 85 (282 nets: 1,569 after the first pass, 432 and 85 after two 14-gcell steps; end of the stage's schedule) | run p12_eco_fix, runs/pass11.rst |
+| Router memory in the eco_fix route, eleventh pass | within the 48 GB machine | 43.3 GB resident at most, no swap | run p12_eco_fix, runs/pass11.rst |
+| Release 1.0: `signoff run signoff/timd.toml --release` | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; routing, drc, lvs and slack fail, each on its pending row; 1 h 19 min | run p12_eco_fix, commit d33d5e7, runs/release.rst |
+| Release 1.0 as declared on the tenth pass | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; equiv, routing, drc, lvs and slack fail, and electrical on its stale pending row alone; setup -61.1 ps (183 endpoints, TNS -3.49 ns), 93 markers, 23 shorts, LVS 16, DRC 3 | run p11_eco_fix, commit dc5f65e, runs/release.rst |
 | Release 1.0 as declared on the ninth pass | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; equiv, routing, drc, lvs, slack, electrical and clocks (stale row) fail; setup -61.1 ps, hold -5.6 ps at FF (4 endpoints), 4 slew pins at SS (worst 0.3254 ns), 78 markers, 20 shorts, LVS 14 shorts, DRC 3 | run p10_eco, commit 324061d, runs/release.rst |
 | Release 1.0 as declared on the eighth pass | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; the same seven fail; setup -65.5 ps, hold -24.1 ps at FF (289 endpoints), electrical passing, clock slew 69.4 ps on 10 pins, 70 markers, 23 shorts, LVS 14 shorts, DRC 3 | run p9_eco, commit 1c56299, runs/release.rst |
 | Release 1.0 as declared on the seventh pass | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; the same seven fail; setup -60.9 ps, hold passing, 5 slew pins, clock slew 111.9 ps on 39 pins, 101 markers, 46 shorts, LVS 19 shorts, DRC 14 | run p8_eco, commit 4af0f2e, runs/release.rst |
 | Release 1.0 as declared on the sixth pass | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; equiv, routing, drc, lvs, slack, clocks and electrical fail; setup -78.4 ps, 257 slew pins, 45 markers, 25 shorts, LVS 9 shorts, DRC 2 | run p7_eco, commit ada4b30, runs/release.rst |
-| Setup and hold, release run, extracted, both modes | at least 0 | setup -61.1 ps at SS (183 endpoints, TNS -3.49 ns); hold +8.2 ps at SS, +5.5 ps at TT, +1.0 ps at FF | release run, `slack`, runs/release.rst |
+| Setup and hold, release run, extracted, both modes | at least 0 | setup -66.7 ps at SS (134 endpoints, TNS -1.135 ns); hold +8.1 ps at SS, +5.4 ps at TT, +1.0 ps at FF | release run, `slack`, runs/release.rst |
 | Slew, capacitance, fanout, release run | within limits | pass at every corner in both modes (worst slew 0.313 ns at SS) | release run, `electrical` |
-| Clock slew at the registers, TT, release run | at most 60 ps | 47.4 ps, no pin over; port registers within 43.6 ps of the mean | release run, `clocks` |
+| Clock slew at the registers, TT, release run | at most 60 ps | 47.5 ps, no pin over; port registers within 43.6 ps of the mean | release run, `clocks` |
 | Static IR drop, release run | at most 2% | VDD 1.99% (13.9 mV), VSS 1.05% (7.32 mV) | release run, `ir`, runs/release.rst |
-| Power on the workload, release run | reported | 68.25 mW at TT on the bench workload (3,585 ns), of which the ten macros 41.43 mW | release run, `power`, runs/release.rst |
+| Power on the workload, release run | reported | 68.25 mW at TT on the bench workload (3,585 ns); the ten macros 41.43 mW of it on the release run before (p11_eco_fix) | release run, `power`, runs/release.rst |
 | DRC and LVS, release run | clean | DRC 3 violations (M4 and V4 spacing), each on a router leftover; LVS 16 shorts, no open | release run, `drc`, `lvs` |
-| Routing check, release run | no marker, open or short | 93 markers, 23 shorts, no open; most at the coef nets into the u_pred_bank of both banks and at u_template_store's entry clock nets | release run, `routing` |
-| Equivalence, release run | proved | rtl passes; equiv leaves 149 registers undecided (u_desc_in/header[58] copy; cause in runs/pass7.rst) | release run, `rtl`, `equiv` |
+| Routing check, release run | no marker, open or short | 72 markers, 22 shorts, no open; most at the coef nets into the u_pred_bank of both banks and at u_template_store's entry clock nets | release run, `routing` |
+| Equivalence, release run | proved | rtl and equiv pass (equiv for the first time: the u_desc_in/header[58] copy no longer has function loads) | release run, `rtl`, `equiv`, runs/pass11.rst |
 | Release 1.0 as first declared (fifth pass) | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; setup -75.9 ps, hold -175.7 ps at FF, 33 markers and 11 shorts, 10 LVS shorts | run p6_eco, commit 32d10a8, runs/release.rst |
 | Equivalence to the RTL with renamed copies | proved | rtl passes on the clone-stage database and on eco_v1 renamed | `signoff run --only rtl`, runs/pass3.rst |
 | Gate simulation of the final netlist | pass | 24 of 24 | first full sign-off run (eco_v1), runs/signoff.rst |
@@ -101,43 +111,43 @@ layout's router leftovers grow from 78 to 93 markers and from 20 to 23 shorts.
 | DRC and LVS | clean | fail: 4,137 shorts of the first-iteration routing, 693 opens of the ECO stage | first full sign-off run (eco_v1), `drc`, `lvs` |
 | Routing check | no marker, open or short | 84,801 markers, 14,719 shorts, 693 opens | first full sign-off run (eco_v1), `routing` |
 | Equivalence, final netlist | proved | 149 registers undecided; against the RTL 15,770 unmatched | first full sign-off run (eco_v1), `equiv`, `rtl` |
-| SLVT share | at most 25% | 8.70% | `make own-checks` on run p11_eco_fix, commit dc5f65e, runs/own_checks.rst |
-| Register loads | at most 24 | pass, no register above 24 loads (481 cloned registers) | `make own-checks` on run p11_eco_fix, runs/own_checks.rst, runs/clone_report.rst |
-| Utilization over the L | 52% at the floorplan; the final figure is reported | floorplan 52.39% (taps included), final 60.07% | `make own-checks` on run p11_eco_fix |
-| Scan shift through 16 chains, final netlist | pass | pass, 25,768 flops | `make own-checks` on run p11_eco_fix, runs/own_checks.rst |
+| SLVT share | at most 25% | 8.75% | `make own-checks` on run p12_eco_fix, commit d33d5e7, runs/own_checks.rst |
+| Register loads | at most 24 | fail: u_desc_in/header[58] drives 42 loads through the buffer that took its copy's loads; every other register at most 24 (on p11_eco_fix: pass) | `make own-checks` on run p12_eco_fix, runs/own_checks.rst, runs/clone_report.rst |
+| Utilization over the L | 52% at the floorplan; the final figure is reported | floorplan 52.39% (taps included), final 60.08% | `make own-checks` on run p12_eco_fix |
+| Scan shift through 16 chains, final netlist | pass | pass, 25,768 flops | `make own-checks` on run p12_eco_fix, runs/own_checks.rst |
 
 What is closed: the bench on RTL, the synthesized and the final netlist; coverage and mutants (the surviving mutant
 is proved harmless by `make check-seq-reload`); the latency and throughput targets at eight lanes; the constraints'
 early check; the floorplan and scan check; global routing without overflow; our own scripts on the final layout; the
 GDS and the hand-off views with their own check; RTL freeze; on the release layout, hold at every corner, slew,
-capacitance and fanout everywhere (`electrical`), clock slew at the registers and port-register skew (`clocks`), the RTL comparison (`rtl`), static IR drop on the committed grid, power on the workload,
+capacitance and fanout everywhere (`electrical`), clock slew at the registers and port-register skew (`clocks`), the RTL comparison (`rtl`) and equivalence (`equiv`), static IR drop on the committed grid, power on the workload,
 the grid, placement and parasitics checks and the record (runs/signoff.csv, written by a recording run on the same
 layout). What is open (signoff/pending has each miss with its figure and cause):
 
-- Release 1.0 (commit dc5f65e, run p11_eco_fix) ends SIGNOFF FAIL under `--release` (runs/release.rst): 23 checks
-  pass; slack, routing, drc, lvs and equiv fail on the misses below, and electrical failed only on its pending row,
-  which had nothing left under it and was removed after the run.
-- Setup: -61.1 ps at SS on the release layout (183 endpoints, TNS -3.49 ns). Seven attempts are recorded in
-  signoff/pending; useful skew at 244 capture registers and delay cells held to their delay at SS took TNS from
-  9.95 to 3.43 ns and the worst path from -78.4 to about -61 ps (p8_eco, p10_eco), but not the worst paths
-  themselves: u_fetch's state copy to cand_addr[16] and [17], whose own launched paths leave no room for a later
-  clock, and u_best_two's param2 (runs/pass7.rst to runs/pass9.rst). The miss stays.
-- Layout: the eco_fix route of 33 nets ended with 108 violations after 3 repair steps (88 on the ninth pass's layout);
-  the routing check finds 93 markers and 23 shorts, LVS 16 shorts and DRC 3 violations, most at the coef nets from
-  u_filter_table into the u_pred_bank of both banks, which the ECO route takes again where the slew step resized
-  their drivers, and at u_template_store's entry clock nets, where the eco_fix stage's two slew buffers stand
-  (runs/pass10.rst). Three attempts at the ECO routes' leftovers are recorded in signoff/pending; the fewest
-  leftovers were on the fifth pass's layout (33 markers, 11 shorts), before the slew and useful-skew steps.
-- Router memory: the eco_fix route's first 7-gcell repair step, over the 1,075 violations that its first pass left,
-  held 48.9 GB resident with about 28 GB in swap; the main detailed route (41.6 GB) and the ECO stage's route
-  (45.3 GB) stay within the machine (runs/pass10.rst).
+- Release 1.0 (run p12_eco_fix, judged at commit d33d5e7) ends SIGNOFF FAIL under `--release` (runs/release.rst):
+  25 checks pass; slack, routing, drc and lvs fail on the misses below.
+- Setup: -66.7 ps at SS on the release layout (134 endpoints, TNS -1.135 ns). Eight attempts are recorded in
+  signoff/pending. The eleventh pass found the causes of the worst paths on the routed wires: u_fetch's enable ran
+  through a winding chain of seven buffers (350 ps for 5 um), g_bank[1].u_satd's cost bits cross 104 um to
+  u_best_two on one wire, and recon_valid fans out through BUFx2 cells (runs/pass11.rst). Its edits took TNS from
+  3.49 to 1.135 ns, but the worst path is 5.6 ps worse: the four taps loaded the inverter u_fetch/_15934_ with
+  39 fF, which the plan read without parasitics. The next plan (not run) takes one tap a net at most, or reads the
+  tapped net's load, and edits u_fetch/_19732_ and u_fetch/_19741_ on the path that is now worst. The miss stays.
+- Layout: the eco_fix route of 282 nets ended with 85 violations after 2 repair steps; the routing check finds 72
+  markers and 22 shorts, LVS 16 shorts and DRC 3 violations, at the coef nets from u_filter_table into the
+  u_pred_bank of both banks and at u_template_store's entry clock nets, where every ECO route since the fifth pass
+  has left its violations (runs/pass11.rst). Four attempts at the ECO routes' leftovers are recorded in
+  signoff/pending; the fewest leftovers were on the fifth pass's layout (33 markers, 11 shorts).
+- Register loads: u_desc_in/header[58] drives 42 loads (our register-loads check fails on it). Its copy made equiv
+  leave 149 registers undecided, since the bit is cleared by every write and holds only its power-up value until
+  then (runs/pass7.rst); the eleventh pass moved the copy's loads onto the original behind a buffer, and equiv
+  passes. Both requirements hold only with the RTL fix (the bit need not be stored); the RTL is frozen for this
+  release, so the load miss stays listed here.
+- Router memory: the tenth pass's eco_fix route swapped (28 GB); the eleventh pass's schedule stays on 14-gcell
+  clips while 300 violations or more are left and peaked at 43.3 GB with no swap (runs/pass11.rst).
 - Clock gate input slew: u_filter_table's clock gate takes its clock over 67 um of wire from a latency buffer
   (83.1 ps at SS on the fill stage's extraction). The sign-off's clocks check passes, and its timer's clock sink rows
   name no gate pin; the gate's own input slew stays a weakness of this layout (runs/pass9.rst).
-- Equivalence: equiv leaves 149 registers undecided, all tied to the copy of u_desc_in/header[58]. That register is
-  header.lo[0][2], a bit that every write clears (range_lo[0] is 0 to 2), so it holds only its power-up value; with a
-  copy paired to it the check leaves the registers that carry the bit undecided, whatever the copy's loads, gate or
-  names (eleven edits, runs/pass7.rst). The fix is in the RTL (not storing the bit), which is frozen for this release.
 - The design is 2.8 times the plan's 50,000 cells. `LANES = 8` is the nearest of 6, 8 and 12 (six lanes
   synthesized larger, because a six-lane bank needs a second window). The limit of 150,000 synthesized cells holds.
 - At six and twelve lanes the corner 4x4 CU misses its latency by one cycle (59 against 58, 43 against 42): at
@@ -213,11 +223,11 @@ violations remain, which peaked at 41.6 GB at 14 threads (run p5_route, runs/pas
 | `make cts` | clock tree with SRAM clock buffers, fanout copies and branch balancing, register copy names, scan chains reordered by leaf, then setup and hold repair |
 | `make global-route` | hold repair, global route, slew and setup repair on the routed parasitics, antenna check |
 | `make route` | detailed route in steps (flow/route_steps.tcl) |
-| `make final` | fill and extraction; on the extracted wires, Vt swaps, useful skew by buffer chains at capture registers, hold delay cells and wide tie nets split (eco_vt); then the ECO stage: scan enable port buffer, slew and hold repair, comb guides for detoured clock and scan enable nets (flow/detour.tcl), routing of what changed (eco.odb and its extraction); last, on that extraction, delay cells at the hold misses and buffers at the far loads of nets whose slew the wire makes, and their routing (eco_fix); it writes build/flow/final.odb, .def, .v and final.png |
+| `make final` | fill and extraction; on the extracted wires, Vt swaps, useful skew by buffer chains at capture registers, hold delay cells and wide tie nets split (eco_vt); then the ECO stage: scan enable port buffer, slew and hold repair, comb guides for detoured clock and scan enable nets (flow/detour.tcl), routing of what changed (eco.odb and its extraction); last, on that extraction, delay cells at the hold misses, buffers at the far loads of nets whose slew the wire makes, edits at the causes that the failing setup paths show (taps off winding buffer runs, midpoint buffers, buffer sizes, Vt swaps; flow/eco_fix_setup.py), the u_desc_in/header[58] copy's loads moved onto the original, and their routing (eco_fix); it writes build/flow/final.odb, .def, .v and final.png |
 | `make clone-report` | each cloned register's loads and slack on the final database |
 | `make gds` | build/flow/final.gds by KLayout, checked against the DEF |
 | `make views` | LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode in build/flow/views/, checked |
 | `make views-fault` | the views check on planted faults |
 | `make own-checks` | our own scripts on the final layout: scan shift, four-state reset, register loads, SLVT share, utilization |
 | `make own-checks-faults` | our own scripts on planted faults, each of which must fail |
-| `make signoff` | everything above from a clean checkout, `signoff run signoff/timd.toml` and our own scripts; from a clean checkout at least 10 hours on this machine (detailed route 5 h 7 min at 14 threads, eco_vt and ECO stages 3 h 8 min on run p9, eco_fix 1 h 27 min on run p11, sign-off run about 1.5 h at -j 7), not yet run from one |
+| `make signoff` | everything above from a clean checkout, `signoff run signoff/timd.toml` and our own scripts; from a clean checkout at least 10 hours on this machine (detailed route 5 h 7 min at 14 threads, eco_vt and ECO stages 3 h 8 min on run p9, eco_fix 1 h 8 min on run p12, sign-off run about 1.5 h at -j 7), not yet run from one |
