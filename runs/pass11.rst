@@ -12,8 +12,8 @@ What the worst setup paths show
 -------------------------------
 
 A session on the final database of run p11_eco_fix with its extraction at SS
-(the same figures as the sign-off: -61.1 ps, 146 failing endpoints, one path
-each) read the paths point by point, with each pin's place:
+(worst -61.1 ps, as in the sign-off; 146 failing endpoints in this
+reading, one path each, where the sign-off counts 183) read the paths point by point, with each pin's place:
 
 - u_fetch, 5 endpoints, -61.1 ps (state[1] copy to cand_addr[16] copy).
   The enable from the inverter u_fetch/_15934_ (77.0, 142.8 um) runs through

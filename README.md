@@ -118,7 +118,7 @@ header[58] register now drives 42 loads, over the 24 of the specification.
 
 What is closed: the bench on RTL, the synthesized and the final netlist; coverage and mutants (the surviving mutant
 is proved harmless by `make check-seq-reload`); the latency and throughput targets at eight lanes; the constraints'
-early check; the floorplan and scan check; global routing without overflow; our own scripts on the final layout; the
+early check; the floorplan and scan check; global routing without overflow; our own scripts on the final layout but register loads (below); the
 GDS and the hand-off views with their own check; RTL freeze; on the release layout, hold at every corner, slew,
 capacitance and fanout everywhere (`electrical`), clock slew at the registers and port-register skew (`clocks`), the RTL comparison (`rtl`) and equivalence (`equiv`), static IR drop on the committed grid, power on the workload,
 the grid, placement and parasitics checks and the record (runs/signoff.csv, written by a recording run on the same
@@ -135,8 +135,8 @@ layout). What is open (signoff/pending has each miss with its figure and cause):
   tapped net's load, and edits u_fetch/_19732_ and u_fetch/_19741_ on the path that is now worst. The miss stays.
 - Layout: the eco_fix route of 282 nets ended with 85 violations after 2 repair steps; the routing check finds 72
   markers and 22 shorts, LVS 16 shorts and DRC 3 violations, at the coef nets from u_filter_table into the
-  u_pred_bank of both banks and at u_template_store's entry clock nets, where every ECO route since the fifth pass
-  has left its violations (runs/pass11.rst). Four attempts at the ECO routes' leftovers are recorded in
+  u_pred_bank of both banks and at u_template_store's entry clock nets, where the ECO routes of runs p10_eco and
+  p11_eco_fix left theirs too (runs/pass11.rst). Four attempts at the ECO routes' leftovers are recorded in
   signoff/pending; the fewest leftovers were on the fifth pass's layout (33 markers, 11 shorts).
 - Register loads: u_desc_in/header[58] drives 42 loads (our register-loads check fails on it). Its copy made equiv
   leave 149 registers undecided, since the bit is cleared by every write and holds only its power-up value until
