@@ -1,8 +1,14 @@
 source flow/setup.tcl
 source flow/route_steps.tcl
-load_stage eco
+# One round of the stage: it reads the database that TIMD_FIX_IN names and the plan that
+# flow/eco_fix_plan.tcl wrote on its extraction, names its cells and plan by TIMD_FIX_NAME,
+# and writes the database, netlist, picture and extraction that TIMD_FIX_OUT names.
+set fix_in [env_or_default TIMD_FIX_IN eco]
+set fix_name [env_or_default TIMD_FIX_NAME eco_fix]
+set fix_out [env_or_default TIMD_FIX_OUT eco_fix]
+load_stage $fix_in
 if {![grt::have_routes]} {
-    error "eco.odb holds no routing guides"
+    error "$fix_in.odb holds no routing guides"
 }
 set block [ord::get_db_block]
 set fill_cells {
@@ -23,19 +29,14 @@ proc find_iterm {block inst_name pin_name} {
     }
     return $iterm
 }
-global_route -start_incremental
 set changed {}
 set added {}
 set split_buffers 0
 set hold_added 0
-set file [open $build_dir/eco_fix_plan.txt]
-set lines [split [string trim [read $file]] \n]
-close $file
 set repeats 0
 set taps 0
 set resized 0
 set merged 0
-set swapped 0
 # A new buffer on a net: its input on net, its output on a new net that takes the pins.
 proc add_buffer {block cell inst_name net_name net pins x y} {
     set far_net [odb::dbNet_create $block $net_name]
@@ -67,6 +68,21 @@ proc find_inst {block name} {
     }
     return $inst
 }
+set file [open $build_dir/${fix_name}_plan.txt]
+set lines [split [string trim [read $file]] \n]
+close $file
+# Vt swaps keep the layout and so the wires, but only out of the incremental global route:
+# inside it a new master counts as a moved cell, and every net on it loses its wires. On
+# run p12_eco_fix, 60 swaps made 282 nets to route where the other edits changed about
+# 120. They go first.
+set swapped 0
+foreach line $lines {
+    if {[lindex $line 0] ne "vt"} continue
+    lassign $line kind inst_name cell
+    [find_inst $block $inst_name] swapMaster [[ord::get_db] findMaster $cell]
+    incr swapped
+}
+global_route -start_incremental
 foreach line $lines {
     if {$line eq ""} continue
     set inst ""
@@ -75,15 +91,15 @@ foreach line $lines {
             lassign $line kind net_name cell x y pins
             set net [find_net $block $net_name]
             incr split_buffers
-            set inst [add_buffer $block $cell eco_fix_slewbuf_$split_buffers \
-                eco_fix_slewnet_$split_buffers $net $pins $x $y]
+            set inst [add_buffer $block $cell ${fix_name}_slewbuf_$split_buffers \
+                ${fix_name}_slewnet_$split_buffers $net $pins $x $y]
             dict set changed $net_name 1
         }
         repeat {
             lassign $line kind net_name cell x y pins
             set net [find_net $block $net_name]
             incr repeats
-            set inst [add_buffer $block $cell eco_fix_repeat_$repeats eco_fix_repeatnet_$repeats \
+            set inst [add_buffer $block $cell ${fix_name}_repeat_$repeats ${fix_name}_repeatnet_$repeats \
                 $net $pins $x $y]
             dict set changed $net_name 1
         }
@@ -92,8 +108,8 @@ foreach line $lines {
             set iterm [find_iterm $block $inst_name $pin_name]
             set net [$iterm getNet]
             incr hold_added
-            set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_fix_hold_$hold_added]
-            set hold_net [odb::dbNet_create $block eco_fix_holdnet_$hold_added]
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${fix_name}_hold_$hold_added]
+            set hold_net [odb::dbNet_create $block ${fix_name}_holdnet_$hold_added]
             $iterm disconnect
             $iterm connect $hold_net
             [$inst findITerm A] connect $net
@@ -123,10 +139,7 @@ foreach line $lines {
             incr resized
         }
         vt {
-            # Same layout, so the wires stay.
-            lassign $line kind inst_name cell
-            [find_inst $block $inst_name] swapMaster [[ord::get_db] findMaster $cell]
-            incr swapped
+            # Done before the incremental global route.
         }
         merge {
             lassign $line kind copy_name original_name cell x y pins
@@ -141,7 +154,7 @@ foreach line $lines {
             }
             set copy_net [[find_iterm $block {*}[lindex $pins 0]] getNet]
             incr merged
-            set inst [add_buffer $block $cell eco_fix_merge_$merged eco_fix_mergenet_$merged \
+            set inst [add_buffer $block $cell ${fix_name}_merge_$merged ${fix_name}_mergenet_$merged \
                 $copy_net $pins $x $y]
             # The buffer reads the original, not the copy.
             [$inst findITerm A] disconnect
@@ -239,33 +252,33 @@ proc fix_route {report end_iteration} {
 # 7-gcell step then took 27 minutes for 83; the schedule ends after iteration 2.
 if {[llength $unrouted] > 0} {
     file mkdir $build_dir/reports
-    fix_route $build_dir/reports/eco_fix_route_drc.rpt [env_or_default TIMD_FIX_END_ITER 2]
+    fix_route $build_dir/reports/${fix_name}_route_drc.rpt [env_or_default TIMD_FIX_END_ITER 2]
 }
 connect_supplies
 check_placement -verbose
 
 # FINAL DATABASE
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+write_db $build_dir/$fix_out.odb
+write_def $build_dir/$fix_out.def
+write_verilog $build_dir/$fix_out.v
 # The picture is drawn without a display.
 set ::env(QT_QPA_PLATFORM) offscreen
-save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build_dir/final.png
+save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build_dir/$fix_out.png
 
 # CHECKS
 # Extraction drops the router's patches from the database in memory, so it follows the
 # writes.
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
+write_spef $build_dir/$fix_out.spef
 set ::clock_tree_built 1
 read_constraints $func_sdc
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/final.spef
+    read_spef -corner $corner $build_dir/$fix_out.spef
 }
 check_constrained
 report_clock_skew -digits 1
-report_stage_timing eco_fix
+report_stage_timing $fix_name
 report_vt_share
 puts [format "eco_fix: after: setup %.1f ps at SS, hold %.1f ps at SS, %.1f ps at FF" \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] \

@@ -1,5 +1,17 @@
 source flow/setup.tcl
-load_stage eco
+# The stage runs in rounds, each on the database and extraction that the one before wrote
+# (TIMD_FIX_IN), under a name of its own (TIMD_FIX_NAME) for its plan and its new cells.
+set fix_in [env_or_default TIMD_FIX_IN eco]
+set fix_name [env_or_default TIMD_FIX_NAME eco_fix]
+# Taps (below) are taken in the first round only. A tap moves a pin onto the run's first
+# net, which the timer then reads without its wire, so the plan cannot see what the tap
+# costs the net's other loads: on run p12_eco_fix four taps took u_fetch/_12497_ from
+# 29.7 to 39.0 fF (5.8 fF of it the pins of two BUFx12f), and its far load
+# u_fetch/_16980_/A2 read a slew of 137 ps on the worst path. The second round reads that
+# net extracted and takes only the edits that keep the nets' connections or give a new
+# net of its own.
+set fix_taps [env_or_default TIMD_FIX_TAPS 1]
+load_stage $fix_in
 set ::clock_tree_built 1
 read_constraints $func_sdc
 
@@ -12,7 +24,7 @@ read_constraints $func_sdc
 # asks for are written to a plan, which the eco_fix stage carries out in a session of its
 # own, so that no parasitics are held beside the router.
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/eco.spef
+    read_spef -corner $corner $build_dir/$fix_in.spef
 }
 set block [ord::get_db_block]
 puts [format "eco_fix_plan: before: setup %.1f ps at SS, hold %.1f ps at SS, %.1f ps at FF" \
@@ -125,8 +137,8 @@ dict for {name item} $slew_nets {
         }
         incr split_buffers
         incr buffers
-        set far_net [odb::dbNet_create $block eco_fix_slewnet_$split_buffers]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $split_cell] eco_fix_slewbuf_$split_buffers]
+        set far_net [odb::dbNet_create $block ${fix_name}_slewnet_$split_buffers]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $split_cell] ${fix_name}_slewbuf_$split_buffers]
         [$buffer findITerm A] connect $db_net
         [$buffer findITerm Y] connect $far_net
         foreach iterm $iterms {
@@ -176,8 +188,8 @@ dict for {key item} $misses {
     set placed ""
     for {} {$index >= 0} {incr index -1} {
         set cell [lindex $hold_cells $index]
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_fix_hold_[expr {$hold_added + 1}]]
-        set hold_net [odb::dbNet_create $block eco_fix_holdnet_[expr {$hold_added + 1}]]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${fix_name}_hold_[expr {$hold_added + 1}]]
+        set hold_net [odb::dbNet_create $block ${fix_name}_holdnet_[expr {$hold_added + 1}]]
         $iterm disconnect
         $iterm connect $hold_net
         [$inst findITerm A] connect $net
@@ -252,7 +264,7 @@ set named 0
 # Four rounds: an edit can bring forward another path to the same endpoint, which the
 # next round reads (up to five paths an endpoint, each through other pins).
 for {set round 1} {$round <= 4} {incr round} {
-set paths_file $build_dir/eco_fix_setup_paths_$round.json
+set paths_file $build_dir/${fix_name}_setup_paths_$round.json
 report_checks -path_delay max -corner slow -slack_max 0 -group_path_count 2000 \
     -endpoint_path_count 5 -unique_paths_to_endpoint -format json > $paths_file
 set setup_lines [split [string trim [exec python3 flow/eco_fix_setup.py $paths_file]] \n]
@@ -265,6 +277,11 @@ foreach line $setup_lines {
     switch [lindex $line 0] {
         tap {
             lassign $line kind inst_name pin_name driver_name driver_pin gain
+            if {!$fix_taps} {
+                puts [format "eco_fix_plan: setup left: tap %s/%s (%.1f ps through the run), no taps in this round" \
+                    $inst_name $pin_name $gain]
+                continue
+            }
             set iterm [db_pin $inst_name/$pin_name]
             set driver [db_pin $driver_name/$driver_pin]
             set hold [hold_through [sta::find_pin $inst_name/$pin_name]]
@@ -311,8 +328,8 @@ foreach line $setup_lines {
             incr repeats
             set bx [expr {round($x * $dbu)}]
             set by [expr {round($y * $dbu)}]
-            set far_net [odb::dbNet_create $block eco_fix_repeatnet_$repeats]
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $repeat_cell] eco_fix_repeat_$repeats]
+            set far_net [odb::dbNet_create $block ${fix_name}_repeatnet_$repeats]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $repeat_cell] ${fix_name}_repeat_$repeats]
             [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $far_net
             foreach iterm $far {
@@ -414,6 +431,11 @@ foreach {copy_name original_name} $merged_copies {
         incr x $ix
         incr y $iy
     }
+    # A round after the first finds the copy with no function load left.
+    if {[llength $loads] == 0} {
+        puts "eco_fix_plan: merge: $copy_name drives no function load"
+        continue
+    }
     set x [expr {$x / [llength $loads]}]
     set y [expr {$y / [llength $loads]}]
     lappend plan [list merge [$copy getName] [$original getName] $merge_cell $x $y \
@@ -423,7 +445,7 @@ foreach {copy_name original_name} $merged_copies {
 
 
 # PLAN
-set file [open $build_dir/eco_fix_plan.txt w]
+set file [open $build_dir/${fix_name}_plan.txt w]
 foreach line $plan {
     puts $file $line
 }

@@ -44,6 +44,17 @@ define run_stage
 	@$(OPENROAD_RUN) flow/$(1).tcl > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -40 $(FLOW_BUILD)/$(1).log; exit 1; }
 endef
 
+# One round of the eco_fix stage, plan and edits: $(1) the database that it reads, $(2) the
+# round's name (its logs, plan and new cells), $(3) the database that it writes, $(4) 1 if
+# the round takes taps.
+define run_fix
+	@echo "openroad eco_fix_plan, eco_fix: round $(2) > $(FLOW_BUILD)/$(2)_plan.log, $(FLOW_BUILD)/$(2).log"
+	@TIMD_FIX_IN=$(1) TIMD_FIX_NAME=$(2) TIMD_FIX_OUT=$(3) TIMD_FIX_TAPS=$(4) \
+		$(OPENROAD_RUN) flow/eco_fix_plan.tcl > $(FLOW_BUILD)/$(2)_plan.log 2>&1 || { tail -40 $(FLOW_BUILD)/$(2)_plan.log; exit 1; }
+	@TIMD_FIX_IN=$(1) TIMD_FIX_NAME=$(2) TIMD_FIX_OUT=$(3) TIMD_FIX_TAPS=$(4) \
+		$(OPENROAD_RUN) flow/eco_fix.tcl > $(FLOW_BUILD)/$(2).log 2>&1 || { tail -40 $(FLOW_BUILD)/$(2).log; exit 1; }
+endef
+
 .PHONY: synth floorplan pdn scan global-place place cts global-route route final clone-report check-floorplan check-floorplan-fault early ci-flow flow-stamps
 flow-stamps:
 
@@ -79,6 +90,8 @@ $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/eco_vt.hash flow-stamps
 	$(call stamp,$< flow/eco.tcl flow/route_steps.tcl flow/detour.tcl,$(TIMD_ECO_END_ITER) $(TIMD_ROUTE_CLIP))
 $(FLOW_BUILD)/eco_fix.hash: $(FLOW_BUILD)/eco.hash flow-stamps
 	$(call stamp,$< flow/eco_fix_plan.tcl flow/eco_fix_setup.py flow/eco_fix.tcl flow/route_steps.tcl,$(TIMD_FIX_END_ITER) $(TIMD_ROUTE_CLIP))
+$(FLOW_BUILD)/eco_fix2.hash: $(FLOW_BUILD)/eco_fix.hash flow-stamps
+	$(call stamp,$<,second round)
 
 # SYNTHESIS
 # ORFS keeps its own results, so they are cleared whenever the inputs change.
@@ -115,15 +128,17 @@ $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route.hash $(FLOW_BUILD)/gl
 $(FLOW_BUILD)/fill.odb: $(FLOW_BUILD)/fill.hash $(FLOW_BUILD)/detail_route.odb
 	$(call run_stage,fill)
 # Setup by Vt swaps on the extracted fill stage, then hold by buffers and the routing of
-# what changed, then the last hold and slew misses on the routed wires: the eco_fix stage
-# writes the final database, its DEF and netlist.
+# what changed, then the last hold, slew and setup misses on the routed wires in two rounds
+# of the eco_fix stage, the second on the first's extraction: it writes the final database,
+# its DEF and netlist.
 $(FLOW_BUILD)/eco_vt.odb: $(FLOW_BUILD)/eco_vt.hash $(FLOW_BUILD)/fill.odb
 	$(call run_stage,eco_vt)
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.hash $(FLOW_BUILD)/eco_vt.odb
 	$(call run_stage,eco)
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco_fix.hash $(FLOW_BUILD)/eco.odb
-	$(call run_stage,eco_fix_plan)
-	$(call run_stage,eco_fix)
+$(FLOW_BUILD)/eco_fix.odb: $(FLOW_BUILD)/eco_fix.hash $(FLOW_BUILD)/eco.odb
+	$(call run_fix,eco,eco_fix,eco_fix,1)
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco_fix2.hash $(FLOW_BUILD)/eco_fix.odb
+	$(call run_fix,eco_fix,eco_fix2,final,0)
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
