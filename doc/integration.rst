@@ -13,22 +13,22 @@ Views
 ``make views gds`` writes the views from the final database into
 ``build/flow/views/`` and ``build/flow/final.gds``, and checks them
 (flow/check_handoff.py; ``make views-fault`` plants seven faults, each of
-which the check must catch; all seven were caught). Run p12_eco_fix's views
-(commit d33d5e7) passed that check::
+which the check must catch; all seven were caught). Run p13_eco_fix2's views
+(commit 768a89d) passed that check::
 
     lef: SIZE 303.48 x 216.81 um, notch 121.392 x 108.540 um, 435 pins, OBS on 15 layers
-    lib slow: 714 arcs, 435 pins, nominal 0.63 V, mean clock to output 740.7 ps over 101 arcs
-    lib typical: 714 arcs, 435 pins, nominal 0.7 V, mean clock to output 540.0 ps over 101 arcs
-    lib fast: 714 arcs, 435 pins, nominal 0.77 V, mean clock to output 426.8 ps over 101 arcs
-    spef: 151575 nets in each corner's file
-    netlists: 152913 cells in timd.v, 822387 in timd_pg.v (669474 physical)
+    lib slow: 714 arcs, 435 pins, nominal 0.63 V, mean clock to output 740.6 ps over 101 arcs
+    lib typical: 714 arcs, 435 pins, nominal 0.7 V, mean clock to output 539.9 ps over 101 arcs
+    lib fast: 714 arcs, 435 pins, nominal 0.77 V, mean clock to output 426.7 ps over 101 arcs
+    spef: 151581 nets in each corner's file
+    netlists: 152919 cells in timd.v, 822334 in timd_pg.v (669415 physical)
     sdc timd_func.sdc: period 1000.0000; sdc timd_shift.sdc: period 5000.0000
 
-That layout is release 1.0 and is not signed off (runs/pass11.rst,
-runs/release.rst): its setup misses by 66.7 ps at SS (134 endpoints), hold
+That layout is release 1.0 and is not signed off (runs/pass12.rst,
+runs/release.rst): its setup misses by 64.4 ps at SS (111 endpoints), hold
 passes at every corner (+1.0 ps at FF), slew, capacitance and fanout pass,
-clock slew passes at TT (47.5 ps), equiv passes, and the routing keeps 72
-checker markers and 22 shorts. One register, u_desc_in/header[58], drives
+clock slew passes at TT (47.7 ps), equiv passes, and the routing keeps 46
+checker markers and 16 shorts. One register, u_desc_in/header[58], drives
 42 loads through a buffer (over the 24 of the specification). The views describe it as it is. Hold inside the block has
 only 1.0 ps of margin at FF, so a flat analysis of a top that includes the
 block can show internal hold misses; the block has not been timed flat
@@ -103,16 +103,16 @@ port delay, so the top must balance its own registers to the block's
 insertion delay, which the timing models give as the clock pin's latency.
 Each SRAM clock pin has two buffers of its own, fed from the register tree's
 last level, so that it arrives with the registers. On the release layout
-(run p12_eco_fix, extracted, func mode; the sink rows of the release run's timer
+(run p13_eco_fix2, extracted, func mode; the sink rows of the release run's timer
 in build/signoff/timd/timing/func/CORNER/sta.tsv, 25,770 clock sinks) the
 clock arrives after the clk pin at:
 
 ======  ========  ========  ========
 Corner  Mean      Earliest  Latest
 ======  ========  ========  ========
-SS      520.5 ps  482.5 ps  632.2 ps
-TT      385.5 ps  355.6 ps  472.1 ps
-FF      309.9 ps  284.5 ps  390.3 ps
+SS      520.7 ps  482.6 ps  632.2 ps
+TT      385.6 ps  355.8 ps  472.3 ps
+FF      309.9 ps  284.6 ps  390.6 ps
 ======  ========  ========  ========
 
 The latest arrivals are registers that take their clock late on purpose:

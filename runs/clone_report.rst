@@ -1,20 +1,20 @@
 Cloning report, final layout
 ============================
 
-``make clone-report`` (flow/clone_report.tcl) on run p12_eco_fix (build/flow/final.odb,
-commit d33d5e7). Its last log line::
+``make clone-report`` (flow/clone_report.tcl) on run p13_eco_fix2 (build/flow/final.odb,
+commit 768a89d). Its last log line::
 
-    clone report: 481 cloned registers, most loads 42, worst final slack -66.7 ps; build/flow/reports/clone_final.txt
+    clone report: 481 cloned registers, most loads 42, worst final slack -64.4 ps; build/flow/reports/clone_final.txt
 
 The 42 loads are u_desc_in/header[58]'s: its copy's function loads hang on
 the original behind a buffer since the eleventh pass, so that equiv passes
 (runs/pass11.rst); its row reads::
 
-    u_desc_in/header\[58\]$_SDFFCE_PN0P_    41      1 42,1    -32.2      34.7
+    u_desc_in/header\[58\]$_SDFFCE_PN0P_    41      1 42,1    -32.2      34.5
 
 (41 loads before cloning, one copy, 42 loads on the original and 1, its scan
 output, on the copy; slack -32.2 ps at placement before cloning and 34.7 ps
-at its loads on the final layout).
+at its loads on the final layout; 34.7 ps on p12_eco_fix).
 
 For each cloned register: the loads of the original before cloning (sinks),
 the number of copies, the loads of the original and each copy on the final
@@ -61,10 +61,10 @@ read from 28.4 down to -51.8 ps at the end, five of the seven below zero, since 
 (runs/pass5.rst); with them swapped they read 11.0 to 48.5 ps on run p6_eco,
 11.0 to 52.8 ps on run p7_eco, 10.4 to 50.4 ps on run p8_eco, 11.2 to
 82.4 ps on run p9_eco, 11.4 to 83.4 ps on run p10_eco and
-11.5 to 83.4 ps on run p11_eco_fix. The worst final slack at a cloned register's loads, -66.7 ps on
-p12_eco_fix, -61.1 ps on p11_eco_fix and p10_eco (-65.5 ps on p9_eco, -60.9 ps on p8_eco), is at the loads of u_fetch state[1], whose copy
+11.5 to 83.4 ps on run p11_eco_fix. The worst final slack at a cloned register's loads, -64.4 ps on
+p13_eco_fix2, -66.7 ps on p12_eco_fix, -61.1 ps on p11_eco_fix and p10_eco (-65.5 ps on p9_eco, -60.9 ps on p8_eco), is at the loads of u_fetch state[1], whose copy
 launches the worst path left after the useful skew, to the cand_addr[16]
 copy (runs/pass6.rst to runs/pass9.rst). The register
 loads check (``make own-checks``) counts the loads through buffers and
-inverters and finds none above 24 on p11_eco_fix, and on p12_eco_fix one,
-u_desc_in/header[58] with 42.
+inverters and finds none above 24 on p11_eco_fix, and on p12_eco_fix and
+p13_eco_fix2 one, u_desc_in/header[58] with 42.

@@ -190,3 +190,19 @@ build/s12, commit d33d5e7): four passed, register loads failed:
   and the copy's scan output. The miss is listed in the README.
 - SLVT share: 8.75% of standard cells
 - utilization: floorplan 52.39% of the L (start 52%), final 60.08%
+
+Twelfth pass
+------------
+
+``make own-checks`` on run p13_eco_fix2 (build/flow/final.odb taken from
+build/s13, commit 768a89d): four passed, register loads failed, as on the
+eleventh pass:
+
+- scan shift: 16 chains, 25,768 flops, each pattern after exactly its chain
+  length
+- reset X: 2 runs
+- register loads: FAIL, ``MISS u_desc_in/header\[58\]$_SDFFCE_PN0P_
+  (SDFHx1_ASAP7_75t_L) drives 42 loads``; 1 register above 24 loads, 0
+  unknown names. The cause is the one given for the eleventh pass.
+- SLVT share: 8.80% of standard cells (13,449 of 152,909)
+- utilization: floorplan 52.39% of the L (start 52%), final 60.08%

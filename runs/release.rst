@@ -1,19 +1,20 @@
 Release 1.0 sign-off run
 ========================
 
-Release 1.0 is the layout of run p12_eco_fix (runs/pass11.rst): the eco_fix
-stage, with the setup edits and the merged register copy of the eleventh
-pass, on the final database of run p10_eco (runs/pass9.rst), whose ECO
-stages ran on the routed database of run p5_route. It was built by the
-committed scripts at commit ba69976 in build/s12 and taken into build/flow
-(every stage found up to date by ``make build/flow/final.odb`` with the
-tools replaced by ``false``), with build/flow/final.gds from ``make gds``.
+Release 1.0 is the layout of run p13_eco_fix2 (runs/pass12.rst): the
+eco_fix stage in two rounds, the second on the first's extraction and
+without taps, with Vt swaps made before the incremental global route, on the
+final database of run p10_eco (runs/pass9.rst), whose ECO stages ran on the
+routed database of run p5_route. It was built by the committed scripts at
+commit 768a89d in build/s13 and taken into build/flow (every stage found up
+to date by ``make build/flow/final.odb`` with the tools replaced by
+``false``), with build/flow/final.gds from ``make gds``.
 ``signoff run signoff/timd.toml --release -j 7`` was run on it at commit
-d33d5e7 (ba69976 with the equiv pending row removed), beside a recording run
-(``--record -j 7 --out build/signoff_record``, started two minutes before,
-which wrote runs/signoff.csv and ended SIGNOFF OPEN with 24 checks passing
-and routing, drc, lvs and slack open on their rows). The release run ended
-after 1 hour 19 minutes with the verdict::
+768a89d, beside a recording run (``--record -j 7 --out
+build/signoff_record``, started two minutes before, which wrote
+runs/signoff.csv and ended SIGNOFF OPEN with 24 checks passing and routing,
+drc, lvs and slack open on their rows). The release run ended after 1 hour
+28 minutes with the verdict::
 
    SIGNOFF FAIL timd (not signed off): 25 passed; failed: routing, drc, lvs,
    slack; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -25,35 +26,35 @@ this run's figures after it.
 Checks::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         2 of 2 items passed, 0 s
    N/A   frozen       the configuration freezes nothing
-   PASS  size         2 of 2 items passed, 31 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 34 s
    N/A   antenna      the kit has no antenna rules
-   PASS  design       14 of 14 items passed, 61 s
    PASS  structure    7 of 7 items passed, 64 s
-   PASS  bench        15 of 15 items passed, 99 s
-   PASS  placement    4 of 4 items passed, 126 s
-   PASS  coverage     3 of 3 items passed, 147 s
-   PASS  equiv        6 of 6 items passed, 232 s
-   PASS  gatesim      24 of 24 items passed, 455 s
-   PASS  mutants      2 of 2 items passed, 496 s
-   PASS  crossings    3 of 3 items passed, 725 s
-   PASS  grid         7 of 7 items passed, 988 s
-   PASS  rtl          7 of 7 items passed, 1021 s
-   PASS  power        3 of 3 items passed, 1718 s
-   PASS  macros       15 of 15 items passed, 1719 s
-   FAIL  lvs          6 of 7 items passed, 1841 s
-   PASS  electrical   19 of 19 items passed, 1922 s
-   PASS  parasitics   3 of 3 items passed, 1925 s
-   FAIL  slack        41 of 42 items passed, 1928 s
-   PASS  corners      11 of 11 items passed, 1928 s
-   FAIL  drc          3 of 5 items passed, 2464 s
-   PASS  exceptions   3 of 3 items passed, 3503 s
-   PASS  constrained  19 of 19 items passed, 3504 s
-   PASS  clocks       10 of 10 items passed, 3504 s
-   PASS  sdc          22 of 22 items passed, 3504 s
-   PASS  ir           2 of 2 items passed, 3685 s
-   FAIL  routing      3 of 24 items passed, 4739 s
+   PASS  design       14 of 14 items passed, 67 s
+   PASS  bench        15 of 15 items passed, 102 s
+   PASS  coverage     3 of 3 items passed, 157 s
+   PASS  equiv        6 of 6 items passed, 231 s
+   PASS  gatesim      24 of 24 items passed, 486 s
+   PASS  placement    4 of 4 items passed, 490 s
+   PASS  mutants      2 of 2 items passed, 539 s
+   PASS  crossings    3 of 3 items passed, 749 s
+   PASS  grid         7 of 7 items passed, 806 s
+   PASS  rtl          7 of 7 items passed, 1092 s
+   PASS  power        3 of 3 items passed, 1730 s
+   PASS  parasitics   3 of 3 items passed, 1955 s
+   PASS  electrical   19 of 19 items passed, 1955 s
+   FAIL  slack        41 of 42 items passed, 1959 s
+   PASS  corners      11 of 11 items passed, 1959 s
+   PASS  macros       15 of 15 items passed, 1959 s
+   PASS  exceptions   3 of 3 items passed, 3443 s
+   PASS  constrained  19 of 19 items passed, 3443 s
+   PASS  clocks       10 of 10 items passed, 3444 s
+   PASS  sdc          22 of 22 items passed, 3444 s
+   PASS  ir           2 of 2 items passed, 3705 s
+   FAIL  lvs          6 of 7 items passed, 3838 s
+   FAIL  drc          3 of 5 items passed, 4873 s
+   FAIL  routing      3 of 19 items passed, 5263 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        5 of 5 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -64,42 +65,47 @@ Figures
 
 From build/signoff/timd/report.json and the run's log:
 
-- power on the workload at TT: 68.25 mW over the bench's workload
+- power on the workload at TT: 68.26 mW over the bench's workload (3,585 ns);
+  the ten macros 41.43 mW of it
 - static IR drop: 1.99% (13.9 mV) worst, on VDD; VSS 1.05% (7.32 mV)
-- setup -66.7 ps at SS (134 of 52,574 endpoints, 1.135 ns in all), +83.5 ps
-  at TT, +155.2 ps at FF (func); hold +8.1 ps at SS, +5.4 ps at TT and
+- setup -64.4 ps at SS (111 of 52,574 endpoints, 0.941 ns in all), +85.7 ps
+  at TT, +154.7 ps at FF (func); hold +8.4 ps at SS, +5.6 ps at TT and
   +1.0 ps at FF in both modes
-- clock arrival at the registers (sink rows of timing/func/CORNER/sta.tsv,
-  25,770 sinks), mean: 520.5 ps at SS, 385.5 ps at TT, 309.9 ps at FF;
-  482.5 to 632.2 ps at SS; port registers within 43.6 ps at SS (0 of 703
-  over); clock slew 47.5 ps at TT, no pin over 60 ps
-- 23,006 um2 of cells, 1,403,490 um of signal wire; router checker markers
-  72, trace shorts 22; drc violations 3
+- clock arrival at the registers, mean: 520.7 ps at SS, 385.6 ps at TT,
+  309.9 ps at FF; port registers within 43.3 ps at SS (0 of 703 over);
+  clock slew 47.7 ps at TT, no pin over 60 ps
+- 23,008 um2 of cells, 1,403,332 um of signal wire; router checker markers
+  46, trace shorts 16; drc violations 3
 - bench: latency 50 cycles, 104 cycles a 16x16 CU, 8 lanes
 
 What failed and why
 -------------------
 
-- slack: setup -66.7 ps at SS in func, worst from the u_fetch state[1] copy
-  to the cand_addr[16] copy, through the net of u_fetch/_15934_, which the
-  eco_fix plan's four taps loaded to 39 fF (runs/pass11.rst). Hold passes
-  at every corner.
-- routing: 3 of 24 items pass: 72 checker markers and 22 shorts, most at
-  the coef nets into the u_pred_bank of both banks (x = 28 to 54 um,
-  y = 36 to 53 um) and at u_template_store's entry clock nets and their
-  neighbours (x = 98 to 103 um, y = 80 to 84 um); no open. The eco_fix
-  route ended after 2 repair steps with 85 violations.
-- lvs: 16 shorts, no open, at the same places.
-- drc: 3 violations (two M4 spacings and one V4 spacing), each on a marker
-  that the ECO routes left at the coef nets.
+- slack: setup -64.4 ps at SS in func, worst from the u_fetch state[1] copy
+  to the cand_addr[16] copy, through the last winding run of four BUFx12f
+  behind u_fetch/_15934_ (runs/pass12.rst). Hold passes at every corner.
+- routing: 3 of 19 items pass: 46 checker markers and 16 shorts, all but
+  five at the coef nets into the u_pred_bank of both banks (x = 28 to 54 um,
+  y = 36 to 53 um), where the block's pin density is highest; three metal
+  spacings at the macro row's pins and one at an obstruction; no open. The
+  eco_fix2 route ended after 2 repair steps with 50 violations.
+- lvs: 13 shorts, no open, at the coef nets.
+- drc: 3 violations (two M4 spacings and one V4 spacing) on the deck's
+  sampled windows, at markers on the coef nets, the same as on p12_eco_fix.
 
-equiv passes: the function loads of the u_desc_in/header[58] copy now hang
-on the original behind a buffer, so that register drives 42 loads through
-it, over the specification's 24, which our register-loads check reports
-(runs/own_checks.rst, runs/pass11.rst).
+equiv passes; the u_desc_in/header[58] register drives 42 loads through the
+buffer that took its copy's loads, over the specification's 24, which our
+register-loads check reports (runs/own_checks.rst).
 
 The release before
 ------------------
+
+Release 1.0 had been declared on run p12_eco_fix (commit d33d5e7,
+runs/pass11.rst): SIGNOFF FAIL with 25 checks passing; setup -66.7 ps at SS
+(134 endpoints, TNS -1.135 ns), hold +8.1, +5.4 and +1.0 ps at SS, TT and
+FF, 72 checker markers and 22 trace shorts (at the coef nets and at
+u_template_store's entry clocks), LVS 16 shorts, DRC 3; 1 hour 19 minutes.
+
 
 Release 1.0 had been declared on run p11_eco_fix (commit dc5f65e,
 runs/pass10.rst): SIGNOFF FAIL with 23 checks passing; setup -61.1 ps at SS

@@ -7,8 +7,8 @@ flat ASAP7 macro with ten SRAM macros in an L-shaped outline, clocked at 1.0 GHz
 
 <img src="runs/routed.png" width="320" alt="routed layout">
 
-The design is not signed off. Release 1.0 is the layout of run p12_eco_fix (eleventh pass, runs/pass11.rst), built by
-the committed scripts at commit ba69976 and judged at commit d33d5e7 by `signoff run signoff/timd.toml --release`:
+The design is not signed off. Release 1.0 is the layout of run p13_eco_fix2 (twelfth pass, runs/pass12.rst), built by
+the committed scripts and judged at commit 768a89d by `signoff run signoff/timd.toml --release`:
 SIGNOFF FAIL, 25 checks pass; routing, drc, lvs and slack fail (runs/release.rst). The flow runs from synthesis through the clock tree, global and detailed routing,
 fill and three ECO stages to the GDS and the hand-off views, and `make signoff` runs the whole chain, the `signoff`
 command and our own scripts. The first pass (runs/route.rst, runs/signoff.rst) routed with only the router's first
@@ -42,7 +42,11 @@ buffers bypassed, midpoint buffers on long wires, slow buffers resized, 60 Vt sw
 u_desc_in/header[58] copy onto the original, and routes with a schedule that keeps new nets off the standing wires:
 equiv passes, setup TNS falls from 3.49 to 1.135 ns and the router markers from 93 to 72, but the worst path is
 5.6 ps worse (-66.7 ps), since the plan's taps loaded one inverter's net that it read without parasitics, and the
-header[58] register now drives 42 loads, over the 24 of the specification.
+header[58] register now drives 42 loads, over the 24 of the specification. The twelfth pass (runs/pass12.rst) makes
+the eco_fix stage's Vt swaps before the incremental global route, where they had lost their wires, and runs the stage
+in two rounds, the second on the first's extraction and without taps: the routes rework 86 and 26 nets instead of 282,
+the router markers fall from 72 to 46 and the shorts from 22 to 16 (none left at u_template_store), and setup reads
+-64.4 ps (111 endpoints, TNS 0.941 ns).
 
 ## Targets and results
 
@@ -88,19 +92,25 @@ header[58] register now drives 42 loads, over the 24 of the specification.
 | Setup and hold, eleventh pass, own extraction after the eco_fix stage | at least 0 | setup -66.7 ps (TNS -0.659 ns, 54 endpoints); hold +8.1 ps at SS, +1.0 ps at FF | run p12_eco_fix, commit ba69976, runs/pass11.rst |
 | Router violations after the eco_fix route, eleventh pass | none | 85 (282 nets: 1,569 after the first pass, 432 and 85 after two 14-gcell steps; end of the stage's schedule) | run p12_eco_fix, runs/pass11.rst |
 | Router memory in the eco_fix route, eleventh pass | within the 48 GB machine | 43.3 GB resident at most, no swap | run p12_eco_fix, runs/pass11.rst |
-| Release 1.0: `signoff run signoff/timd.toml --release` | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; routing, drc, lvs and slack fail, each on its pending row; 1 h 19 min | run p12_eco_fix, commit d33d5e7, runs/release.rst |
+| Setup and hold, twelfth pass, own extraction after the first eco_fix round | at least 0 | setup -67.9 ps (TNS -0.682 ns); hold +8.5 ps at SS, +1.0 ps at FF | run p13_eco_fix, commit 768a89d, runs/pass12.rst |
+| Router violations after the first eco_fix round, twelfth pass | none | 64 (86 nets: 1,418 after the first pass, 308 and 64 after two 14-gcell steps) | run p13_eco_fix, runs/pass12.rst |
+| Setup and hold, twelfth pass, own extraction after the second eco_fix round | at least 0 | setup -64.4 ps (TNS -0.374 ns, 53 endpoints); hold +8.4 ps at SS, +1.0 ps at FF | run p13_eco_fix2, commit 768a89d, runs/pass12.rst |
+| Router violations after the second eco_fix round, twelfth pass | none | 50 (26 nets: 965, 185, 50; none at u_template_store) | run p13_eco_fix2, runs/pass12.rst |
+| Router memory in the eco_fix routes, twelfth pass | within the 48 GB machine | 44.7 GB and 42.6 GB resident at most, no swap | runs p13_eco_fix and p13_eco_fix2, runs/pass12.rst |
+| Release 1.0: `signoff run signoff/timd.toml --release` | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; routing, drc, lvs and slack fail, each on its pending row; 1 h 28 min | run p13_eco_fix2, commit 768a89d, runs/release.rst |
+| Release 1.0 as declared on the eleventh pass | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; routing, drc, lvs and slack fail; setup -66.7 ps (134 endpoints, TNS -1.135 ns), 72 markers, 22 shorts, LVS 16, DRC 3 | run p12_eco_fix, commit d33d5e7, runs/release.rst |
 | Release 1.0 as declared on the tenth pass | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; equiv, routing, drc, lvs and slack fail, and electrical on its stale pending row alone; setup -61.1 ps (183 endpoints, TNS -3.49 ns), 93 markers, 23 shorts, LVS 16, DRC 3 | run p11_eco_fix, commit dc5f65e, runs/release.rst |
 | Release 1.0 as declared on the ninth pass | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; equiv, routing, drc, lvs, slack, electrical and clocks (stale row) fail; setup -61.1 ps, hold -5.6 ps at FF (4 endpoints), 4 slew pins at SS (worst 0.3254 ns), 78 markers, 20 shorts, LVS 14 shorts, DRC 3 | run p10_eco, commit 324061d, runs/release.rst |
 | Release 1.0 as declared on the eighth pass | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; the same seven fail; setup -65.5 ps, hold -24.1 ps at FF (289 endpoints), electrical passing, clock slew 69.4 ps on 10 pins, 70 markers, 23 shorts, LVS 14 shorts, DRC 3 | run p9_eco, commit 1c56299, runs/release.rst |
 | Release 1.0 as declared on the seventh pass | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; the same seven fail; setup -60.9 ps, hold passing, 5 slew pins, clock slew 111.9 ps on 39 pins, 101 markers, 46 shorts, LVS 19 shorts, DRC 14 | run p8_eco, commit 4af0f2e, runs/release.rst |
 | Release 1.0 as declared on the sixth pass | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; equiv, routing, drc, lvs, slack, clocks and electrical fail; setup -78.4 ps, 257 slew pins, 45 markers, 25 shorts, LVS 9 shorts, DRC 2 | run p7_eco, commit ada4b30, runs/release.rst |
-| Setup and hold, release run, extracted, both modes | at least 0 | setup -66.7 ps at SS (134 endpoints, TNS -1.135 ns); hold +8.1 ps at SS, +5.4 ps at TT, +1.0 ps at FF | release run, `slack`, runs/release.rst |
-| Slew, capacitance, fanout, release run | within limits | pass at every corner in both modes (worst slew 0.313 ns at SS) | release run, `electrical` |
-| Clock slew at the registers, TT, release run | at most 60 ps | 47.5 ps, no pin over; port registers within 43.6 ps of the mean | release run, `clocks` |
+| Setup and hold, release run, extracted, both modes | at least 0 | setup -64.4 ps at SS (111 endpoints, TNS -0.941 ns); hold +8.4 ps at SS, +5.6 ps at TT, +1.0 ps at FF | release run, `slack`, runs/release.rst |
+| Slew, capacitance, fanout, release run | within limits | pass at every corner in both modes | release run, `electrical` |
+| Clock slew at the registers, TT, release run | at most 60 ps | 47.7 ps, no pin over; port registers within 43.3 ps of the mean | release run, `clocks` |
 | Static IR drop, release run | at most 2% | VDD 1.99% (13.9 mV), VSS 1.05% (7.32 mV) | release run, `ir`, runs/release.rst |
-| Power on the workload, release run | reported | 68.25 mW at TT on the bench workload (3,585 ns); the ten macros 41.43 mW of it on the release run before (p11_eco_fix) | release run, `power`, runs/release.rst |
-| DRC and LVS, release run | clean | DRC 3 violations (M4 and V4 spacing), each on a router leftover; LVS 16 shorts, no open | release run, `drc`, `lvs` |
-| Routing check, release run | no marker, open or short | 72 markers, 22 shorts, no open; most at the coef nets into the u_pred_bank of both banks and at u_template_store's entry clock nets | release run, `routing` |
+| Power on the workload, release run | reported | 68.26 mW at TT on the bench workload (3,585 ns); the ten macros 41.43 mW of it | release run, `power`, runs/release.rst |
+| DRC and LVS, release run | clean | DRC 3 violations (M4 and V4 spacing), each on a router leftover; LVS 13 shorts, no open | release run, `drc`, `lvs` |
+| Routing check, release run | no marker, open or short | 46 markers, 16 shorts, no open; all but five at the coef nets into the u_pred_bank of both banks | release run, `routing` |
 | Equivalence, release run | proved | rtl and equiv pass (equiv for the first time: the u_desc_in/header[58] copy no longer has function loads) | release run, `rtl`, `equiv`, runs/pass11.rst |
 | Release 1.0 as first declared (fifth pass) | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; setup -75.9 ps, hold -175.7 ps at FF, 33 markers and 11 shorts, 10 LVS shorts | run p6_eco, commit 32d10a8, runs/release.rst |
 | Equivalence to the RTL with renamed copies | proved | rtl passes on the clone-stage database and on eco_v1 renamed | `signoff run --only rtl`, runs/pass3.rst |
@@ -111,10 +121,10 @@ header[58] register now drives 42 loads, over the 24 of the specification.
 | DRC and LVS | clean | fail: 4,137 shorts of the first-iteration routing, 693 opens of the ECO stage | first full sign-off run (eco_v1), `drc`, `lvs` |
 | Routing check | no marker, open or short | 84,801 markers, 14,719 shorts, 693 opens | first full sign-off run (eco_v1), `routing` |
 | Equivalence, final netlist | proved | 149 registers undecided; against the RTL 15,770 unmatched | first full sign-off run (eco_v1), `equiv`, `rtl` |
-| SLVT share | at most 25% | 8.75% | `make own-checks` on run p12_eco_fix, commit d33d5e7, runs/own_checks.rst |
-| Register loads | at most 24 | fail: u_desc_in/header[58] drives 42 loads through the buffer that took its copy's loads; every other register at most 24 (on p11_eco_fix: pass) | `make own-checks` on run p12_eco_fix, runs/own_checks.rst, runs/clone_report.rst |
-| Utilization over the L | 52% at the floorplan; the final figure is reported | floorplan 52.39% (taps included), final 60.08% | `make own-checks` on run p12_eco_fix |
-| Scan shift through 16 chains, final netlist | pass | pass, 25,768 flops | `make own-checks` on run p12_eco_fix, runs/own_checks.rst |
+| SLVT share | at most 25% | 8.80% | `make own-checks` on run p13_eco_fix2, commit 768a89d, runs/own_checks.rst |
+| Register loads | at most 24 | fail: u_desc_in/header[58] drives 42 loads through the buffer that took its copy's loads; every other register at most 24 (on p11_eco_fix: pass) | `make own-checks` on run p13_eco_fix2 (p12_eco_fix the same), runs/own_checks.rst, runs/clone_report.rst |
+| Utilization over the L | 52% at the floorplan; the final figure is reported | floorplan 52.39% (taps included), final 60.08% | `make own-checks` on run p13_eco_fix2 |
+| Scan shift through 16 chains, final netlist | pass | pass, 25,768 flops | `make own-checks` on run p13_eco_fix2, runs/own_checks.rst |
 
 What is closed: the bench on RTL, the synthesized and the final netlist; coverage and mutants (the surviving mutant
 is proved harmless by `make check-seq-reload`); the latency and throughput targets at eight lanes; the constraints'
@@ -124,27 +134,29 @@ capacitance and fanout everywhere (`electrical`), clock slew at the registers an
 the grid, placement and parasitics checks and the record (runs/signoff.csv, written by a recording run on the same
 layout). What is open (signoff/pending has each miss with its figure and cause):
 
-- Release 1.0 (run p12_eco_fix, judged at commit d33d5e7) ends SIGNOFF FAIL under `--release` (runs/release.rst):
+- Release 1.0 (run p13_eco_fix2, judged at commit 768a89d) ends SIGNOFF FAIL under `--release` (runs/release.rst):
   25 checks pass; slack, routing, drc and lvs fail on the misses below.
-- Setup: -66.7 ps at SS on the release layout (134 endpoints, TNS -1.135 ns). Eight attempts are recorded in
-  signoff/pending. The eleventh pass found the causes of the worst paths on the routed wires: u_fetch's enable ran
-  through a winding chain of seven buffers (350 ps for 5 um), g_bank[1].u_satd's cost bits cross 104 um to
-  u_best_two on one wire, and recon_valid fans out through BUFx2 cells (runs/pass11.rst). Its edits took TNS from
-  3.49 to 1.135 ns, but the worst path is 5.6 ps worse: the four taps loaded the inverter u_fetch/_15934_ with
-  39 fF, which the plan read without parasitics. The next plan (not run) takes one tap a net at most, or reads the
-  tapped net's load, and edits u_fetch/_19732_ and u_fetch/_19741_ on the path that is now worst. The miss stays.
-- Layout: the eco_fix route of 282 nets ended with 85 violations after 2 repair steps; the routing check finds 72
-  markers and 22 shorts, LVS 16 shorts and DRC 3 violations, at the coef nets from u_filter_table into the
-  u_pred_bank of both banks and at u_template_store's entry clock nets, where the ECO routes of runs p10_eco and
-  p11_eco_fix left theirs too (runs/pass11.rst). Four attempts at the ECO routes' leftovers are recorded in
-  signoff/pending; the fewest leftovers were on the fifth pass's layout (33 markers, 11 shorts).
+- Setup: -64.4 ps at SS on the release layout (111 endpoints, TNS -0.941 ns). Nine attempts are recorded in
+  signoff/pending. The eleventh pass found the causes of the worst paths on the routed wires (runs/pass11.rst); its
+  taps loaded the inverter u_fetch/_15934_ with 39 fF, which the plan read without parasitics. The twelfth pass's
+  second eco_fix round reads that net extracted, takes no taps, and edits the path through u_fetch/_19732_ and
+  _19741_ (runs/pass12.rst). The worst path now runs through the last winding run of four BUFx12f behind the same
+  inverter (220 ps to a pin 44 um away), and u_fetch's logic runs back and forth between x = 19 and 80 um: the fix
+  at the cause is u_fetch's placement, which reruns every stage from placement. The miss stays.
+- Layout: the second eco_fix round's route (26 nets) ended with 50 violations; the routing check finds 46 markers and
+  16 shorts, LVS 13 shorts and DRC 3 violations, all but five at the coef nets from u_filter_table into the
+  u_pred_bank of both banks, where the block's pin density is highest (21 to 27.6 pins per um2 in 5 um bins against
+  a median of 15.4; runs/pass12.rst). Five attempts at the ECO routes' leftovers are recorded in signoff/pending; the
+  fix at the cause, padding or a lower density for those cells at placement, reruns every stage from placement and
+  was not run.
 - Register loads: u_desc_in/header[58] drives 42 loads (our register-loads check fails on it). Its copy made equiv
   leave 149 registers undecided, since the bit is cleared by every write and holds only its power-up value until
   then (runs/pass7.rst); the eleventh pass moved the copy's loads onto the original behind a buffer, and equiv
   passes. Both requirements hold only with the RTL fix (the bit need not be stored); the RTL is frozen for this
   release, so the load miss stays listed here.
-- Router memory: the tenth pass's eco_fix route swapped (28 GB); the eleventh pass's schedule stays on 14-gcell
-  clips while 300 violations or more are left and peaked at 43.3 GB with no swap (runs/pass11.rst).
+- Router memory: the tenth pass's eco_fix route swapped (28 GB); the schedule since the eleventh pass stays on
+  14-gcell clips while 300 violations or more are left and peaked at 44.7 GB with no swap on the twelfth pass
+  (runs/pass12.rst), near the machine's 48 GB.
 - Clock gate input slew: u_filter_table's clock gate takes its clock over 67 um of wire from a latency buffer
   (83.1 ps at SS on the fill stage's extraction). The sign-off's clocks check passes, and its timer's clock sink rows
   name no gate pin; the gate's own input slew stays a weakness of this layout (runs/pass9.rst).
@@ -223,11 +235,11 @@ violations remain, which peaked at 41.6 GB at 14 threads (run p5_route, runs/pas
 | `make cts` | clock tree with SRAM clock buffers, fanout copies and branch balancing, register copy names, scan chains reordered by leaf, then setup and hold repair |
 | `make global-route` | hold repair, global route, slew and setup repair on the routed parasitics, antenna check |
 | `make route` | detailed route in steps (flow/route_steps.tcl) |
-| `make final` | fill and extraction; on the extracted wires, Vt swaps, useful skew by buffer chains at capture registers, hold delay cells and wide tie nets split (eco_vt); then the ECO stage: scan enable port buffer, slew and hold repair, comb guides for detoured clock and scan enable nets (flow/detour.tcl), routing of what changed (eco.odb and its extraction); last, on that extraction, delay cells at the hold misses, buffers at the far loads of nets whose slew the wire makes, edits at the causes that the failing setup paths show (taps off winding buffer runs, midpoint buffers, buffer sizes, Vt swaps; flow/eco_fix_setup.py), the u_desc_in/header[58] copy's loads moved onto the original, and their routing (eco_fix); it writes build/flow/final.odb, .def, .v and final.png |
+| `make final` | fill and extraction; on the extracted wires, Vt swaps, useful skew by buffer chains at capture registers, hold delay cells and wide tie nets split (eco_vt); then the ECO stage: scan enable port buffer, slew and hold repair, comb guides for detoured clock and scan enable nets (flow/detour.tcl), routing of what changed (eco.odb and its extraction); last, on that extraction, delay cells at the hold misses, buffers at the far loads of nets whose slew the wire makes, edits at the causes that the failing setup paths show (taps off winding buffer runs, midpoint buffers, buffer sizes, Vt swaps; flow/eco_fix_setup.py), the u_desc_in/header[58] copy's loads moved onto the original, and their routing, Vt swaps made before the incremental global route so that they keep their wires (eco_fix, writing eco_fix.odb and its extraction); then a second round of the same on that extraction, without taps (eco_fix2); it writes build/flow/final.odb, .def, .v and final.png |
 | `make clone-report` | each cloned register's loads and slack on the final database |
 | `make gds` | build/flow/final.gds by KLayout, checked against the DEF |
 | `make views` | LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode in build/flow/views/, checked |
 | `make views-fault` | the views check on planted faults |
 | `make own-checks` | our own scripts on the final layout: scan shift, four-state reset, register loads, SLVT share, utilization |
 | `make own-checks-faults` | our own scripts on planted faults, each of which must fail |
-| `make signoff` | everything above from a clean checkout, `signoff run signoff/timd.toml` and our own scripts; from a clean checkout at least 10 hours on this machine (detailed route 5 h 7 min at 14 threads, eco_vt and ECO stages 3 h 8 min on run p9, eco_fix 1 h 8 min on run p12, sign-off run about 1.5 h at -j 7), not yet run from one |
+| `make signoff` | everything above from a clean checkout, `signoff run signoff/timd.toml` and our own scripts; from a clean checkout at least 10 hours on this machine (detailed route 5 h 7 min at 14 threads, eco_vt and ECO stages 3 h 8 min on run p9, the two eco_fix rounds 2 h 13 min on run p13, sign-off run about 1.5 h at -j 7), not yet run from one |
