@@ -153,17 +153,17 @@ selects the macro (0 for ``u_lb_a``, 1 for ``u_lb_b``) and ``lb_addr[7:0]`` the
 word. Bits 39:0 of ``lb_data`` hold four samples, sample ``j`` in bits
 ``10j+9:10j``. Bits 63:40 are ignored. Positions are relative to the CTU.
 
-=========  ===========  ====================================================
-Macro      Words        Contents of word ``w``, sample ``j``
-=========  ===========  ====================================================
+==========  ==========  ====================================================
+Macro       Words       Contents of word ``w``, sample ``j``
+==========  ==========  ====================================================
 ``u_lb_a``  0 .. 47     row -5, ``x = 4w - 8 + j``
 ``u_lb_a``  48 .. 175   columns -4 .. -1 at ``y = w - 48``, column ``j - 4``
 ``u_lb_a``  176 .. 223  row -1, ``x = 4(w - 176) - 8 + j``
-``u_lb_a``  224 .. 255  unused
+``u_lb_a``  224 .. 255  unused. A write is taken and never read.
 ``u_lb_b``  0 .. 31     column -5, ``y = 4w + j``
 ``u_lb_b``  32 .. 223   rows -4 .. -1 at ``x = w - 40``, row ``j - 4``
 ``u_lb_b``  224 .. 255  column -1, ``y = 4(w - 224) + j``
-=========  ===========  ====================================================
+==========  ==========  ====================================================
 
 The rows above cover ``x = -8 .. 183`` and the columns left cover
 ``y = 0 .. 127``. Row -1 and column -1 are stored twice, once across the words
@@ -214,14 +214,19 @@ ready low, so a sender needs no knowledge of them beyond keeping its own order.
 3. A CTU start packet waits until ``R >= D`` and ``L >= D``. So no count runs
    more than one CTU ahead of another, and the two-bit counts never wrap into
    each other.
-4. A CU of CTU ``m`` reads a bank block only when ``R = m`` and the block's bit
-   in the written map is set, and a line-buffer word only when ``L = m`` and
-   the word's bit is set. Until then its fetch waits. A CU that needs nothing
+4. A CU reads every bank block and line-buffer word that holds an available
+   sample of its four reference lines or of a used template block, whatever
+   its modes. A CU of CTU ``m`` reads a bank block only when ``R = m`` and the
+   block's bit in the written map is set, and a line-buffer word only when
+   ``L = m`` and the word's bit is set. Until then its fetch waits. A CU that needs nothing
    from a map does not wait for that map. A CU at ``(0, 0)`` of its CTU reads
    only the line buffers, so it never waits for ``recon_first``.
 5. A filter-table load waits, at its header, until every earlier CU has left
    the lanes. Each CU is predicted with exactly one table.
 6. CUs are fetched one at a time, in order, and their outputs leave in order.
+
+A beat that no rule above and no full queue holds back is taken by the second
+rising edge at which it is offered.
 
 The first CTU after reset is CTU 1. Its CTU start, its first reconstructed
 block and its load's ``lb_last`` bring the counts to 1. The parser sends a CTU
@@ -269,15 +274,18 @@ CTU n has not finished its fetch
 CTU start n+2 before reconstruction      The CTU start waits (rule 3). CU
 and line buffer have reached CTU n+1     descriptors of CTU n+1 ahead of it
                                          are accepted as the CU queue allows.
-Filter-table load and a CU in the lanes  The load waits (rule 5).
+Filter-table load and a CU in the       The load waits (rule 5).
+lanes
 ``pred_ready`` low                       Only the CU phase stops, once the
                                          24-beat output FIFO is full. The
                                          template phase of the next CU goes on.
 Two CUs' fetches                         One at a time, in descriptor order.
 An illegal CU between two legal ones     Dropped, and the order of the others
                                          is kept.
-Descriptor beats of a CU while the CU    The descriptor waits in the CU queue
-queue (two CUs) is full                  and ``desc_ready`` stays low.
+Descriptor beats of a CU while the CU    Behind a CU in its fetch, the queue
+queue (two CUs) is full                  takes two more CUs and the port the
+                                         first beat of the next one.
+                                         ``desc_ready`` then stays low.
 ======================================  =======================================
 
 The order of acceptance between different streams is free, apart from the
@@ -455,11 +463,13 @@ Figure                     Value at ``LANES`` lanes a bank
 Latency, 4x4 CU, 8         at most ``26 + 192 / LANES`` cycles from the
 candidates, no stalls      acceptance of the descriptor's first beat to
                            the first ``pred_valid``
-16x16 CUs with 8           ``832 / LANES`` cycles a CU, sustained
-candidates
+16x16 CUs with 8           ``832 / LANES`` cycles a CU, sustained,
+candidates                 rounded up to a whole cycle (104 at eight
+                           lanes, 70 at twelve)
 Best-two update            one pair of costs a cycle
 =========================  =============================================
 
 The latency counts from the rising edge at which the first descriptor beat
 moves to the first rising edge at which ``pred_valid`` is high, with every
-block and word that the CU reads already written and ``pred_ready`` high.
+block and word that the CU reads already written, ``pred_ready`` high and no
+other CU in the block.

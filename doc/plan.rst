@@ -73,14 +73,14 @@ two candidates.
 Memories
 --------
 
-===================  ====================  ==========================================
-Instance             Macro                 Contents
-===================  ====================  ==========================================
-``u_bank[b].u_low``  ``fakeram_256x128``   bits 127:0 of the blocks of bank ``b``
-``u_bank[b].u_high`` ``fakeram7_256x32``   bits 159:128
-``u_lb_a``           ``fakeram_256x64``    row -5, columns -4..-1, row -1 packed
-``u_lb_b``           ``fakeram_256x64``    column -5, rows -4..-1, column -1 packed
-===================  ====================  ==========================================
+====================  ===================  ========================================
+Instance              Macro                Contents
+====================  ===================  ========================================
+``u_bank[b].u_low``   ``fakeram_256x128``  bits 127:0 of the blocks of bank ``b``
+``u_bank[b].u_high``  ``fakeram7_256x32``  bits 159:128
+``u_lb_a``            ``fakeram_256x64``   row -5, columns -4..-1, row -1 packed
+``u_lb_b``            ``fakeram_256x64``   column -5, rows -4..-1, column -1 packed
+====================  ===================  ========================================
 
 Block ``(bx, by)`` lives in bank ``(bx + by) mod 4``, so four neighbouring
 blocks of a row or a column are in four different banks and a reference line
@@ -115,16 +115,16 @@ CU phase to the output register                              47
 
 Edge CUs read the line buffers in the same cycles as the banks:
 
-=====================  ===========================================================
-4x4 CU at              Reads for the reference lines
-=====================  ===========================================================
-interior               bank blocks only
-top edge, ``x0 >= 8``  row -5 from ``u_lb_a``, rows -4..-1 from ``u_lb_b``, banks
-left edge, ``y0 >= 8`` column -5 from ``u_lb_b``, columns -4..-1 from ``u_lb_a``, banks
-CTU corner             both line buffers only
-``y0 = 4``             row -5 is the CTU's row -1, packed in ``u_lb_a``
-``x0 = 4``             column -5 is the CTU's column -1, packed in ``u_lb_b``
-=====================  ===========================================================
+======================  ================================================================
+4x4 CU at               Reads for the reference lines
+======================  ================================================================
+interior                bank blocks only
+top edge, ``x0 >= 8``   row -5 from ``u_lb_a``, rows -4..-1 from ``u_lb_b``, banks
+left edge, ``y0 >= 8``  column -5 from ``u_lb_b``, columns -4..-1 from ``u_lb_a``, banks
+CTU corner              both line buffers only
+``y0 = 4``              row -5 is the CTU's row -1, packed in ``u_lb_a``
+``x0 = 4``              column -5 is the CTU's column -1, packed in ``u_lb_b``
+======================  ================================================================
 
 The template phase starts as soon as the template's reference lines are
 complete. The template blocks and the CU's lines follow from the same macros
@@ -154,9 +154,14 @@ against 42: one line buffer must deliver 13 or 14 words at one a cycle.
 A 16x16 CU with eight candidates needs four candidates a bank over a template
 of 144 samples and one CU phase of 256 samples:
 ``4 x 144 / LANES + 256 / LANES = 832 / LANES`` cycles, 104 at eight lanes,
-with the lanes never idle. At twelve lanes the CU phase makes twelve samples a
+with the lanes never idle at eight lanes. At twelve lanes the last step of
+the CU phase is part-filled, and a CU takes 70 cycles. At twelve lanes the CU phase makes twelve samples a
 cycle against eight on ``pred_data``, and the 24-beat output FIFO absorbs a
 16x16 CU phase so that the lanes return to the next template phase on time.
+
+At 1.0 GHz, 4K60 pictures of 8x8 CUs leave 128.6 cycles a CU for the decoder's
+whole loop. This block's share is given by the latency and throughput figures
+above, and the loop as a whole has no figure in this specification.
 
 Clocking and reset
 ------------------
@@ -201,15 +206,15 @@ The port budgets count from the mean clock arrival at the registers, so the
 insertion delay is not charged, but the port registers must sit within 30 ps
 of that mean.
 
-========  ===============  ==============  ====================
-Ports     Outside (each    Inside, less    Edge
-          way)             uncertainty
-========  ===============  ==============  ====================
-``desc_`` 550 ps           420 ps          west
-``recon_`` 400 ps          570 ps          south, west part
-``pred_`` 400 ps           570 ps          south, south wing
-``lb_``   450 ps           520 ps          north, by the notch
-========  ===============  ==============  ====================
+==========  ===============  ==============  ====================
+Ports       Outside (each    Inside, less    Edge
+            way)             uncertainty
+==========  ===============  ==============  ====================
+``desc_``   550 ps           420 ps          west
+``recon_``  400 ps           570 ps          south, west part
+``pred_``   400 ps           570 ps          south, south wing
+``lb_``     450 ps           520 ps          north, by the notch
+==========  ===============  ==============  ====================
 
 Every input is registered at the port and every output comes from a register,
 so the inside budget holds one wire and a buffer. Phase, offset, coefficient,
