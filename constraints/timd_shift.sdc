@@ -7,8 +7,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Shift mode holds the scan enable high: every SDFH takes SI, and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free, so that its tree to every SDFH and clock gate is timed from
+# the port with its budget below, for setup and hold.
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

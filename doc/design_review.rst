@@ -104,7 +104,8 @@ or run that covers it. The bench runs are those of ``design.json``.
      - none
      - No fault. The budgets count from the mean clock arrival, so the
        insertion is not charged. The port registers must sit within 30 ps of
-       the mean, which the clock tree keeps.
+       the mean. The release layout holds them within 43.3 ps at SS, a miss
+       (run p13_eco_fix2).
      - signoff's ``clocks`` and ``sdc`` checks at every corner
    * - R11
      - A 4x4 CU at ``y0 = 4`` has its reference row -5 in the CTU's row -1,

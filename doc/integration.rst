@@ -120,8 +120,8 @@ the useful-skew chains of the ECO put up to six buffers between a leaf and
 the capture registers of the worst setup paths (u_fetch cand_addr copies,
 u_best_two; runs/pass6.rst, runs/pass7.rst), and the buffers that the ninth pass put in front of groups of far clock pins (runs/pass9.rst). No register on a port's path
 is behind a useful-skew chain, and the sign-off's clocks check finds every
-port register within 43.6 ps of the mean at SS (limit 50), so the port
-budgets still count from the mean. The timing models carry the
+port register within 43.3 ps of the mean at SS (run p13_eco_fix2). That misses the
+plan's 30 ps by 13.3 ps, and the port budgets count from the mean. The timing models carry the
 insertion delay as the clock pin's latency.
 
 ``rst_n`` is asserted asynchronously and released through a two-register

@@ -204,7 +204,9 @@ typical view and carry a 10% derate.
 
 The port budgets count from the mean clock arrival at the registers, so the
 insertion delay is not charged, but the port registers must sit within 30 ps
-of that mean.
+of that mean. The release layout misses this by 13.3 ps: sign-off's clocks
+check finds its port registers within 43.3 ps of the mean at SS (run
+p13_eco_fix2).
 
 ==========  ===============  ==============  ====================
 Ports       Outside (each    Inside, less    Edge

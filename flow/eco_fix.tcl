@@ -234,7 +234,7 @@ proc fix_route {report end_iteration} {
         lassign $phase maze drc mark fixed decay
         foreach offset {0 -1 -2 -3 -4 -5 -6} {
             set violations [detailed_route_num_drvs]
-            if {$violations == 0 || $route_iteration > $end_iteration || [route_stop_asked]} break
+            if {$violations == 0 || $route_iteration > $end_iteration} break
             set size [expr {$violations < 300 ? 7 : $wide_clip}]
             set shift [expr {$offset * $size / 7}]
             if {$offset == -3} {

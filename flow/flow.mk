@@ -1,5 +1,7 @@
 FLOW_BUILD := build/flow
-FLOW_THREADS ?= 8
+# The router and the placer repeat a run exactly only at a fixed thread count, so the
+# routing stages are stamped with it.
+FLOW_THREADS ?= 14
 ORFS_WORK := $(abspath $(FLOW_BUILD)/orfs)
 ORFS_NETLIST := $(ORFS_WORK)/results/asap7/timd/base/1_2_yosys.v
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
@@ -17,13 +19,13 @@ ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # over the 133 um that the macro row and its channels need.
 export TIMD_BOX_WIDTH ?= 303.5
 
-# Empty runs the detailed router to the end of its schedule, a number stops it after that
-# iteration. TIMD_ROUTE_CLIP is the router's clip size in gcells while violations are many,
+# Empty runs the detailed router to the end of its schedule (iteration 24), a number stops
+# it after that iteration. TIMD_ROUTE_CLIP is the router's clip size in gcells while violations are many,
 # and TIMD_ROUTE_FULL_PASSES the number of passes (1 to 3) that route every net.
 export TIMD_ROUTE_END_ITER ?=
 export TIMD_ROUTE_CLIP ?=
 export TIMD_ROUTE_FULL_PASSES ?=
-# The ECO stage's router stops after this iteration (empty: 18), the eco_fix stage's
+# The ECO stage's router stops after this iteration (empty: 6), the eco_fix stage's
 # after TIMD_FIX_END_ITER (empty: 2).
 export TIMD_ECO_END_ITER ?=
 export TIMD_FIX_END_ITER ?=
@@ -55,7 +57,7 @@ define run_fix
 		$(OPENROAD_RUN) flow/eco_fix.tcl > $(FLOW_BUILD)/$(2).log 2>&1 || { tail -40 $(FLOW_BUILD)/$(2).log; exit 1; }
 endef
 
-.PHONY: synth floorplan pdn scan global-place place cts global-route route final clone-report check-floorplan check-floorplan-fault early ci-flow flow-stamps
+.PHONY: synth floorplan pdn scan global-place place cts global-route route final clone-report check-floorplan check-floorplan-fault check-scan-enable check-scan-enable-fault early ci-flow flow-stamps
 flow-stamps:
 
 $(FLOW_BUILD)/synth.hash: flow-stamps
@@ -81,15 +83,15 @@ $(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/detail_place.hash flow-stamps
 $(FLOW_BUILD)/global_route.hash: $(FLOW_BUILD)/cts.hash flow-stamps
 	$(call stamp,$< flow/global_route.tcl)
 $(FLOW_BUILD)/detail_route.hash: $(FLOW_BUILD)/global_route.hash flow-stamps
-	$(call stamp,$< flow/detail_route.tcl flow/route_steps.tcl,$(TIMD_ROUTE_END_ITER) $(TIMD_ROUTE_CLIP) $(TIMD_ROUTE_FULL_PASSES))
+	$(call stamp,$< flow/detail_route.tcl flow/route_steps.tcl,$(TIMD_ROUTE_END_ITER) $(TIMD_ROUTE_CLIP) $(TIMD_ROUTE_FULL_PASSES) $(FLOW_THREADS))
 $(FLOW_BUILD)/fill.hash: $(FLOW_BUILD)/detail_route.hash flow-stamps
 	$(call stamp,$< flow/fill.tcl)
 $(FLOW_BUILD)/eco_vt.hash: $(FLOW_BUILD)/fill.hash flow-stamps
 	$(call stamp,$< flow/eco_vt.tcl flow/detour.tcl)
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/eco_vt.hash flow-stamps
-	$(call stamp,$< flow/eco.tcl flow/route_steps.tcl flow/detour.tcl,$(TIMD_ECO_END_ITER) $(TIMD_ROUTE_CLIP))
+	$(call stamp,$< flow/eco.tcl flow/route_steps.tcl flow/detour.tcl,$(TIMD_ECO_END_ITER) $(TIMD_ROUTE_CLIP) $(FLOW_THREADS))
 $(FLOW_BUILD)/eco_fix.hash: $(FLOW_BUILD)/eco.hash flow-stamps
-	$(call stamp,$< flow/eco_fix_plan.tcl flow/eco_fix_setup.py flow/eco_fix.tcl flow/route_steps.tcl,$(TIMD_FIX_END_ITER) $(TIMD_ROUTE_CLIP))
+	$(call stamp,$< flow/eco_fix_plan.tcl flow/eco_fix_setup.py flow/eco_fix.tcl flow/route_steps.tcl,$(TIMD_FIX_END_ITER) $(TIMD_ROUTE_CLIP) $(FLOW_THREADS))
 $(FLOW_BUILD)/eco_fix2.hash: $(FLOW_BUILD)/eco_fix.hash flow-stamps
 	$(call stamp,$<,second round)
 
@@ -175,8 +177,22 @@ check-floorplan-fault: $(PLACED) $(FLOW_BUILD)/floorplan.odb
 		echo "check_floorplan failed on the $$fault fault, as it must"; \
 	done
 
+# scan_en must reach every scan flop and clock gate as a timed input in shift mode. The
+# fault holds it constant again by case analysis, and the check must then fail.
+check-scan-enable: $(PLACED)
+	TIMD_PLACED=$(PLACED) $(OPENROAD_RUN) flow/check_scan_enable.tcl
+
+check-scan-enable-fault: $(PLACED)
+	@mkdir -p $(FLOW_BUILD)/faults
+	@{ cat constraints/timd_shift.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(FLOW_BUILD)/faults/shift_held.sdc
+	@if TIMD_PLACED=$(PLACED) TIMD_SHIFT_SDC=$(FLOW_BUILD)/faults/shift_held.sdc $(OPENROAD_RUN) flow/check_scan_enable.tcl > $(FLOW_BUILD)/check_scan_enable_fault.log 2>&1; then \
+		echo "check_scan_enable passed a held scan enable"; exit 1; \
+	fi
+	@grep -m 1 'SCAN ENABLE FAIL' $(FLOW_BUILD)/check_scan_enable_fault.log || { tail -5 $(FLOW_BUILD)/check_scan_enable_fault.log; echo "check_scan_enable failed, but not on its fault"; exit 1; }
+	@echo "check_scan_enable failed on a held scan enable, as it must"
+
 early: $(PLACED)
 	signoff run signoff/timd.toml --early $(PLACED) -j $(FLOW_THREADS)
 
 ci-flow:
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-fault early PLACED=$(FLOW_BUILD)/scan_stitch.odb
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-fault check-scan-enable check-scan-enable-fault early PLACED=$(FLOW_BUILD)/scan_stitch.odb

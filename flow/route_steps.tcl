@@ -9,13 +9,6 @@
 # Costs are in units of the route shape cost (8) and of the marker cost (32). Ripup 1
 # routes every net of a clip again, 3 only the nets without wires, 2 the nets near a
 # violation and 0 the nets of one.
-# A file named route.stop in the build folder ends the schedule after the step that is
-# running, and the layout is written as it stands: a run that no longer converges can then
-# be stopped without losing its routing.
-proc route_stop_asked {} {
-    return [file exists $::build_dir/route.stop]
-}
-
 proc route_step {size offset maze drc mark fixed decay ripup follow} {
     global route_iteration
     puts "route iteration $route_iteration: clip $size, offset $offset, maze $maze, costs $drc $mark $fixed, ripup $ripup"
@@ -29,15 +22,17 @@ proc route_in_steps {report incremental} {
     global route_iteration
     set wide_clip [env_or_default TIMD_ROUTE_CLIP 14]
     set local_below 2000
-    # TIMD_ROUTE_END_ITER stops the router after that iteration, for a quick, unclean layout.
-    # An ECO round stops after TIMD_ECO_END_ITER, 18 by default. Repair steps take wide
-    # clips while 2,000 violations or more are left: on run p6_eco a step on small clips at
-    # 3,054 violations took 40 minutes and 46.7 GiB (28 GB in swap), since every clip with a
-    # violation is loaded; the next, at 951, took a few minutes.
+    # The main route ends after iteration 24 and an ECO round after iteration 6, unless the
+    # violations reach zero first. Later 7-gcell steps took 8 to 16 minutes each for a few
+    # violations (runs p5_route and p10_eco), and the following ECO stages route the
+    # changed nets again.
+    # Repair steps take wide clips while 2,000 violations or more are left: on run p6_eco a
+    # step on small clips at 3,054 violations took 40 minutes and 46.7 GiB (28 GB in swap),
+    # since every clip with a violation is loaded; the next, at 951, took a few minutes.
     if {$incremental} {
-        set end_iteration [env_or_default TIMD_ECO_END_ITER 18]
+        set end_iteration [env_or_default TIMD_ECO_END_ITER 6]
     } else {
-        set end_iteration [env_or_default TIMD_ROUTE_END_ITER 59]
+        set end_iteration [env_or_default TIMD_ROUTE_END_ITER 24]
     }
     set shape 8
     set marker 32
@@ -53,7 +48,7 @@ proc route_in_steps {report incremental} {
     set passes [expr {$incremental ? 1 : [env_or_default TIMD_ROUTE_FULL_PASSES 2]}]
     set offsets [lrange {0 -5 -9} 0 [expr {$passes - 1}]]
     foreach offset $offsets {
-        if {$route_iteration > $end_iteration || [route_stop_asked]} break
+        if {$route_iteration > $end_iteration} break
         route_step $wide_clip $offset 3 $shape [expr {$route_iteration ? $shape : 0}] $shape 0.95 \
             $first_ripup 1
     }
@@ -68,7 +63,7 @@ proc route_in_steps {report incremental} {
         lassign $phase maze drc mark fixed decay
         foreach offset {0 -1 -2 -3 -4 -5 -6} {
             set violations [detailed_route_num_drvs]
-            if {$violations == 0 || $route_iteration > $end_iteration || [route_stop_asked]} break
+            if {$violations == 0 || $route_iteration > $end_iteration} break
             set size [expr {$violations < $local_below ? 7 : $wide_clip}]
             set shift [expr {$offset * $size / 7}]
             if {$offset == -3} {
