@@ -146,7 +146,6 @@ module timd (
     .cu_after      (cu_after)
   );
 
-  logic [1:0]            recon_map_count;
   logic [1023:0]         written;
   logic [3:0]            bank_read_en;
   logic [3:0][7:0]       bank_read_addr;
@@ -170,7 +169,6 @@ module timd (
     .fetch_busy  (fetch_busy),
     .fetch_tag   (fetch_tag),
     .recon_count (recon_count),
-    .map_count   (recon_map_count),
     .written     (written),
     .read_en     (bank_read_en),
     .read_addr   (bank_read_addr),
@@ -180,7 +178,6 @@ module timd (
     .bank_wdata  (bank_wdata)
   );
 
-  logic [1:0]            lb_map_count;
   logic [511:0]          stored;
   logic [1:0]            lb_read_en;
   logic [1:0][7:0]       lb_read_addr;
@@ -204,7 +201,6 @@ module timd (
     .fetch_busy  (fetch_busy),
     .fetch_tag   (fetch_tag),
     .lb_count    (lb_count),
-    .map_count   (lb_map_count),
     .stored      (stored),
     .read_en     (lb_read_en),
     .read_addr   (lb_read_addr),
@@ -287,9 +283,9 @@ module timd (
     .cu_after        (cu_after),
     .busy            (fetch_busy),
     .busy_tag        (fetch_tag),
-    .recon_map_count (recon_map_count),
+    .recon_map_count (recon_count),
     .written         (written),
-    .lb_map_count    (lb_map_count),
+    .lb_map_count    (lb_count),
     .stored          (stored),
     .bank_read_en    (bank_read_en),
     .bank_read_addr  (bank_read_addr),
