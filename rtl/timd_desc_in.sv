@@ -70,38 +70,64 @@ module timd_desc_in (
   } cu_record_t;
 
   // PORT REGISTER
+  // Every input pin is captured each cycle. A beat moved at the last edge when it was valid and
+  // the ready shown at that edge was high.
+  logic        port_valid;
+  logic        port_shown;
+  logic [63:0] port_data;
   logic        ready_q;
-  logic        fire;
+  logic        port_moved;
+
+  assign desc_ready = ready_q & port_open;
+
+  always_ff @(posedge clk) begin
+    port_valid <= desc_valid;
+    port_shown <= desc_ready;
+    port_data <= desc_data;
+  end
+
+  assign port_moved = port_valid & port_shown;
+
+  // WAITING HEAD AND SKID
+  // A CTU start or a filter-table header that may not pass yet is held here as a flag, since
+  // neither carries data. Ready falls in the cycle in which it is seen, but the beat after it
+  // may already have moved, so the skid register keeps that one beat until the head has passed.
+  logic        wait_ctu;
+  logic        wait_table;
+  logic        waiting;
+  logic        skid_valid;
+  logic [63:0] skid_data;
   logic        beat_valid;
   beat_t       beat_kind;
   logic [63:0] beat_data;
   expect_t     expect_q;
   logic [3:0]  payload_left;
 
-  assign desc_ready = ready_q & port_open;
-  assign fire = desc_valid & desc_ready;
+  assign waiting = wait_ctu || wait_table;
+  assign beat_valid = !waiting && (skid_valid || port_moved);
+  assign beat_data = skid_valid ? skid_data : port_data;
 
+  // BEAT DECODE
   logic [1:0] head_kind;
-  beat_t      fire_kind;
   expect_t    expect_next;
   logic [3:0] payload_next;
 
-  assign head_kind = desc_data[63:62];
+  assign head_kind = beat_data[63:62];
 
   always_comb begin
-    fire_kind = BEAT_UNKNOWN;
+    beat_kind = BEAT_UNKNOWN;
     expect_next = expect_q;
     payload_next = payload_left;
     case (expect_q)
       EXPECT_MODES: begin
-        fire_kind = BEAT_CU_MODES;
-        if (fire) begin
+        beat_kind = BEAT_CU_MODES;
+        if (beat_valid) begin
           expect_next = EXPECT_HEAD;
         end
       end
       EXPECT_PAYLOAD: begin
-        fire_kind = BEAT_TABLE_PAYLOAD;
-        if (fire) begin
+        beat_kind = BEAT_TABLE_PAYLOAD;
+        if (beat_valid) begin
           payload_next = payload_left - 4'd1;
           if (payload_left == 4'd1) begin
             expect_next = EXPECT_HEAD;
@@ -110,15 +136,15 @@ module timd_desc_in (
       end
       default: begin
         case (head_kind)
-          2'd0: fire_kind = BEAT_CU_HEAD;
-          2'd1: fire_kind = BEAT_TABLE_HEAD;
-          2'd2: fire_kind = BEAT_CTU_START;
-          default: fire_kind = BEAT_UNKNOWN;
+          2'd0: beat_kind = BEAT_CU_HEAD;
+          2'd1: beat_kind = BEAT_TABLE_HEAD;
+          2'd2: beat_kind = BEAT_CTU_START;
+          default: beat_kind = BEAT_UNKNOWN;
         endcase
-        if (fire && head_kind == 2'd0) begin
+        if (beat_valid && head_kind == 2'd0) begin
           expect_next = EXPECT_MODES;
         end
-        if (fire && head_kind == 2'd1) begin
+        if (beat_valid && head_kind == 2'd1) begin
           expect_next = EXPECT_PAYLOAD;
           payload_next = 4'd12;
         end
@@ -128,21 +154,11 @@ module timd_desc_in (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      beat_valid <= 1'b0;
-      beat_kind <= BEAT_UNKNOWN;
       expect_q <= EXPECT_HEAD;
       payload_left <= 4'd0;
     end else begin
-      beat_valid <= fire;
-      beat_kind <= fire_kind;
       expect_q <= expect_next;
       payload_left <= payload_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fire) begin
-      beat_data <= desc_data;
     end
   end
 
@@ -368,63 +384,70 @@ module timd_desc_in (
     end
   end
 
-  // CTU COUNT
+  // PACKET HEADS THAT WAIT
+  // A CTU start passes when both other streams have reached the current CTU, and a filter-table
+  // header when no CU is left ahead of it in this unit, in the fetch or in the lanes.
+  logic ctu_start_ok;
+  logic table_load_ok;
+  logic ctu_start_pass;
+  logic wait_ctu_next;
+  logic wait_table_next;
+
+  assign ctu_start_ok = (recon_count == ctu_count_q) && (lb_count == ctu_count_q);
+  assign table_load_ok = !header_valid && (queue_count == 2'd0) && back_idle;
+  assign ctu_start_pass = ctu_start_ok && (wait_ctu || (beat_valid && beat_kind == BEAT_CTU_START));
+  assign wait_ctu_next = !ctu_start_ok && (wait_ctu || (beat_valid && beat_kind == BEAT_CTU_START));
+  assign wait_table_next = !table_load_ok && (wait_table || (beat_valid && beat_kind == BEAT_TABLE_HEAD));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ctu_count_q <= 2'd0;
-    end else if (beat_valid && beat_kind == BEAT_CTU_START) begin
-      ctu_count_q <= ctu_count_q + 2'd1;
+      wait_ctu <= 1'b0;
+      wait_table <= 1'b0;
+    end else begin
+      ctu_count_q <= ctu_count_q + 2'(ctu_start_pass);
+      wait_ctu <= wait_ctu_next;
+      wait_table <= wait_table_next;
     end
   end
 
   assign ctu_count = ctu_count_q;
+
+  // A beat that moves while a head waits or the skid is read goes into the skid.
+  logic skid_next;
+
+  assign skid_next = port_moved ? (waiting || skid_valid) : (skid_valid && waiting);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_moved) begin
+      skid_data <= port_data;
+    end
+  end
 
   // FILTER-TABLE PAYLOAD
   assign table_shift = beat_valid && beat_kind == BEAT_TABLE_PAYLOAD;
   assign table_beat = beat_data;
 
   // READY
-  // Ready is registered, so a packet head that may have to wait is first seen on the port with
-  // ready low and taken in the following cycle once its own condition holds.
-  logic [1:0] ctus_passed;
-  logic       ctu_start_ok;
-  logic       cu_in_front;
-  logic       table_load_ok;
-  logic       head_held;
-  logic       held_head_ok;
+  // Ready is registered, so every beat that can move at the next edge must find room: the
+  // second beat of a CU may follow a CU head that is in the port register or that moves at
+  // this edge unseen, and needs room in the CU queue. A CU still being decoded counts as pushed.
+  logic [1:0] queue_room_count;
+  logic       modes_possible;
   logic       ready_next;
 
-  assign ctus_passed = ctu_count_q
-                     + 2'(beat_valid && beat_kind == BEAT_CTU_START)
-                     + 2'(fire && fire_kind == BEAT_CTU_START);
-  assign ctu_start_ok = (recon_count == ctus_passed) && (lb_count == ctus_passed);
-  assign cu_in_front = header_valid
-                    || (beat_valid && (beat_kind == BEAT_CU_HEAD || beat_kind == BEAT_CU_MODES))
-                    || (fire && (fire_kind == BEAT_CU_HEAD || fire_kind == BEAT_CU_MODES))
-                    || (queue_count != 2'd0);
-  assign table_load_ok = !cu_in_front && back_idle;
-  assign head_held = desc_valid && !fire && expect_q == EXPECT_HEAD;
-
-  always_comb begin
-    case (head_kind)
-      2'd1: held_head_ok = table_load_ok;
-      2'd2: held_head_ok = ctu_start_ok;
-      default: held_head_ok = 1'b1;
-    endcase
-  end
-
-  // Room for the second beat counts a CU still being decoded as pushed.
-  logic [1:0] queue_room_count;
-
   assign queue_room_count = queue_count + 2'(staged_here) - 2'(queue_pop);
-
-  always_comb begin
-    case (expect_next)
-      EXPECT_MODES: ready_next = queue_room_count != 2'd2;
-      EXPECT_PAYLOAD: ready_next = 1'b1;
-      default: ready_next = (table_load_ok && ctu_start_ok) || (head_held && held_head_ok);
-    endcase
-  end
+  assign modes_possible = (expect_next == EXPECT_MODES) || (expect_next == EXPECT_HEAD && desc_ready);
+  assign ready_next = !wait_ctu_next && !wait_table_next && !skid_next
+                   && !(modes_possible && queue_room_count == 2'd2);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -433,5 +456,15 @@ module timd_desc_in (
       ready_q <= ready_next;
     end
   end
+
+`ifndef SYNTHESIS
+  // SKID CHECK
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(port_moved && waiting && skid_valid))
+        else $error("descriptor beat moved with a head waiting and the skid full");
+    end
+  end
+`endif
 
 endmodule
