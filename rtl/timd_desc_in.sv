@@ -292,6 +292,9 @@ module timd_desc_in (
   end
 
   // CANDIDATE MODES
+  // The second beat of a CU never waits in the skid, since only a CTU start or a table header
+  // waits and neither is followed by one. It is therefore read from the port register alone,
+  // which keeps the skid multiplexer off the path into the fetch.
   logic       modes_ok;
   cu_record_t staged;
   logic       staged_valid;
@@ -300,7 +303,7 @@ module timd_desc_in (
     modes_ok = 1'b1;
     for (int k = 0; k < 8; k++) begin
       if (4'(k) < header.job.ncand) begin
-        if (beat_data[7 * k +: 7] < 7'd2 || beat_data[7 * k +: 7] > 7'd66) begin
+        if (port_data[7 * k +: 7] < 7'd2 || port_data[7 * k +: 7] > 7'd66) begin
           modes_ok = 1'b0;
         end
       end
@@ -310,14 +313,14 @@ module timd_desc_in (
   // The fetch plan depends on the first beat alone, so it is worked out while the second arrives.
   always_comb begin
     staged.header = header;
-    staged.header.job.modes = beat_data[55:0];
+    staged.header.job.modes = port_data[55:0];
     staged.plan = timd_fetch_pkg::make_plan(header.bx0, header.by0, header.job.wcode, header.job.hcode,
                                             header_top, header_left, header.lo, header.hi);
   end
 
   logic staged_here;
 
-  assign staged_here = beat_valid && beat_kind == BEAT_CU_MODES;
+  assign staged_here = port_moved && expect_q == EXPECT_MODES;
   assign staged_valid = staged_here && header_ok && modes_ok;
 
   // CU QUEUE
@@ -463,6 +466,8 @@ module timd_desc_in (
     if (!rst) begin
       assert (!(port_moved && waiting && skid_valid))
         else $error("descriptor beat moved with a head waiting and the skid full");
+      assert (!(expect_q == EXPECT_MODES && (waiting || skid_valid)))
+        else $error("second beat of a CU expected behind a waiting head or the skid");
     end
   end
 `endif
