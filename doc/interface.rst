@@ -46,9 +46,28 @@ Port                Dir   Width  Use
 Samples are 10-bit unsigned. Wherever a port carries several samples, sample
 ``i`` occupies bits ``10i+9:10i``.
 
-Every input is registered at the port and every output comes from a register.
-The four handshake outputs pass through one AND gate with the reset gate
-(`Reset`_).
+Every input but ``pred_ready`` goes straight to a register that captures the
+pin in every cycle, with no gate or enable in front of it. Bits 63:40 of
+``lb_data`` are ignored and go nowhere. ``pred_ready`` passes the AND gate of
+the reset gate and then decides, in the same cycle, whether the output register
+takes the next beat. It cannot be registered first, because that register must
+load the next beat at the edge at which the current one moves. Every output
+comes from a register, and the four handshake outputs pass through one AND gate
+with the reset gate (`Reset`_).
+
+Ready is registered, and a port learns of a beat that moved only in the cycle
+after the edge. Each port therefore keeps room for the beat that may be moving
+while it decides the next ready:
+
+* The reconstruction and line-buffer ports each have a queue of two entries.
+  Ready is high in a cycle when the queue is empty at its start, or holds one
+  entry and ready was low in the cycle before. With the queue empty, a beat is
+  written in the cycle after it moves, so blocks and words move at one a cycle
+  while nothing holds them.
+* The descriptor port takes a CTU start or a filter-table header even when it
+  has to wait (rules 3 and 5), and holds it inside. It may take one more beat
+  behind it, and ``desc_ready`` then stays low until the waiting header has
+  passed and that beat has been handled.
 
 Coordinates
 -----------
@@ -191,29 +210,33 @@ CTU counts and ordering
 Each input stream keeps its own count of CTUs, two bits wide. All three are 0
 after reset.
 
-* The descriptor count ``D`` goes up when a CTU start packet is accepted. A CU
-  descriptor belongs to CTU ``D``.
+* The descriptor count ``D`` goes up when a CTU start packet passes rule 3.
+  A CU descriptor belongs to CTU ``D``.
 * The reconstruction count ``R`` goes up when a block with ``recon_first`` is
-  accepted. Blocks belong to CTU ``R``.
-* The line-buffer count ``L`` goes up when a word with ``lb_last`` is accepted.
-  Words belong to CTU ``L + 1``: a CTU's load is complete when ``L`` reaches
-  it.
+  written to its bank. Blocks are written in the order in which they are
+  accepted, and a block belongs to CTU ``R`` as it is written.
+* The line-buffer count ``L`` goes up when a word with ``lb_last`` is written.
+  Words are written in order and belong to CTU ``L + 1``: a CTU's load is
+  complete when ``L`` reaches it.
 
 The written map has one bit a block. A bit is set when its block is written,
-and every bit clears when a block with ``recon_first`` is accepted (that block
-then sets its own bit). The line-buffer map has one bit a word, and clears at
-the first word after ``lb_last`` (and at the first word after reset).
+and every bit clears when a block with ``recon_first`` is written (that block
+then sets its own bit). The line-buffer map has one bit a word, and clears when
+the first word after ``lb_last`` (or the first word after reset) is written.
 
-These rules hold between the streams. The design enforces them by holding
-ready low, so a sender needs no knowledge of them beyond keeping its own order.
+These rules hold between the streams. The design enforces them by holding the
+beat inside its port, and ready falls once the port has no room for more, so a
+sender needs no knowledge of them beyond keeping its own order.
 
-1. A block with ``recon_first`` waits until ``D > R`` and every CU of CTU
-   ``R`` has finished its fetch.
+1. A block with ``recon_first`` is accepted like any other block and waits at
+   the head of the port's queue until ``D > R`` and every CU of CTU ``R`` has
+   finished its fetch. The blocks behind it wait in the queue.
 2. The first word of a load (the first word after reset or after ``lb_last``)
-   waits until ``D > L`` and every CU of CTU ``L`` has finished its fetch.
-3. A CTU start packet waits until ``R >= D`` and ``L >= D``. So no count runs
-   more than one CTU ahead of another, and the two-bit counts never wrap into
-   each other.
+   waits at the head of the port's queue until ``D > L`` and every CU of CTU
+   ``L`` has finished its fetch. The words behind it wait in the queue.
+3. A CTU start packet waits in the descriptor port until ``R >= D`` and
+   ``L >= D``. So no count runs more than one CTU ahead of another, and the
+   two-bit counts never wrap into each other.
 4. A CU reads every bank block and line-buffer word that holds an available
    sample of its four reference lines or of a used template block, whatever
    its modes. A CU of CTU ``m`` reads a bank block only when ``R = m`` and the
@@ -221,9 +244,15 @@ ready low, so a sender needs no knowledge of them beyond keeping its own order.
    ``L = m`` and the word's bit is set. Until then its fetch waits. A CU that needs nothing
    from a map does not wait for that map. A CU at ``(0, 0)`` of its CTU reads
    only the line buffers, so it never waits for ``recon_first``.
-5. A filter-table load waits, at its header, until every earlier CU has left
-   the lanes. Each CU is predicted with exactly one table.
+5. A filter-table load waits, at its header, in the descriptor port until
+   every earlier CU has left the lanes. Each CU is predicted with exactly one
+   table.
 6. CUs are fetched one at a time, in order, and their outputs leave in order.
+
+A first block that waits in the queue never holds up a fetch of CTU ``R``.
+Every block of CTU ``R`` comes ahead of it in the stream, so it has been
+written by the time the first block reaches the head of the queue. The same
+holds for the words of a load and rule 2.
 
 A beat that no rule above and no full queue holds back is taken by the second
 rising edge at which it is offered.
@@ -246,9 +275,9 @@ Meeting                                 Outcome
 ======================================  =======================================
 A fetch read and a reconstruction        The read goes first and the write
 write in the same bank in one cycle      waits in the port's two-entry queue.
-                                         ``recon_ready`` falls only when that
-                                         queue is full. A fetch lasts at most
-                                         76 cycles (a 32x32 CU at the CTU's
+                                         ``recon_ready`` falls as given in
+                                         `Ports`_. A fetch lasts at most 76
+                                         cycles (a 32x32 CU at the CTU's
                                          corner), which bounds the wait.
 A fetch read and a line-buffer write     Cannot happen. A load's first word
 in the same macro                        waits for every fetch of the earlier
@@ -267,15 +296,21 @@ in one cycle                             write has waited, so this cannot
                                          happen at the memory.
 Reconstruction and line-buffer writes    Independent. Each macro serves one
 in the same cycle                        access a cycle.
-``recon_first`` of CTU n+1 while a CU    The block waits (rule 1). Blocks of
-of CTU n has not finished its fetch      CTU n are still accepted meanwhile.
-First word of load n+1 while a CU of     The word waits (rule 2).
-CTU n has not finished its fetch
-CTU start n+2 before reconstruction      The CTU start waits (rule 3). CU
-and line buffer have reached CTU n+1     descriptors of CTU n+1 ahead of it
-                                         are accepted as the CU queue allows.
-Filter-table load and a CU in the       The load waits (rule 5).
-lanes
+``recon_first`` of CTU n+1 while a CU    The block is accepted and waits at
+of CTU n has not finished its fetch      the head of the queue (rule 1). At
+                                         most one more block is accepted
+                                         behind it, then ``recon_ready`` stays
+                                         low.
+First word of load n+1 while a CU of     The word is accepted and waits at the
+CTU n has not finished its fetch         head of the queue (rule 2). At most
+                                         one more word is accepted behind it,
+                                         then ``lb_ready`` stays low.
+CTU start n+2 before reconstruction      The CTU start is accepted and waits
+and line buffer have reached CTU n+1     in the port (rule 3). CU descriptors
+                                         of CTU n+1 ahead of it are accepted
+                                         as the CU queue allows.
+Filter-table load and a CU in the        The header is accepted and waits in
+lanes                                    the port (rule 5).
 ``pred_ready`` low                       Only the CU phase stops, once the
                                          24-beat output FIFO is full. The
                                          template phase of the next CU goes on.
@@ -310,9 +345,9 @@ Reset
   of ``clk`` after ``rst_n`` rises, or the seventh when the synchronizer
   resolves late, and a transfer can complete in the first cycle in which a
   ready is high.
-* Reset clears the three CTU counts, both maps, the CU queue, every CU in
-  progress and the output FIFO, and it loads the filter table with the H.266
-  smoothing filter fG (`Filter table`_). The contents of the SRAMs survive
+* Reset clears the three CTU counts, both maps, every beat waiting in a port,
+  the CU queue, every CU in progress and the output FIFO, and it loads the
+  filter table with the H.266 smoothing filter fG (`Filter table`_). The contents of the SRAMs survive
   reset, but the maps are clear, so nothing stale is read.
 * ``pred_last`` and ``pred_data`` are undefined while ``pred_valid`` is low.
 
@@ -467,6 +502,9 @@ candidates, no stalls      acceptance of the descriptor's first beat to
 candidates                 rounded up to a whole cycle (104 at eight
                            lanes, 70 at twelve)
 Best-two update            one pair of costs a cycle
+Reconstruction blocks and  one a cycle, sustained, while no fetch read
+line-buffer words          takes the bank or macro and no first block
+                           or word waits
 =========================  =============================================
 
 The latency counts from the rising edge at which the first descriptor beat
