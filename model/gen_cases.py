@@ -152,6 +152,7 @@ class Ctu:
         self.late_blocks_for = None
         self.lb_rewrites = 0
         self.start_bits = 0
+        self.complete = False      # every block from block 0 on and all 512 line-buffer words
 
     def sample(self, x, y):
         return self.picture.get(self.origin[0] + x, self.origin[1] + y)
@@ -164,7 +165,7 @@ class Ctu:
 
     def word_data(self, macro, word, filler=0):
         data = filler << 40
-        for j, (x, y) in enumerate(model.lb_word_positions(macro, word)):
+        for j, (x, y) in enumerate(model.lb_word_positions(macro, word) or []):
             data |= self.sample(x, y) << (10 * j)
         return data
 
@@ -357,6 +358,9 @@ class Case:
             rng.shuffle(order)
             first = order[0] if order else (rng.randrange(32), rng.randrange(32))
             order = [first] + order[1:]
+            if ctu.complete:
+                order = [(bx, by) for by in range(32) for bx in range(32)]
+                order = order[:1] + rng.sample(order[1:], len(order) - 1)
             if ctu.late_blocks_for is not None:
                 late = {(place[1], place[2]) for cu in ctu.late_blocks_for.legal_cus()
                         for place in model.cu_reads(cu) if place[0] == "bank"}
@@ -373,6 +377,8 @@ class Case:
                 lb.append((1, (macro << 8) | word, ctu.word_data(macro, word)))
                 continue
             words = list(model.LB_USED_WORDS)
+            if ctu.complete:
+                words = [(macro, word) for macro in (model.LB_A, model.LB_B) for word in range(256)]
             rng.shuffle(words)
             for _ in range(ctu.lb_rewrites):
                 words.insert(rng.randrange(len(words)), rng.choice(model.LB_USED_WORDS))
@@ -806,15 +812,61 @@ def collide():
     return case
 
 
+# Availability codes of the latency case, described in the README of the cases. Every position takes full
+# availability, edge positions every listed value and the others one short pair.
+UNITS = (15, 0, 1, 2, 3)
+EDGE_BLOCKS = (0, 1, 29, 30, 31)
+SHORT_PAIRS = ((0, 15), (15, 0), (1, 15), (15, 1), (2, 15), (15, 2), (3, 15), (15, 3), (0, 0), (1, 1),
+               (2, 2), (3, 3), (0, 3), (3, 0), (1, 2), (2, 1))
+
+
+def depth_choices(offset, full):
+    """top_rows or left_cols codes that a picture allows for a CU this far into its CTU, short ones first."""
+    if offset == 0:
+        return (0, full)
+    if offset == 4:
+        return (1, full)
+    return (full,)
+
+
+def latency_codes(bx0, by0):
+    full = 3 if (bx0 + by0) % 4 == 3 else 2
+    codes = [(full, full, 15, 15)]
+    if bx0 in EDGE_BLOCKS or by0 in EDGE_BLOCKS:
+        top = depth_choices(4 * by0, full)[0]
+        left = depth_choices(4 * bx0, full)[0]
+        depths = [(top, left), (top, full), (full, left)]
+        turn = 1 + (bx0 + 2 * by0) % 4
+        for j in range(5):
+            right, below = UNITS[j], UNITS[(j + turn) % 5]
+            if 15 in (right, below):
+                codes.append((full, full, right, below))
+            else:
+                codes.append(depths.pop(0) + (right, below))
+        if top != full:
+            codes.append((top, full, 15, 15))
+        if left != full:
+            codes.append((full, left, 15, 15))
+    else:
+        right, below = SHORT_PAIRS[(bx0 + 5 * by0) % len(SHORT_PAIRS)]
+        codes.append((full, full, right, below))
+    return codes
+
+
 def latency():
-    case = Case("latency", 108, "4x4 CUs with eight candidates at interior, top-edge, left-edge, corner, "
-                                "x0 = 4 and y0 = 4 positions, each alone (QUIET and MEASURE).")
+    case = Case("latency", 108, "One CTU whose 1,024 blocks (block 0 first) and 512 line-buffer words "
+                                "are sent back to back, then 4x4 CUs with eight candidates at all 1,024 "
+                                "positions, each alone (QUIET and MEASURE). The codes are listed under "
+                                "Latency positions and codes.")
     picture = case.picture(2, 2)
     ctu = case.ctu(picture, 1, 1)
+    ctu.complete = True
     flags = (model.DESC_QUIET | model.DESC_MEASURE) >> 64
-    for x0, y0, paint in ((64, 64, False), (32, 0, True), (0, 32, False), (0, 0, False), (4, 64, True),
-                          (64, 4, False)):
-        case.cu(ctu, x0, y0, 4, 4, ncand=8, flags=flags, paint=paint, right_units=15, below_units=15)
+    for by0 in range(32):
+        for bx0 in range(32):
+            for top_rows, left_cols, right_units, below_units in latency_codes(bx0, by0):
+                case.cu(ctu, 4 * bx0, 4 * by0, 4, 4, ncand=8, flags=flags, paint=False, top_rows=top_rows,
+                        left_cols=left_cols, right_units=right_units, below_units=below_units)
     return case
 
 
@@ -892,6 +944,21 @@ def check_contents(stats):
                         part = ("coef", bank, phase, tap, bit)
                         require(any(disturbed(r, part) for r in inverted),
                                 f"filter: no CU with the inverted table shows {part}")
+    if name == "latency":
+        seen = {}
+        for r in results:
+            require(r.cu.w == 4 == r.cu.h and r.cu.ncand == 8, f"latency: {r.cu.describe()} is not a 4x4 CU of eight")
+            seen.setdefault((r.cu.bx0, r.cu.by0), []).append(r.cu)
+        require(len(seen) == 1024 and len(results) == 3356, f"latency: {len(results)} CUs at {len(seen)} positions")
+        for (bx0, by0), cus in seen.items():
+            require(len(cus) >= 2, f"latency: one code at ({4 * bx0}, {4 * by0})")
+            if bx0 in EDGE_BLOCKS or by0 in EDGE_BLOCKS:
+                depths = {(cu.top_depth, cu.left_depth) for cu in cus}
+                require({top for top, _ in depths} == {model.DEPTH[c] for c in depth_choices(4 * by0, 2)}
+                        and {left for _, left in depths} == {model.DEPTH[c] for c in depth_choices(4 * bx0, 2)},
+                        f"latency: top_rows or left_cols missing at ({4 * bx0}, {4 * by0})")
+                require({cu.right_units for cu in cus} == set(UNITS) and {cu.below_units for cu in cus} == set(UNITS),
+                        f"latency: right_units or below_units missing at ({4 * bx0}, {4 * by0})")
     if name == "workload":
         require(len(results) >= 12 and all(r.cu.ncand == 8 and r.cu.w == 16 == r.cu.h for r in results),
                 "workload: not twelve 16x16 CUs of eight candidates")
@@ -933,20 +1000,81 @@ All higher bits are 0. An empty stream has a count of 0 and a file of one line
 of zeros, which is not read. ``QUIET`` asks the testbench to wait, before it
 offers the beat, until every earlier beat of the three input streams has been
 taken and every expected output beat so far has arrived, and then 20 idle
-cycles. ``MEASURE`` marks a beat from which the latency is counted. Only the
+cycles (2 in the ``latency`` run, to keep its 3,356 CUs within the time
+budget). ``MEASURE`` marks a beat from which the latency is counted. Only the
 first beat of a CU descriptor carries a flag, and only in single-CTU cases.
 
 The expected output does not depend on the timing of the streams. A block or
 word is never written twice with different data in one CTU, every block and
 word that a CU reads is sent in its CTU's stream, and every load is complete
 (words 0 to 223 of ``u_lb_a`` and all of ``u_lb_b``), except the one-word
-placeholder of a CTU that starts a picture. Ignored bits (reserved descriptor
+placeholder of a CTU that starts a picture. The ``latency`` case also writes
+the unused words 224 to 255 of ``u_lb_a``, with zeros. Ignored bits (reserved descriptor
 fields, modes from ``ncand`` on, the upper bits of ``lb_data``) are random in
 ``cands`` and ``filter`` and 0 elsewhere.
 
 Cases
 -----
 
+"""
+
+
+README_LATENCY = """Latency positions and codes
+---------------------------
+
+The ``latency`` run holds a 4x4 CU with eight candidates at every one of the
+1,024 positions of the CTU to ``26 + 192 / LANES`` cycles (43 for the CTU
+corner at twelve lanes). Every block and word of the CTU is written first and
+``pred_ready`` stays high. Each CU is offered after two idle cycles that
+follow the last output beat of the one before, so it is alone in the block.
+
+Running every code at every position would take far longer than the bench's
+time budget, so the case takes a fixed set. The codes are those that a picture
+allows at the position. ``top_rows`` is 0 only at ``y0 = 0`` and 1 only at
+``y0 = 4``, ``left_cols`` likewise with ``x0``, and ``right_units`` and
+``below_units`` may take any value, since the picture may reach past the CTU.
+Full availability is ``top_rows`` and ``left_cols`` of 2 (3 where
+``bx0 + by0`` is 3 modulo 4) with ``right_units`` and ``below_units`` of 15.
+
+Edge positions are those whose reference lines reach the line buffers or pass
+the CTU's right or bottom border: ``bx0`` or ``by0`` of 0, 1, 29, 30 or 31, 295
+positions. The short ``top_rows`` of a position is 0 at ``y0 = 0``, 1 at
+``y0 = 4`` and the full code elsewhere, and the short ``left_cols`` likewise.
+Each edge position takes these codes:
+
+* full availability,
+* five codes ``j = 0 .. 4`` with ``right_units = U[j]`` and
+  ``below_units = U[(j + t) mod 5]``, where ``U = (15, 0, 1, 2, 3)`` and
+  ``t = 1 + (bx0 + 2 by0) mod 4``. The two of them with a 15 take full
+  ``top_rows`` and ``left_cols``. The other three take, in order of ``j``,
+  short ``top_rows`` with short ``left_cols``, short ``top_rows`` with full
+  ``left_cols`` and full ``top_rows`` with short ``left_cols``,
+* where ``top_rows`` may be short, short ``top_rows`` with otherwise full
+  availability, and the same for ``left_cols``.
+
+Every edge position thus sees every ``top_rows`` and ``left_cols`` value that
+it allows, every ``right_units`` and ``below_units`` value of 0, 1, 2, 3 and
+15, and one short ``right_units`` with ``below_units`` of 15 and one the other
+way round, both with full ``top_rows`` and ``left_cols``. Where both
+``top_rows`` and ``left_cols`` may be short, all four combinations of short and
+full come up.
+
+The other 729 positions take full availability and one short pair
+(``right_units``, ``below_units``), entry ``(bx0 + 5 by0) mod 16`` of
+(0, 15), (15, 0), (1, 15), (15, 1), (2, 15), (15, 2), (3, 15), (15, 3),
+(0, 0), (1, 1), (2, 2), (3, 3), (0, 3), (3, 0), (1, 2) and (2, 1).
+
+The testbench prints the worst latency of each class of position (interior,
+top edge, left edge, CTU corner, ``x0 = 4``, ``y0 = 4``, (4, 4), (0, 4) and
+(4, 0)) with its CU and codes, and the worst of all as
+``FIGURE latency4_cycles``.
+
+The same run measures both write ports. The blocks are offered back to back
+from the cycle after the CTU start is taken, and the words once the last block
+has moved, with no CU descriptor before the last word. The beats after a
+stream's first must move at one a cycle, with 4 cycles of allowance
+(``FIGURE recon_blocks_per_cycle`` and ``FIGURE lb_words_per_cycle``). Only
+the first beat may wait for the ordering rules.
 """
 
 
@@ -965,6 +1093,7 @@ def write_readme(all_stats, directory):
     for s in all_stats:
         summary = textwrap.fill(s["summary"], width=75, initial_indent="    ", subsequent_indent="    ")
         text += f"``{s['name']}``\n{summary}\n\n"
+    text += README_LATENCY
     with open(os.path.join(directory, "README.rst"), "w") as handle:
         handle.write(text.rstrip("\n") + "\n")
 
