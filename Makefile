@@ -7,9 +7,9 @@ JOBS ?= 4
 export TMPDIR := /tmp
 export TERM ?= xterm
 
-.PHONY: ci model cases bench function early check-floorplan signoff
+.PHONY: ci model cases bench function check-port-registers fault-port-registers early check-floorplan signoff
 
-ci: model function check-seq-reload fault-seq-reload ci-flow
+ci: model function check-port-registers fault-port-registers check-seq-reload fault-seq-reload ci-flow
 
 # MODEL AND CASES
 model:
@@ -25,6 +25,19 @@ bench:
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
+
+# PORT REGISTERS
+check-port-registers:
+	python3 tb/port_registers.py --out build/port_registers
+
+# A gate planted behind pred_ready on the design as read must show as a miss.
+fault-port-registers:
+	@mkdir -p build/port_registers/fault
+	@if python3 tb/port_registers.py --plant pred_ready --out build/port_registers/fault > build/port_registers/fault.log 2>&1; then \
+		echo "fault-port-registers: the check passed a planted gate"; exit 1; fi
+	@grep -q 'pred_ready.* of planted_gate' build/port_registers/fault.log || \
+		{ tail -n 5 build/port_registers/fault.log; echo "fault-port-registers: the check failed, but not on its fault"; exit 1; }
+	@echo "fault-port-registers: failed as it must: $$(grep -m 1 'planted_gate' build/port_registers/fault.log)"
 
 # SIGN-OFF
 # Every stage from synthesis to the GDS and the views runs again where its inputs changed.

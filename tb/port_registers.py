@@ -1,0 +1,136 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import subprocess
+import sys
+
+ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+
+# PORT BITS HELD TO A REGISTER
+# lb_data[63:40] is ignored by the design and has no register.
+PORTS = [
+    ("desc_valid", None),
+    ("desc_data", None),
+    ("recon_valid", None),
+    ("recon_data", None),
+    ("recon_addr", None),
+    ("recon_first", None),
+    ("lb_valid", None),
+    ("lb_data", (39, 0)),
+    ("lb_addr", None),
+    ("lb_last", None),
+    ("pred_ready", None),
+]
+
+# A sync reset or an enable shows as a $mux in front of a $dff after proc, so only plain flops pass. The
+# frontend gives an asynchronous reset as $aldff with a constant load value.
+FLOPS = ("$dff", "$adff", "$aldff")
+
+
+def read_design(design_file, out):
+    with open(design_file) as handle:
+        design = json.load(handle)
+    top = design["top"]
+    files = [os.path.join(ROOT, name) for name in design["files"]]
+    models = sorted(os.path.join(ROOT, "tb", "models", name) for name in os.listdir(os.path.join(ROOT, "tb", "models"))
+                    if name.endswith(".sv"))
+    netlist = os.path.join(out, f"{top}.json")
+    script = (f"read_slang {' '.join(files + models)} --top {top}; hierarchy -top {top}; proc; flatten; "
+              f"opt_clean; write_json {netlist}")
+    log = os.path.join(out, "yosys.log")
+    with open(log, "w") as handle:
+        status = subprocess.run(["yosys", "-q", "-p", script], stdout=handle, stderr=subprocess.STDOUT).returncode
+    if status != 0:
+        with open(log) as handle:
+            sys.stdout.write("".join(handle.readlines()[-20:]))
+        raise SystemExit(f"PORT REGISTERS FAIL: yosys ended with status {status}, see {log}")
+    with open(netlist) as handle:
+        return top, json.load(handle)["modules"][top]
+
+
+def plant_gate(module, port):
+    """Put an AND gate between bit 0 of the port and every load, for the check's own fault test."""
+    bit = module["ports"][port]["bits"][0]
+    spare = 1 + max(b for net in module["netnames"].values() for b in net["bits"] if isinstance(b, int))
+    for cell in module["cells"].values():
+        for pin, bits in cell["connections"].items():
+            if cell["port_directions"].get(pin) == "input":
+                cell["connections"][pin] = [spare if b == bit else b for b in bits]
+    module["cells"]["planted_gate"] = {
+        "type": "$and",
+        "attributes": {"src": "planted"},
+        "port_directions": {"A": "input", "B": "input", "Y": "output"},
+        "connections": {"A": [bit], "B": [bit], "Y": [spare]},
+    }
+
+
+def loads_of(module):
+    loads = {}
+    for name, cell in module["cells"].items():
+        directions = cell.get("port_directions", {})
+        for pin, bits in cell["connections"].items():
+            if directions.get(pin, "input") == "output":
+                continue
+            for bit in bits:
+                if isinstance(bit, int):
+                    loads.setdefault(bit, []).append((name, cell["type"], pin, cell["attributes"].get("src", "")))
+    for name, port in module["ports"].items():
+        if port["direction"] == "output":
+            for bit in port["bits"]:
+                if isinstance(bit, int):
+                    loads.setdefault(bit, []).append((name, "output port", name, ""))
+    return loads
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="hold every data input bit to a plain register at the port")
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"))
+    parser.add_argument("--out", default=os.path.join(ROOT, "build", "port_registers"))
+    parser.add_argument("--plant", help="put a gate behind bit 0 of this port first")
+    args = parser.parse_args(argv)
+    os.makedirs(args.out, exist_ok=True)
+
+    top, module = read_design(args.design, args.out)
+    if args.plant:
+        if args.plant not in module["ports"]:
+            raise SystemExit(f"PORT REGISTERS FAIL: no port {args.plant} to plant a gate behind")
+        plant_gate(module, args.plant)
+        print(f"planted an AND gate behind {args.plant}[0]")
+    loads = loads_of(module)
+
+    missed = []
+    for port, span in PORTS:
+        if port not in module["ports"] or module["ports"][port]["direction"] != "input":
+            raise SystemExit(f"PORT REGISTERS FAIL: {top} has no input port {port}")
+        bits = module["ports"][port]["bits"]
+        high, low = span if span else (len(bits) - 1, 0)
+        bad = []
+        for index in range(low, high + 1):
+            bit_loads = loads.get(bits[index], [])
+            wrong = [load for load in bit_loads if load[1] not in FLOPS or load[2] != "D"]
+            if not bit_loads or wrong:
+                bad.append((index, bit_loads, wrong))
+        width = high - low + 1
+        if not bad:
+            print(f"pass {port}{f'[{high}:{low}]' if width > 1 else ''}: every bit drives only flop D pins")
+            continue
+        missed.append(port)
+        print(f"MISS {port}: {len(bad)} of {width} bits drive more than register D pins")
+        index, bit_loads, wrong = bad[0]
+        if not bit_loads:
+            print(f"    {port}[{index}] drives nothing")
+        for name, kind, pin, src in wrong[:6]:
+            print(f"    {port}[{index}] -> {kind} pin {pin} of {name} ({src})")
+        if len(wrong) > 6:
+            print(f"    {port}[{index}] -> {len(wrong) - 6} more")
+
+    if missed:
+        print(f"PORT REGISTERS FAIL: {len(missed)} of {len(PORTS)} ports: {' '.join(missed)}")
+        return 1
+    print(f"PORT REGISTERS PASS: {len(PORTS)} ports")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
