@@ -847,6 +847,11 @@ def latency_codes(bx0, by0):
             codes.append((top, full, 15, 15))
         if left != full:
             codes.append((full, left, 15, 15))
+        if bx0 <= 1 and by0 <= 1:
+            for short in UNITS[1:]:
+                for pair in ((short, 15), (15, short)):
+                    if (full, full) + pair not in codes:
+                        codes.append((full, full) + pair)
     else:
         right, below = SHORT_PAIRS[(bx0 + 5 * by0) % len(SHORT_PAIRS)]
         codes.append((full, full, right, below))
@@ -949,7 +954,7 @@ def check_contents(stats):
         for r in results:
             require(r.cu.w == 4 == r.cu.h and r.cu.ncand == 8, f"latency: {r.cu.describe()} is not a 4x4 CU of eight")
             seen.setdefault((r.cu.bx0, r.cu.by0), []).append(r.cu)
-        require(len(seen) == 1024 and len(results) == 3356, f"latency: {len(results)} CUs at {len(seen)} positions")
+        require(len(seen) == 1024 and len(results) == 3380, f"latency: {len(results)} CUs at {len(seen)} positions")
         for (bx0, by0), cus in seen.items():
             require(len(cus) >= 2, f"latency: one code at ({4 * bx0}, {4 * by0})")
             if bx0 in EDGE_BLOCKS or by0 in EDGE_BLOCKS:
@@ -1000,7 +1005,7 @@ All higher bits are 0. An empty stream has a count of 0 and a file of one line
 of zeros, which is not read. ``QUIET`` asks the testbench to wait, before it
 offers the beat, until every earlier beat of the three input streams has been
 taken and every expected output beat so far has arrived, and then 20 idle
-cycles (2 in the ``latency`` run, to keep its 3,356 CUs within the time
+cycles (2 in the ``latency`` run, to keep its 3,380 CUs within the time
 budget). ``MEASURE`` marks a beat from which the latency is counted. Only the
 first beat of a CU descriptor carries a flag, and only in single-CTU cases.
 
@@ -1050,7 +1055,11 @@ Each edge position takes these codes:
   short ``top_rows`` with short ``left_cols``, short ``top_rows`` with full
   ``left_cols`` and full ``top_rows`` with short ``left_cols``,
 * where ``top_rows`` may be short, short ``top_rows`` with otherwise full
-  availability, and the same for ``left_cols``.
+  availability, and the same for ``left_cols``,
+* at the four positions with ``x0`` and ``y0`` of 0 or 4, where the line
+  buffers serve the most reads, also every other pair of a short
+  ``right_units`` with ``below_units`` of 15 or the other way round, with full
+  ``top_rows`` and ``left_cols``.
 
 Every edge position thus sees every ``top_rows`` and ``left_cols`` value that
 it allows, every ``right_units`` and ``below_units`` value of 0, 1, 2, 3 and
