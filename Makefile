@@ -30,12 +30,12 @@ function:
 check-port-registers:
 	python3 tb/port_registers.py --out build/port_registers
 
-# A gate planted behind pred_ready on the design as read must show as a miss.
+# A gate planted behind desc_valid on the design as read must show as a miss.
 fault-port-registers:
 	@mkdir -p build/port_registers/fault
-	@if python3 tb/port_registers.py --plant pred_ready --out build/port_registers/fault > build/port_registers/fault.log 2>&1; then \
+	@if python3 tb/port_registers.py --plant desc_valid --out build/port_registers/fault > build/port_registers/fault.log 2>&1; then \
 		echo "fault-port-registers: the check passed a planted gate"; exit 1; fi
-	@grep -q 'pred_ready.* of planted_gate' build/port_registers/fault.log || \
+	@grep -q 'desc_valid.* of planted_gate' build/port_registers/fault.log || \
 		{ tail -n 5 build/port_registers/fault.log; echo "fault-port-registers: the check failed, but not on its fault"; exit 1; }
 	@echo "fault-port-registers: failed as it must: $$(grep -m 1 'planted_gate' build/port_registers/fault.log)"
 

@@ -20,8 +20,12 @@ PORTS = [
     ("lb_data", (39, 0)),
     ("lb_addr", None),
     ("lb_last", None),
-    ("pred_ready", None),
 ]
+
+# pred_ready passes the reset gate's AND before the output register's load decision, so it must drive
+# exactly one two-input AND whose other input is a register's output.
+GATED = "pred_ready"
+ANDS = ("$and", "$logic_and")
 
 # A sync reset or an enable shows as a $mux in front of a $dff after proc, so only plain flops pass. The
 # frontend gives an asynchronous reset as $aldff with a constant load value.
@@ -83,6 +87,41 @@ def loads_of(module):
     return loads
 
 
+def drivers_of(module):
+    drivers = {}
+    for name, cell in module["cells"].items():
+        directions = cell.get("port_directions", {})
+        for pin, bits in cell["connections"].items():
+            if directions.get(pin) == "output":
+                for bit in bits:
+                    if isinstance(bit, int):
+                        drivers[bit] = (name, cell["type"], pin)
+    return drivers
+
+
+def gated_miss(module, loads, drivers):
+    """Return what is wrong with the gated port, or None when it has exactly the stated AND gate."""
+    if GATED not in module["ports"] or module["ports"][GATED]["direction"] != "input":
+        return f"no input port {GATED}"
+    bits = module["ports"][GATED]["bits"]
+    if len(bits) != 1:
+        return f"{GATED} has {len(bits)} bits, not 1"
+    bit_loads = loads.get(bits[0], [])
+    if len(bit_loads) != 1:
+        listed = ", ".join(f"{kind} {name} pin {pin} ({src})" for name, kind, pin, src in bit_loads[:6])
+        return f"{GATED} drives {len(bit_loads)} loads, not one AND gate: {listed}"
+    name, kind, pin, src = bit_loads[0]
+    if kind not in ANDS:
+        return f"{GATED} drives {kind} pin {pin} of {name} ({src}), not an AND gate"
+    cell = module["cells"][name]
+    other = [b for p, bs in cell["connections"].items() if p != pin and cell["port_directions"].get(p) == "input"
+             for b in bs]
+    sources = [drivers.get(b) for b in other]
+    if len(other) != 1 or not sources[0] or sources[0][1] not in FLOPS:
+        return f"the other input of {name} ({src}) is not a register output: {sources}"
+    return None
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="hold every data input bit to a plain register at the port")
     parser.add_argument("--design", default=os.path.join(ROOT, "design.json"))
@@ -98,6 +137,7 @@ def main(argv=None):
         plant_gate(module, args.plant)
         print(f"planted an AND gate behind {args.plant}[0]")
     loads = loads_of(module)
+    drivers = drivers_of(module)
 
     missed = []
     for port, span in PORTS:
@@ -125,10 +165,18 @@ def main(argv=None):
         if len(wrong) > 6:
             print(f"    {port}[{index}] -> {len(wrong) - 6} more")
 
+    problem = gated_miss(module, loads, drivers)
+    if problem:
+        missed.append(GATED)
+        print(f"MISS {problem}")
+    else:
+        print(f"pass {GATED}: one AND gate with a register output, as specified")
+
+    total = len(PORTS) + 1
     if missed:
-        print(f"PORT REGISTERS FAIL: {len(missed)} of {len(PORTS)} ports: {' '.join(missed)}")
+        print(f"PORT REGISTERS FAIL: {len(missed)} of {total} ports: {' '.join(missed)}")
         return 1
-    print(f"PORT REGISTERS PASS: {len(PORTS)} ports")
+    print(f"PORT REGISTERS PASS: {total} ports")
     return 0
 
 
