@@ -75,6 +75,9 @@ module timd_fetch (
   localparam logic [2:0] B_TPL_SEGMENT = 3'd3;
   localparam logic [2:0] B_C_SEGMENT = 3'd4;
 
+  // The datapath reads the CU lines no earlier than 11 cycles after the first cycle of job_valid.
+  localparam int CU_LINE_READ = 11;
+
   typedef enum logic [2:0] {
     IDLE,
     RUN,
@@ -96,8 +99,10 @@ module timd_fetch (
   logic [3:0][4:0] line_hi;
   logic [3:0][4:0] bank_lo;
   logic [3:0][4:0] bank_hi;
-  logic [4:0]      t_extent;
-  logic [4:0]      c_extent;
+  logic [1:0]      fill_one_needed;           // per pair, 0 template, 1 CU
+  logic [1:0]      fill_two_needed;
+  logic [3:0]      words_limit;               // words per macro still allowed at an early raise
+  logic            has_template;
   logic            corner_in_a;
   logic            corner_in_b;
   logic [A_SEGMENTS-1:0][5:0] a_count;
@@ -108,10 +113,10 @@ module timd_fetch (
   logic [B_SEGMENTS-1:0][5:0] b_first;
   logic            engines_done;
   logic [1:0]      drain_count;
-  logic            fill_one_needed;
-  logic            fill_two_needed;
   logic            raise;                     // the job is given to the datapath before the fetch ends
   logic            raised;
+  logic            fill_one_next;             // a fill cycle follows the current one
+  logic            fill_two_next;
 
   // Every data register loads the offered CU whenever the fetch is free. Only the few control
   // registers wait for the CU to prove legal, which keeps the mode check off the enables.
@@ -131,8 +136,10 @@ module timd_fetch (
       line_hi <= cu_hi;
       bank_lo <= cu_plan.bank_lo;
       bank_hi <= cu_plan.bank_hi;
-      t_extent <= cu_plan.t_extent;
-      c_extent <= cu_plan.c_extent;
+      fill_one_needed <= cu_plan.fill_one;
+      fill_two_needed <= cu_plan.fill_two;
+      words_limit <= 4'(CU_LINE_READ - 2) - 4'(cu_plan.fill_one[1]) - 4'(cu_plan.fill_two[1]);
+      has_template <= cu_job.tpl_top || cu_job.tpl_left;
       corner_in_a <= cu_plan.corner_in_a;
       corner_in_b <= cu_plan.corner_in_b;
       a_count <= cu_plan.a_count;
@@ -168,17 +175,15 @@ module timd_fetch (
         DRAIN: begin
           drain_count <= drain_count - 2'd1;
           if (drain_count == 2'd0) begin
-            if (fill_one_needed) begin
+            if (fill_one_next) begin
               state <= FILL_ONE;
-            end else if (fill_two_needed) begin
-              state <= FILL_TWO;
             end else begin
               state <= IDLE;
             end
           end
         end
         FILL_ONE: begin
-          if (fill_two_needed) begin
+          if (fill_two_next) begin
             state <= FILL_TWO;
           end else begin
             state <= IDLE;
@@ -193,8 +198,8 @@ module timd_fetch (
 
   logic finish;
 
-  assign finish = (state == DRAIN && drain_count == 2'd0 && !fill_one_needed && !fill_two_needed)
-               || (state == FILL_ONE && !fill_two_needed)
+  assign finish = (state == DRAIN && drain_count == 2'd0 && !fill_one_next)
+               || (state == FILL_ONE && !fill_two_next)
                || state == FILL_TWO;
 
   // JOB SLOTS
@@ -544,9 +549,9 @@ module timd_fetch (
   // EARLY JOB
   // The datapath can pick a job in the first cycle that shows job_valid (J). It then reads the
   // template lines at J + 1, block n of the template's read order at J + 3 + 8n / PAIRS and the
-  // CU lines at J + 11 or later. A word is written three cycles after its read, so the job is
-  // raised once the template lines are complete and the rest is certain to be written in time.
-  localparam int CU_LINE_READ = 11;
+  // CU lines at J + CU_LINE_READ or later. A word is written three cycles after its read, so the
+  // job is raised once the template lines are complete, or will be at J with their fill, and the
+  // rest is certain to be written and filled in time.
 
   function automatic logic [6:0] block_steps(logic [4:0] block);
     return 7'((8 * int'(block)) / timd_pkg::PAIRS);
@@ -596,10 +601,8 @@ module timd_fetch (
                    && !(b_active && b_segment < B_TPL_SEGMENT)
                    && !(b_issue && (b_issue_dest == B_T_CORNER || b_issue_dest == B_T_COL));
   assign words_in_time = a_template_left <= a_limit && a_corner_left <= 7'd2 && b_template_left <= b_limit
-                      && a_words_left <= 7'(CU_LINE_READ - 2) && b_words_left <= 7'(CU_LINE_READ - 2)
+                      && a_words_left <= 7'(words_limit) && b_words_left <= 7'(words_limit)
                       && (lb_map_count == tag || (!a_active && !b_active));
-  assign raise = (state == RUN || state == DRAIN) && !raised && lines_done && words_in_time
-              && !fill_one_needed && !fill_two_needed && !word_missing && early_check == 2'b00;
 
   // in the macro
   logic [3:0] bank_pending;
@@ -640,6 +643,50 @@ module timd_fetch (
     b_read_dest <= b_issue_dest;
     b_read_index <= b_issue_index;
   end
+
+  // TEMPLATE FILL
+  // The template pair is filled as soon as its last read has been written, while the CU lines may
+  // still be read, so that a template that needs substitution is complete by J. The CU pair is
+  // filled in FILL_ONE and FILL_TWO, whose cycles words_limit takes off the words still allowed.
+  logic t_reads_late;                         // a template line read not yet in its write stage
+  logic t_fill_start;
+  logic t_fill_started;
+  logic t_fill_one;
+  logic t_fill_two;
+  logic t_lines_ready;                        // template lines complete by the end of the next cycle
+
+  assign t_reads_late = !lines_done
+                     || bank_read_any
+                     || (a_read && a_read_dest == A_T_ROW)
+                     || (b_read && (b_read_dest == B_T_CORNER || b_read_dest == B_T_COL));
+  assign t_fill_start = state != IDLE && fill_one_needed[0] && !t_fill_started && !t_reads_late;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      t_fill_started <= 1'b0;
+      t_fill_one <= 1'b0;
+      t_fill_two <= 1'b0;
+    end else begin
+      t_fill_one <= t_fill_start;
+      t_fill_two <= t_fill_one && fill_two_needed[0];
+      if (cu_load) begin
+        t_fill_started <= 1'b0;
+      end else if (t_fill_start) begin
+        t_fill_started <= 1'b1;
+      end
+    end
+  end
+
+  assign t_lines_ready = (lines_done && !fill_one_needed[0])
+                      || t_fill_started
+                      || (t_fill_start && !fill_two_needed[0]);
+  assign fill_one_next = fill_one_needed[1] || t_fill_start || (t_fill_one && fill_two_needed[0]);
+  assign fill_two_next = fill_two_needed[1] || (t_fill_one && fill_two_needed[0]);
+
+  // A job without template blocks is raised at the end of its fetch, because its CU phase may
+  // start before J + CU_LINE_READ.
+  assign raise = (state == RUN || state == DRAIN) && !raised && has_template && t_lines_ready
+              && words_in_time && !word_missing && early_check == 2'b00;
 
   // data registers right after the macros
   logic [3:0][159:0] bank_data;
@@ -842,8 +889,10 @@ module timd_fetch (
   // Availability along each pair is one interval of the sequence from the column's far end through
   // the corner to the row's far end. Samples before it copy its first sample and samples after it
   // its last, so the fill values come from two known reads and are written in one or two cycles
-  // after the reads: FILL_ONE puts the head value on the columns and the tail value on the rows,
-  // FILL_TWO the other way round (only when a row or column has nothing of its own).
+  // after the reads. The first puts the head value on the columns and the tail value on the rows
+  // and the corner, or the head value on the corner when only the row has samples. The second puts
+  // the head value before the start of a row, or the tail value before the start of a column,
+  // when the other line of the pair has nothing of its own.
   logic [1:0]         pair_row_present;
   logic [1:0]         pair_col_present;
   sample_t [1:0]      head_value;
@@ -911,33 +960,12 @@ module timd_fetch (
     end
   end
 
-  // fill cycles needed
-  always_comb begin
-    fill_one_needed = 1'b0;
-    fill_two_needed = 1'b0;
-    for (int p = 0; p < 2; p++) begin
-      logic [4:0] extent;
-      extent = (p == 0) ? t_extent : c_extent;
-      if (!pair_row_present[p] || line_hi[2 * p] < extent) begin
-        fill_one_needed = 1'b1;
-      end
-      if (!pair_col_present[p] || line_hi[2 * p + 1] < extent) begin
-        fill_one_needed = 1'b1;
-      end
-      if (pair_row_present[p] && !pair_col_present[p]) begin
-        fill_two_needed = 1'b1;
-      end
-      if (pair_col_present[p] && !pair_row_present[p] && line_lo[2 * p + 1] > 5'd1) begin
-        fill_two_needed = 1'b1;
-      end
-    end
-  end
+  // fill cycles of each pair
+  logic [1:0] pair_fill_one;
+  logic [1:0] pair_fill_two;
 
-  logic fill_one;
-  logic fill_two;
-
-  assign fill_one = state == FILL_ONE;
-  assign fill_two = state == FILL_TWO;
+  assign pair_fill_one = {state == FILL_ONE, t_fill_one};
+  assign pair_fill_two = {state == FILL_TWO, t_fill_two};
 
   // LINE STORAGE
   sample_t [3:0][3:0]  bus;
@@ -950,10 +978,10 @@ module timd_fetch (
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      if (fill_one) begin
+      if (pair_fill_one[p]) begin
         bus[2 * p] = {4{tail_value[p]}};
         bus[2 * p + 1] = {4{head_value[p]}};
-      end else if (fill_two) begin
+      end else if (pair_fill_two[p]) begin
         bus[2 * p] = {4{head_value[p]}};
         bus[2 * p + 1] = {4{tail_value[p]}};
       end else begin
@@ -978,34 +1006,39 @@ module timd_fetch (
     for (int g = 0; g < 19; g++) begin
       t_row_we[g] = (event_we[T_ROW] && event_item[T_ROW] == 5'(g + 1))
                  || (g == 0 && t_row_alt_we)
-                 || group_fill(g, fill_one, fill_two, pair_row_present[0], pair_col_present[0],
+                 || group_fill(g, pair_fill_one[0], pair_fill_two[0], pair_row_present[0], pair_col_present[0],
                                line_lo[T_ROW], line_hi[T_ROW]);
       t_col_we[g] = (event_we[T_COL] && event_item[T_COL] == 5'(g + 1))
                  || (g == 0 && t_col_alt_we)
-                 || group_fill(g, fill_one, fill_two, pair_col_present[0], pair_row_present[0],
+                 || group_fill(g, pair_fill_one[0], pair_fill_two[0], pair_col_present[0], pair_row_present[0],
                                line_lo[T_COL], line_hi[T_COL]);
     end
     for (int g = 0; g < 17; g++) begin
       c_row_we[g] = (event_we[C_ROW] && event_item[C_ROW] == 5'(g + 1))
-                 || group_fill(g, fill_one, fill_two, pair_row_present[1], pair_col_present[1],
+                 || group_fill(g, pair_fill_one[1], pair_fill_two[1], pair_row_present[1], pair_col_present[1],
                                line_lo[C_ROW], line_hi[C_ROW]);
       c_col_we[g] = (event_we[C_COL] && event_item[C_COL] == 5'(g + 1))
-                 || group_fill(g, fill_one, fill_two, pair_col_present[1], pair_row_present[1],
+                 || group_fill(g, pair_fill_one[1], pair_fill_two[1], pair_col_present[1], pair_row_present[1],
                                line_lo[C_COL], line_hi[C_COL]);
     end
   end
 
-  // corners: item 0 of the row on the row bus, or a corner word read from a line buffer
+  // corners: item 0 of the row on the row bus, a corner word read from a line buffer or a fill value
+  sample_t [1:0]       corner_fill;
+
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       corner_we[p] = (event_we[2 * p] && event_item[2 * p] == 5'd0)
-                  || (fill_one && !pair_row_present[p])
-                  || (fill_two && pair_row_present[p] && !pair_col_present[p]);
+                  || (pair_fill_one[p] && !(pair_row_present[p] && pair_col_present[p]));
+      corner_fill[p] = pair_row_present[p] ? head_value[p] : tail_value[p];
     end
     corner_we[0] = corner_we[0] || t_corner_from_a || t_corner_from_b;
     corner_we[1] = corner_we[1] || c_corner_from_a;
-    corner_data[0] = t_corner_from_b ? lb_b_word[3] : t_corner_from_a ? lb_a_word[3] : bus[T_ROW][3];
-    corner_data[1] = c_corner_from_a ? lb_a_word[3] : bus[C_ROW][3];
+    corner_data[0] = t_corner_from_b ? lb_b_word[3]
+                   : t_corner_from_a ? lb_a_word[3]
+                   : pair_fill_one[0] ? corner_fill[0]
+                   : bus[T_ROW][3];
+    corner_data[1] = c_corner_from_a ? lb_a_word[3] : pair_fill_one[1] ? corner_fill[1] : bus[C_ROW][3];
   end
 
   timd_fetch_lines #(

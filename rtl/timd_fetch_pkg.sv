@@ -55,9 +55,9 @@ package timd_fetch_pkg;
     logic                         corner_in_a;
     logic                         corner_in_b;
 
-    // line lengths in items, for the substitution
-    logic [4:0]                   t_extent;
-    logic [4:0]                   c_extent;
+    // substitution cycles needed by each line pair, 0 template, 1 CU
+    logic [1:0]                   fill_one;
+    logic [1:0]                   fill_two;
   } plan_t;
 
   // Bank reads of step 0, per bank, from the first beat alone.
@@ -179,6 +179,7 @@ package timd_fetch_pkg;
     logic [B_SEGMENTS-1:0][7:0] b_addr;
     logic [B_SEGMENTS-1:0][5:0] b_index;
     logic [3:0]      line_valid;
+    logic [4:0]      extent;
 
     plan = '0;
     width_units = 6'd1 << wcode;
@@ -318,9 +319,15 @@ package timd_fetch_pkg;
       end
     end
 
-    // LENGTHS
-    plan.t_extent = 5'(width_units + height_units + 6'd4);
-    plan.c_extent = 5'(width_units + height_units + 6'd2);
+    // SUBSTITUTION
+    // A pair needs its first fill cycle when a line falls short of its length, and the second
+    // only when one line is missing and the other starts after its first unit.
+    for (int p = 0; p < 2; p++) begin
+      extent = 5'(width_units + height_units) + ((p == 0) ? 5'd4 : 5'd2);
+      plan.fill_one[p] = !present[2 * p] || hi[2 * p] < extent || !present[2 * p + 1] || hi[2 * p + 1] < extent;
+      plan.fill_two[p] = (present[2 * p] && !present[2 * p + 1] && lo[2 * p] > 5'd1)
+                      || (present[2 * p + 1] && !present[2 * p] && lo[2 * p + 1] > 5'd1);
+    end
     return plan;
   endfunction
 
