@@ -397,8 +397,8 @@ module timd_fetch (
   endfunction
 
   function automatic logic [1:0] b_destination(logic [2:0] segment);
-    return (segment == 3'd0) ? B_T_CORNER
-         : (segment <= 3'd2) ? B_T_COL
+    return (segment <= 3'd1) ? B_T_COL
+         : (segment == 3'd2) ? B_T_CORNER
          : (segment == B_TPL_SEGMENT) ? B_TPL
          : B_C_COL;
   endfunction

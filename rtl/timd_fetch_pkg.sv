@@ -10,7 +10,7 @@ package timd_fetch_pkg;
 
   // Reference lines of the template first, then its blocks, then the CU lines.
   localparam int A_SEGMENTS = 3;       // u_lb_a: t_row words, template rows, c_row words
-  localparam int B_SEGMENTS = 5;       // u_lb_b: t corner, t_col left, t_col above, template columns, c_col
+  localparam int B_SEGMENTS = 5;       // u_lb_b: t_col left, t_col above, t corner, template columns, c_col
 
   typedef struct packed {
     // bank engine: step tau reads t_row item tau, t_col item tau+1, c_row item tau and c_col
@@ -216,7 +216,15 @@ package timd_fetch_pkg;
 
     // t_row: row -5 above the CTU, packed row -1, or the left columns at y0 - 5
     if (present[T_ROW]) begin
-      if (by0 <= 5'd1) begin
+      if (bx0 == 5'd0 && by0 == 5'd1 && lo[T_ROW] == 5'd0) begin
+        plan.a_count[0] = 6'(hi[T_ROW]) - 6'd1;
+        plan.a_addr[0] = 8'd177;
+        plan.a_index[0] = 6'd1;
+        plan.a_skip_ok = hi[T_ROW] > 5'd2;
+        plan.a_skip_count = 6'(hi[T_ROW]) - 6'd2;
+        plan.a_skip_addr = 8'd178;
+        plan.a_skip_index = 6'd2;
+      end else if (by0 <= 5'd1) begin
         plan.a_count[0] = 6'(hi[T_ROW] - lo[T_ROW]);
         plan.a_addr[0] = ((by0 == 5'd0) ? 8'd0 : 8'd176) + 8'(bx0) + 8'(lo[T_ROW]);
         plan.a_index[0] = 6'(lo[T_ROW]);
@@ -255,26 +263,28 @@ package timd_fetch_pkg;
     end
 
     // U_LB_B SEGMENTS
-    // t corner from column -5 at y0 - 5
-    if (present[T_ROW] && bx0 == 5'd0 && by0 >= 5'd2 && lo[T_ROW] == 5'd0) begin
-      plan.b_count[0] = 6'd1;
-      plan.b_addr[0] = 8'(by0) - 8'd2;
+    // t corner after the t_col words, so that a t_col segment of two words or more is read from
+    // the cycle the CU is taken: from column -5 at y0 - 5, or for y0 = 4 from rows -4..-1 at
+    // x = -5, which leaves u_lb_a one word fewer next to the template rows
+    if (present[T_ROW] && bx0 == 5'd0 && by0 >= 5'd1 && lo[T_ROW] == 5'd0) begin
+      plan.b_count[2] = 6'd1;
+      plan.b_addr[2] = (by0 == 5'd1) ? 8'd35 : 8'(by0) - 8'd2;
     end
 
     // t_col rows -4..-1 above the CTU
     if (present[T_COL] && by0 == 5'd0 && lo[T_COL] <= 5'd1) begin
-      plan.b_count[2] = 6'd1;
-      plan.b_addr[2] = {1'b0, bx0, 2'b00} + 8'd35;
-      plan.b_index[2] = 6'd1;
+      plan.b_count[1] = 6'd1;
+      plan.b_addr[1] = {1'b0, bx0, 2'b00} + 8'd35;
+      plan.b_index[1] = 6'd1;
     end
 
     // t_col in column -5 or the packed column -1 left of the CTU
     col_start = (by0 >= 5'd2) ? lo[T_COL] : ((lo[T_COL] > 5'd2 - by0) ? lo[T_COL] : 5'd2 - by0);
     if (present[T_COL] && bx0 <= 5'd1 && col_start < hi[T_COL]) begin
-      plan.b_count[1] = 6'(hi[T_COL] - col_start);
-      plan.b_addr[1] = ((bx0 == 5'd0) ? 8'd0 : 8'd224) + 8'(by0) + 8'(col_start) - 8'd2;
-      plan.b_index[1] = 6'(col_start);
-      plan.b_skip_ok = hi[T_COL] > col_start + 5'd1 && plan.b_count[0] == 6'd0;
+      plan.b_count[0] = 6'(hi[T_COL] - col_start);
+      plan.b_addr[0] = ((bx0 == 5'd0) ? 8'd0 : 8'd224) + 8'(by0) + 8'(col_start) - 8'd2;
+      plan.b_index[0] = 6'(col_start);
+      plan.b_skip_ok = hi[T_COL] > col_start + 5'd1;
       plan.b_skip_count = 6'(hi[T_COL] - col_start - 5'd1);
       plan.b_skip_addr = ((bx0 == 5'd0) ? 8'd0 : 8'd224) + 8'(by0) + 8'(col_start) - 8'd1;
       plan.b_skip_index = 6'(col_start) + 6'd1;
