@@ -46,9 +46,10 @@ Port                Dir   Width  Use
 Samples are 10-bit unsigned. Wherever a port carries several samples, sample
 ``i`` occupies bits ``10i+9:10i``.
 
-Every input but ``pred_ready`` goes straight to a register that captures the
-pin in every cycle, with no gate or enable in front of it. Bits 63:40 of
-``lb_data`` are ignored and go nowhere. ``pred_ready`` passes the AND gate of
+Every input of the descriptor, reconstruction and line-buffer streams goes
+straight to a register that captures the pin in every cycle, with no gate or
+enable in front of it (``clk``, ``rst_n`` and the scan ports aside, see
+`Reset`_ and `Scan`_). Bits 63:40 of ``lb_data`` are ignored and go nowhere. ``pred_ready`` passes the AND gate of
 the reset gate and then decides, in the same cycle, whether the output register
 takes the next beat. It cannot be registered first, because that register must
 load the next beat at the edge at which the current one moves. Every output
