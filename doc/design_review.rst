@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before any RTL by reviewers who had no part in it. They
 worked concrete cases through it and reported only faults that they could
-show. A second review of the plan added R11 to R15. Each row gives the failing
+show. A second review of the plan added R11 to R15, and a review of the
+released RTL and constraints at their ports added R16 to R19. Each row gives the failing
 case, its severity, the fix now in the plan and the specification, and the test
 or run that covers it. The bench runs are those of ``design.json``.
 
@@ -151,3 +152,38 @@ or run that covers it. The bench runs are those of ``design.json``.
        opens after it releases.
      - run ``reset_mid``, and the handshake outputs are timed as register
        outputs at every corner
+   * - R16
+     - A 4x4 CU whose reference lines need substitution (at the edge of the
+       stored lines or of the picture, a short ``right_units`` or
+       ``below_units``, ``top_rows`` or ``left_cols`` of 1) reached the
+       datapath only at the end of its fetch. At eight lanes (0, 124) with
+       full availability took 55 cycles and the corner with ``below_units`` 0
+       took 58, against 50.
+     - high
+     - The template pair is filled as soon as its reads are written, and the
+       job is raised early also when a fill is needed. ``u_lb_b`` reads the
+       template corner after the column words.
+     - run ``latency``: all 1,024 positions with codes that cut the lines
+       short
+   * - R17
+     - The reconstruction port took a block only every other cycle, because
+       its registered ready could not know whether the next block carried
+       ``recon_first``.
+     - medium
+     - A first block is taken like any other and waits at the head of the
+       port's queue. ``R`` counts at the write.
+     - run ``latency``: ``FIGURE recon_blocks_per_cycle``
+   * - R18
+     - ``desc_valid``, ``recon_valid`` and ``lb_valid`` passed through the
+       handshake and decode logic before their first register, so the port
+       budget held more than a wire and a buffer.
+     - medium
+     - Every input of the three streams is captured by a register with
+       nothing in front of it, and the decode follows that register.
+     - ``make check-port-registers``
+   * - R19
+     - ``scan_en`` was held by case analysis in both modes, so its tree to
+       the scan flops and clock gates was never timed.
+     - medium
+     - The shift SDC leaves ``scan_en`` free, timed from its port budget.
+     - ``make check-scan-enable``, and signoff's ``slack`` in mode ``shift``
