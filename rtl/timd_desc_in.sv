@@ -280,6 +280,9 @@ module timd_desc_in (
       header.job.tpl_corner <= (top_depth != 2'd0) && (left_depth != 2'd0);
       header.job.tpl_top <= top_depth != 2'd0;
       header.job.tpl_left <= left_depth != 2'd0;
+      // On the CTU's top edge the top blocks come from u_lb_b behind the template lines, so the
+      // left blocks are read first to give those words more time.
+      header.job.tpl_left_first <= (head_by0 == 5'd0) && (top_depth != 2'd0) && (left_depth != 2'd0);
       header.bx0 <= head_bx0;
       header.by0 <= head_by0;
       header.tag <= ctu_count_q;

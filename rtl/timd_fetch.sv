@@ -557,29 +557,41 @@ module timd_fetch (
     return 7'((8 * int'(block)) / timd_pkg::PAIRS);
   endfunction
 
-  logic [4:0] a_last_block;              // read order of each engine's last template block
-  logic [4:0] b_last_block;
+  // read order of each engine's last template block
+  function automatic logic [4:0] a_last_block(logic corner, logic top, logic left_first, logic [1:0] wcode,
+                                              logic [1:0] hcode);
+    logic [4:0] top_blocks;
+    top_blocks = (top && !left_first) ? 5'd1 << wcode : 5'd0;
+    return 5'(corner) + top_blocks + (5'd1 << hcode) - 5'd1;
+  endfunction
+
+  function automatic logic [4:0] b_last_block(logic corner, logic left_first, logic [1:0] wcode,
+                                              logic [1:0] hcode);
+    logic [4:0] left_blocks;
+    left_blocks = left_first ? 5'd1 << hcode : 5'd0;
+    return 5'(corner) + left_blocks + (5'd1 << wcode) - 5'd1;
+  endfunction
+
+  // The limits depend on the job alone, so they are set when the CU is loaded, to keep the job
+  // slot multiplexer and the division off the path into job_valid.
   logic [6:0] a_limit;                   // template words an engine may still have to read
   logic [6:0] b_limit;
 
-  always_comb begin
-    logic [4:0] corner;
-    logic [4:0] width_units;
-    logic [4:0] height_units;
-    corner = 5'(job_info[work_slot].tpl_corner);
-    width_units = 5'd1 << job_info[work_slot].wcode;
-    height_units = 5'd1 << job_info[work_slot].hcode;
-    a_last_block = corner + (job_info[work_slot].tpl_top ? width_units : 5'd0) + height_units - 5'd1;
-    b_last_block = corner + width_units - 5'd1;
-    a_limit = 7'd2 + block_steps(a_last_block);
-    b_limit = 7'd2 + block_steps(b_last_block);
+  always_ff @(posedge clk) begin
+    if (cu_load) begin
+      a_limit <= 7'd2 + block_steps(a_last_block(cu_job.tpl_corner, cu_job.tpl_top, cu_job.tpl_left_first,
+                                                 cu_job.wcode, cu_job.hcode));
+      b_limit <= 7'd2 + block_steps(b_last_block(cu_job.tpl_corner, cu_job.tpl_left_first, cu_job.wcode,
+                                                 cu_job.hcode));
+    end
   end
 
-  // In u_lb_a the corner block is read first but the left blocks follow the top blocks in read
-  // order, so the corner block is checked on its own.
+  // The corner block is read first, but in u_lb_a the left blocks and with tpl_left_first in
+  // u_lb_b the top blocks do not follow it in read order, so it is checked on its own.
   logic [6:0] a_template_left;
   logic [6:0] a_corner_left;
   logic [6:0] b_template_left;
+  logic [6:0] b_corner_left;
   logic [6:0] a_words_left;
   logic [6:0] b_words_left;
   logic       lines_done;
@@ -590,6 +602,8 @@ module timd_fetch (
     a_corner_left = (corner_in_a && a_template_left > 7'(a_count[A_TPL]) - 7'd4)
                   ? a_template_left - (7'(a_count[A_TPL]) - 7'd4) : 7'd0;
     b_template_left = (b_active && b_segment == B_TPL_SEGMENT) ? 7'(b_left) : 7'd0;
+    b_corner_left = (corner_in_b && b_template_left > 7'(b_count[B_TPL_SEGMENT]) - 7'd4)
+                  ? b_template_left - (7'(b_count[B_TPL_SEGMENT]) - 7'd4) : 7'd0;
     a_words_left = !a_active ? 7'd0
                  : (a_segment == A_TPL) ? 7'(a_left) + 7'(a_count[A_C_ROW]) : 7'(a_left);
     b_words_left = !b_active ? 7'd0
@@ -600,7 +614,8 @@ module timd_fetch (
                    && !(a_active && a_segment == A_T_ROW) && !(a_issue && a_issue_dest == A_T_ROW)
                    && !(b_active && b_segment < B_TPL_SEGMENT)
                    && !(b_issue && (b_issue_dest == B_T_CORNER || b_issue_dest == B_T_COL));
-  assign words_in_time = a_template_left <= a_limit && a_corner_left <= 7'd2 && b_template_left <= b_limit
+  assign words_in_time = a_template_left <= a_limit && a_corner_left <= 7'd2
+                      && b_template_left <= b_limit && b_corner_left <= 7'd2
                       && a_words_left <= 7'(words_limit) && b_words_left <= 7'(words_limit)
                       && (lb_map_count == tag || (!a_active && !b_active));
 

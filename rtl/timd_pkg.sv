@@ -21,6 +21,7 @@ package timd_pkg;
     logic            tpl_corner;   // corner block used
     logic            tpl_top;      // top blocks used
     logic            tpl_left;     // left blocks used
+    logic            tpl_left_first; // left blocks read ahead of the top blocks
   } job_t;
 
 endpackage

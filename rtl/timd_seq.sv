@@ -101,8 +101,15 @@ module timd_seq
   logic [7:0] decoded_a;
   logic [7:0] decoded_b;
 
-  function automatic logic [4:0] next_index(logic [4:0] index, logic top, logic [3:0] w4);
-    return (index == 5'd0 && !top) ? 5'(w4) + 5'd1 : index + 5'd1;
+  // corner, then top and left blocks, or left and top blocks with tpl_left_first
+  function automatic logic [4:0] next_index(logic [4:0] index, logic top, logic left_first, logic [3:0] w4,
+                                           logic [3:0] h4);
+    if (index == 5'd0 && (!top || left_first)) begin
+      return 5'(w4) + 5'd1;
+    end else if (left_first && index == 5'(w4) + 5'(h4)) begin
+      return 5'd1;
+    end
+    return index + 5'd1;
   endfunction
 
   function automatic logic [11:0] block_origin(logic [4:0] index, logic [3:0] w4);
@@ -133,7 +140,7 @@ module timd_seq
       issue_block = 5'd0;
       issue_task = 3'd0;
       issue_index0 = tpl_first;
-      issue_index1 = next_index(tpl_first, tpl_job.tpl_top, tpl_w4);
+      issue_index1 = next_index(tpl_first, tpl_job.tpl_top, tpl_job.tpl_left_first, tpl_w4, tpl_h4);
     end
   end
 
@@ -298,7 +305,7 @@ module timd_seq
           tpl_block <= 5'd0;
           tpl_task <= 3'd0;
           tpl_index0 <= tpl_first;
-          tpl_index1 <= next_index(tpl_first, tpl_job.tpl_top, tpl_w4);
+          tpl_index1 <= next_index(tpl_first, tpl_job.tpl_top, tpl_job.tpl_left_first, tpl_w4, tpl_h4);
           if (tpl_last_pair) begin
             tpl_active <= 1'b0;
             tpl_done[tpl_slot] <= 1'b1;
@@ -315,7 +322,7 @@ module timd_seq
           if (tpl_cross) begin
             tpl_block <= issue_block + 5'd1;
             tpl_index0 <= issue_index1;
-            tpl_index1 <= next_index(issue_index1, tpl_job.tpl_top, tpl_w4);
+            tpl_index1 <= next_index(issue_index1, tpl_job.tpl_top, tpl_job.tpl_left_first, tpl_w4, tpl_h4);
           end else begin
             tpl_block <= issue_block;
             tpl_index0 <= issue_index0;
