@@ -20,11 +20,8 @@ module timd_tb;
   localparam int DRAIN_CYCLES = 256;
   localparam int WATCHDOG_DEFAULT = 5000;  // cycles without any transfer
 
-  // LATENCY LIMITS
-  // The corner CU at twelve lanes is a known miss of one cycle and is held to that figure, so that every other
-  // CU is still held to the limit.
+  // LATENCY LIMIT
   localparam int LATENCY_LIMIT = 26 + 192 / LANES;
-  localparam int CORNER_LIMIT_TWELVE = 43;
   localparam int RATE_ALLOWANCE = 4;       // cycles over one beat a cycle for a back-to-back stream
 
   // LATENCY CLASSES
@@ -276,11 +273,6 @@ module timd_tb;
     endcase
   endfunction
 
-  function automatic int latency_limit(input int head);
-    if (LANES == 12 && latency_class(head) == CLASS_CORNER) return CORNER_LIMIT_TWELVE;
-    return LATENCY_LIMIT;
-  endfunction
-
   // CASE LOADING
   function automatic string case_path(input string name, input string kind);
     return {"tests/cases/", name, ".", kind, ".hex"};
@@ -527,11 +519,11 @@ module timd_tb;
         class_worst[group] = latency;
         class_worst_head[group] = measure_head;
       end
-      if (latency > latency_limit(measure_head)) begin
+      if (latency > LATENCY_LIMIT) begin
         latency_over++;
         class_over[group]++;
       end
-      if (latency > latency_limit(measure_head))
+      if (latency > LATENCY_LIMIT)
         $display("latency of the %s, %s: %0d cycles, over", cu_text(measure_head), codes_text(measure_head), latency);
       else
         $display("latency of the %s, %s: %0d cycles", cu_text(measure_head), codes_text(measure_head), latency);
