@@ -129,27 +129,41 @@ CTU corner              both line buffers only
 The template phase starts as soon as the template's reference lines are
 complete. The template blocks and the CU's lines follow from the same macros
 and reach the template store before the datapath reads them. The fetch raises
-the job early only when its remaining words per macro are within that bound,
-and assertions in the RTL fail on any read ahead of its write. Measured at
-eight lanes (bench run ``latency`` and a wider set of positions):
+the job early when its remaining words per macro are within that bound, and
+assertions in the RTL fail on any read ahead of its write. Lines that need
+substitution do not hold the raise back:
 
-=====================  =====
-4x4 CU at              Cycles
-=====================  =====
-interior               48
-top edge               48
-left edge              49
-CTU corner             50
-``x0 = 4``             48
-``y0 = 4``             48
-(4, 4)                 48
-(0, 4)                 49
-(4, 0)                 50
-=====================  =====
+* The template lines are filled as soon as their last read is written, while
+  the CU's lines are still being read. One fill cycle serves unless
+  ``top_rows`` or ``left_cols`` is 0.
+* The CU's lines are filled at the end of the fetch, and their fill cycles
+  are counted against the words that may still be read at an early raise.
+* A CU on the CTU's top edge reads its left template blocks ahead of its top
+  blocks, and ``u_lb_b`` reads the template corner after the column words, so
+  that neither line buffer is the last to finish.
+* A CU without template blocks is raised at the end of its fetch.
 
-The bench reports the worst of its six positions as ``FIGURE latency4_cycles``.
-At six lanes the corner takes 59 cycles against 58, and at twelve lanes 43
-against 42: one line buffer must deliver 13 or 14 words at one a cycle.
+Measured by the bench run ``latency`` (every 4x4 position with codes that cut
+its lines short, tests/cases/README.rst), the worst of each class:
+
+=====================  ========  =========  ==========
+4x4 CU at              6 lanes   8 lanes    12 lanes
+=====================  ========  =========  ==========
+interior               58        49         41
+top edge               58        49         41
+left edge              58        49         41
+CTU corner             58        49         42
+``x0 = 4``             58        49         41
+``y0 = 4``             58        49         41
+(4, 4)                 58        49         41
+(0, 4)                 58        49         42
+(4, 0)                 58        49         42
+limit                  58        50         42
+=====================  ========  =========  ==========
+
+The bench reports the worst over all of them as ``FIGURE latency4_cycles``.
+The six- and twelve-lane figures come from builds with ``LANES`` changed in a
+copy of timd_pkg.sv.
 
 A 16x16 CU with eight candidates needs four candidates a bank over a template
 of 144 samples and one CU phase of 256 samples:
