@@ -5,10 +5,15 @@ Release 1.0 is the layout of run p13_eco_fix2 (runs/pass12.rst): the
 eco_fix stage in two rounds, the second on the first's extraction and
 without taps, with Vt swaps made before the incremental global route, on the
 final database of run p10_eco (runs/pass9.rst), whose ECO stages ran on the
-routed database of run p5_route. It was built by the committed scripts at
-commit 768a89d in build/s13 and taken into build/flow (every stage found up
+routed database of run p5_route. Its last two stages were built by the
+committed scripts at commit 768a89d in build/s13 and taken into build/flow (every stage found up
 to date by ``make build/flow/final.odb`` with the tools replaced by
-``false``), with build/flow/final.gds from ``make gds``.
+``false``), with build/flow/final.gds from ``make gds``. The stages below
+them were not: the detailed route of p5_route was ended by hand at iteration
+24 (runs/pass4.rst) and the ECO route of p10_eco by a stop file after
+iteration 6 (runs/pass9.rst), so ``make`` from a clean checkout does not
+rebuild this layout. The flow now ends those routes after the same iterations
+by its schedule, and the RTL has changed since (runs/pass13.rst).
 ``signoff run signoff/timd.toml --release -j 7`` was run on it at commit
 768a89d, beside a recording run (``--record -j 7 --out
 build/signoff_record``, started two minutes before, which wrote
