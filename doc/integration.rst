@@ -28,11 +28,14 @@ That layout is release 1.0 and is not signed off (runs/pass12.rst,
 runs/release.rst): its setup misses by 64.4 ps at SS (111 endpoints), hold
 passes at every corner (+1.0 ps at FF), slew, capacitance and fanout pass,
 clock slew passes at TT (47.7 ps), equiv passes, and the routing keeps 46
-checker markers and 16 shorts. One register, u_desc_in/header[58], drives
-42 loads through a buffer (over the 24 of the specification). The views describe it as it is. Hold inside the block has
-only 1.0 ps of margin at FF, so a flat analysis of a top that includes the
-block can show internal hold misses; the block has not been timed flat
-inside a top.
+checker markers and 16 shorts. One register, u_desc_in/header[58], drives 42
+loads through a buffer (over the 24 of the specification). The views
+describe it as it is. Its RTL is that of commit 318b938: the port registers,
+the port rates and the latency of the current RTL (interface.rst) are not in
+this layout, and the shift-mode SDC it was written with holds ``scan_en`` by
+case analysis. Hold inside the block has only 1.0 ps of margin at FF, so a
+flat analysis of a top that includes the block can show internal hold
+misses; the block has not been timed flat inside a top.
 
 =====================  ==========================================================
 File                   Contents
