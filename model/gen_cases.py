@@ -222,7 +222,7 @@ class Case:
         return modes
 
     def cu(self, ctu, x0, y0, w, h, modes=None, ncand=None, flags=0, paint=None, paint_mode=None,
-           paint_base=None, focus=(), search=None, table=model.FG, slot=None, **fields):
+           paint_base=None, focus=(), search=None, table=model.FG, slot=None, earlier=None, **fields):
         rng = self.rng
         picture = ctu.picture
         picture_x = ctu.origin[0] + x0
@@ -254,7 +254,7 @@ class Case:
         }
         values.update(fields)
         if focus and search == "modes":
-            modes = self.search_modes(ctu, x0, y0, w, h, ncand, values, focus, table)
+            modes = self.search_modes(ctu, x0, y0, w, h, ncand, values, focus, table, earlier)
         if focus and search == "paint":
             self.search_paint(ctu, x0, y0, w, h, modes, values, focus, mode, table)
         reserved = rng.getrandbits(32) if self.noisy_bits else 0
@@ -292,14 +292,15 @@ class Case:
             self.paint_area(ctu.picture, ctu.origin[0] + x0, ctu.origin[1] + y0, w, h, mode)
         raise SystemExit(f"gen_cases: {self.name}: no painting of the {w}x{h} CU at ({x0}, {y0}) shows {focus}")
 
-    def search_modes(self, ctu, x0, y0, w, h, ncand, values, focus, table=model.FG, attempts=64):
+    def search_modes(self, ctu, x0, y0, w, h, ncand, values, focus, table=model.FG, earlier=None, attempts=64):
         """Candidate modes with which the CU shows every focused part, judged on the picture as it is
-        painted so far and with the table given."""
+        painted so far and with the table given. A held block is compared with the earlier CU given."""
         env = model.CtuEnv.from_function(ctu.sample)
+        before = model.predict_cu(earlier, env, table) if earlier is not None else None
         for _ in range(attempts):
             modes = self.modes(ncand)
             result = model.predict_cu(model.Cu.make(x0, y0, w, h, modes, **values), env, table)
-            if all(disturbed(result, part) for part in focus):
+            if all(disturbed(result, part, before) for part in focus):
                 return modes
         raise SystemExit(f"gen_cases: {self.name}: no {ncand} modes of the {w}x{h} CU at ({x0}, {y0}) "
                          f"show {focus}")
@@ -448,6 +449,8 @@ def write_case(case, directory):
 #   ("t_col_512",)                                    the template column as if nothing were available
 #   ("block", name)                                   one reconstructed template block, mirrored
 #   ("coef", bank, phase, tap, bit)                   one coefficient bit inverted in bank A (0) or B (1)
+#   ("held", name)                                    one template block as the previous CU of the job slot
+#                                                     left it in the template store
 
 def banked_beats(cu, lines, blocks, tables):
     """Output beats with a table of its own for each predictor bank. Bank A predicts the template
@@ -468,7 +471,7 @@ def banked_beats(cu, lines, blocks, tables):
     return model.pack_beats(model.blend(p1, p2, chosen.w1, chosen.w2))
 
 
-def disturbed(result, part):
+def disturbed(result, part, earlier=None):
     t_row, t_col, c_row, c_col = (list(line) for line in result.lines)
     blocks = list(result.blocks)
     kind = part[0]
@@ -491,6 +494,14 @@ def disturbed(result, part):
         taps[tap] ^= 1 << bit
         tables[bank] = tuple(tuple(taps) if p == phase else result.table[p] for p in range(32))
         return banked_beats(result.cu, result.lines, blocks, tables) != result.beats
+    elif kind == "held":
+        require(earlier is not None, f"{part} needs an earlier CU in the job slot")
+        names = [block[0] for block in blocks]
+        held = {block[0]: block[3] for block in earlier.blocks}
+        require(part[1] in names and part[1] in held, f"{part} is not a template block of both CUs")
+        index = names.index(part[1])
+        name, x, y, _ = blocks[index]
+        blocks[index] = (name, x, y, held[part[1]])
     elif kind == "block":
         names = [block[0] for block in blocks]
         require(part[1] in names, f"{part} is not a used template block ({names})")
@@ -515,8 +526,9 @@ def check_focus(stats):
                 f"{name}: CU {index} ({result.cu.describe()}) takes job slot {index % 2}, not {slot}")
     slots = {}
     for index, (result, parts) in enumerate(zip(results, focus)):
+        earlier = results[index - 2] if index >= 2 else None
         for part in parts:
-            require(disturbed(result, part),
+            require(disturbed(result, part, earlier),
                     f"{name}: CU {index} ({result.cu.describe()}) does not show {part} in its output")
             kind = part[:2] if part[0] == "block" else part[0]
             slots.setdefault(kind, set()).add(index % 2)
@@ -619,7 +631,10 @@ def cands():
                               "their template column from the template row, CUs with top_rows of 1 "
                               "take their template corner from u_lb_a, and wide CUs at y0 = 0 their "
                               "top template blocks from u_lb_b, each with an output that depends "
-                              "on it, in both job slots.")
+                              "on it, in both job slots. An 8x4 CU at (4, 0) with top_rows of 1, "
+                              "offered after QUIET with a 32x8 CU behind it, has an output that "
+                              "differs if its last top template block is read as the job slot's "
+                              "earlier CU left it.")
     case.noisy_bits = True
     picture = case.picture(2, 2)
     first = case.ctu(picture, 0, 0)
@@ -666,6 +681,22 @@ def cands():
     for x0, w, h in ((32, 16, 8), (64, 32, 8), (96, 16, 16)):
         case.cu(left, x0, 0, w, h, ncand=2, paint_mode=case.rng.randrange(2, 67), focus=[("block", "top2")],
                 search="modes", right_units=15, below_units=15)
+
+    # An 8x4 CU at (4, 0) with top_rows 1 is raised while u_lb_b still has to read nine of its template
+    # words, which only the limits of that CU allow. It starts from QUIET, so the datapath reads its
+    # top blocks at the earliest, and a wide 32x8 CU with larger limits waits behind it. Its second top
+    # block is read last, and an early read finds the one that the CU two places ahead, in the same
+    # job slot, left in the template store. This is done in both job slots.
+    quiet = model.DESC_QUIET >> 64
+    corner = case.ctu(picture, 1, 1)
+    for slot, (x0, y0, w, h) in enumerate(((40, 40, 8, 8), (64, 72, 16, 8))):
+        if case.next_slot() != slot:
+            case.cu(corner, 100, 100, 4, 4, ncand=3, paint=False)
+        earlier = case.cu(corner, x0, y0, w, h, ncand=4, paint=False, right_units=15, below_units=15)
+        case.cu(corner, 16, 24, 4, 4, ncand=3, paint=False)
+        case.cu(corner, 4, 0, 8, 4, ncand=2, paint=False, flags=quiet, focus=[("held", "top1")], search="modes",
+                earlier=earlier, top_rows=1, left_cols=2, right_units=15, below_units=15, slot=slot)
+        case.cu(corner, 32, 32 + 48 * slot, 32, 8, ncand=8, paint=False, right_units=15, below_units=15)
     return case
 
 
@@ -1007,7 +1038,8 @@ offers the beat, until every earlier beat of the three input streams has been
 taken and every expected output beat so far has arrived, and then 20 idle
 cycles (2 in the ``latency`` run, to keep its 3,380 CUs within the time
 budget). ``MEASURE`` marks a beat from which the latency is counted. Only the
-first beat of a CU descriptor carries a flag, and only in single-CTU cases.
+first beat of a CU descriptor carries a flag, and ``MEASURE`` only in
+single-CTU cases.
 
 The expected output does not depend on the timing of the streams. A block or
 word is never written twice with different data in one CTU, every block and
@@ -1028,10 +1060,9 @@ README_LATENCY = """Latency positions and codes
 ---------------------------
 
 The ``latency`` run holds a 4x4 CU with eight candidates at every one of the
-1,024 positions of the CTU to ``26 + 192 / LANES`` cycles (43 for the CTU
-corner at twelve lanes). Every block and word of the CTU is written first and
-``pred_ready`` stays high. Each CU is offered after two idle cycles that
-follow the last output beat of the one before, so it is alone in the block.
+1,024 positions of the CTU to ``26 + 192 / LANES`` cycles. Every block and
+word of the CTU is written first and ``pred_ready`` stays high. Each CU is
+offered after two idle cycles that follow the last output beat of the one before, so it is alone in the block.
 
 Running every code at every position would take far longer than the bench's
 time budget, so the case takes a fixed set. The codes are those that a picture
