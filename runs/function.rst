@@ -148,3 +148,43 @@ sequence can carry the change to ``pred_data`` and no case can tell the two
 designs apart. Mutant 1 stays a survivor of the draw. The mutants check was not run again, since neither
 the RTL nor the cases changed. Both targets run in ``make ci``. The proof
 covers CU steps only, and template steps are left to the bench.
+
+Thirteenth pass
+---------------
+
+``make ci`` on a clean clone of commit c60cc48 (the port registers, the early
+raise with fills and the top-edge template order; runs/pass13.rst) ran the
+same checks:
+
+::
+
+   PASS  design       14 of 14 items passed, 11 s
+   PASS  bench        15 of 15 items passed, 155 s
+   PASS  coverage     3 of 3 items passed, 234 s
+   PASS  mutants      2 of 2 items passed, 652 s
+   figures: bench_recon_blocks_per_cycle=1 bench_lb_words_per_cycle=1 bench_latency4_cycles=49 bench_cu16_cycles=104 bench_lanes=8
+
+Coverage 99.6% of lines and 99.3% of branches. Mutants: 28 of 30 over all
+modules and 18 of 20 in control logic. The survivors:
+
+==========  ====================================================  ==========================
+Mutant      What it changes                                       Answer
+==========  ====================================================  ==========================
+1           a reload of an unchanged register (timd_seq.sv)       the proof above
+29          the CU lines' second fill cycle always taken          none: only cycles that no
+            (timd_fetch.sv), so a fetch that ends in a fill       figure of the
+            cycle takes one cycle more                            specification bounds
+97          the address load of queue entry 1 always taken        none: the entry is empty
+            (timd_recon_in.sv)                                    and rewritten before it is
+                                                                  read; proved equivalent in
+                                                                  an earlier draw
+110         the fetch's template word limits taken from the       case in ``cands`` (commit
+            next CU in every cycle (timd_fetch.sv)                fac870d)
+==========  ====================================================  ==========================
+
+The ``cands`` case for mutant 110 holds an 8x4 CU at (4, 0) with ``top_rows``
+1 behind a quiet pause, with a 32x8 CU queued behind it, in both job slots.
+With the mutant, the CU is raised while nine template words are left in
+``u_lb_b`` against its own limit of eight, and its first output beat differs
+from the model. The case was checked on a mutant built by hand; the mutants
+check has not been run again since.

@@ -56,3 +56,4 @@ p12_eco_fix,lanes8_reduced,final,-66.7,-658.7,1.0,,85,,"the same plan at commit 
 p13_eco_fix,lanes8_reduced,eco_fix (first round),-67.9,-682.0,1.0,,64,,"flow/eco_fix.tcl at commit 768a89d on p10_eco (TIMD_FIX_IN=eco): the same 112 edits as p12_eco_fix, Vt swaps before the incremental global route: 86 nets without wires (282 on p12); route 1,418, 308, 64 violations (14-gcell clips; 20.1, 22.1, 13.0 min); own extraction: setup -67.9 ps, TNS -0.682 ns; hold +8.5 ps at SS, +1.0 ps at FF; 1 h 4 min 48 s at 14 threads, 44.7 GB high-water, no swap; plan 3 min 34 s"
 p13_eco_fix2,lanes8_reduced,final,-64.4,-374.0,1.0,,50,,"second eco_fix round on p13_eco_fix's database and extraction (TIMD_FIX_TAPS=0): 77 edits (1 delay cell, 5 midpoint buffers, 7 resizes, 64 Vt swaps; 4 taps named and left); 26 nets without wires; route 965, 185, 50 violations (14, 14, 7-gcell clips; 20.1, 24.1, 6.9 min); own extraction: setup -64.4 ps (u_fetch state[1] copy to cand_addr[16] copy through the last winding BUFx12f run), TNS -0.374 ns, 53 failing endpoints; hold +8.4 ps at SS, +1.0 ps at FF; 1 h 0 min 54 s, 42.6 GB high-water, no swap; release run at 768a89d: 46 markers, 16 shorts, LVS 13, DRC 3, setup -64.4 ps (111 endpoints, TNS -0.941 ns)"
 p14_trial,lanes8_ports,detail_place,-70.9,-17730.9,,,,,"new port registers and the early raise with fills (before the top-edge template order), committed scripts at eight threads in a scratch build: repair_design -667.2 ps (6,597 failing), bounded repair -129.8 ps (1,395 failing), legalized -70.9 ps; SLVT 4.5%; stopped in the clock tree stage for the make run"
+p14_place,lanes8_ports,detail_place,-155.3,-67752.3,,,,,"make final from a clean clone of commit 6ecbfb0 at 14 threads: synthesis 138,292 cells, 18,967 um2 of standard cells; bounded repair -240.5 ps (3,688 failing); legalized -155.3 ps at the u_best_two result_cost2 copies; SLVT 3.0%"

@@ -12,7 +12,7 @@ every input of the descriptor, reconstruction and line-buffer streams is now cap
 front of it, reconstruction blocks move at one a cycle, the fetch no longer holds back 4x4 CUs whose reference lines
 need substitution, and the scan enable is timed in shift mode (runs/pass13.rst). The bench, coverage and mutants
 pass on it. It has not been laid out to the end: `make final` from a clean checkout of commit 6ecbfb0 was started
-and had reached STAGE_REACHED when this commit was made, so every layout figure below is of release 1.0.
+and had reached the clock tree stage when this commit was made, so every layout figure below is of release 1.0.
 
 Release 1.0 is the layout of run p13_eco_fix2 (runs/pass12.rst) of the RTL at commit 318b938, judged by
 `signoff run signoff/timd.toml --release`: SIGNOFF FAIL, 25 checks pass; routing, drc, lvs and slack fail
@@ -27,18 +27,19 @@ The current RTL, bench and constraints:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench, 12 runs, bit-exact against the model | pass | pass | `make function` at commit FUNCTION_COMMIT, runs/function.rst |
+| Bench, 12 runs, bit-exact against the model | pass | pass | `make ci` on a clean clone of commit c60cc48, runs/function.rst |
 | Latency, 4x4 CU, 8 candidates, every position | at most 26 + 192/LANES = 50 | 49 over 3,380 CUs at all 1,024 positions with codes that cut the lines short | bench run `latency`, `FIGURE latency4_cycles` |
 | Latency at six and twelve lanes | at most 58 and 42 | 58 and 42 | bench run `latency` with `LANES` changed in a copy, runs/pass13.rst |
 | 16x16 CUs with 8 candidates | 832/LANES, rounded up: 104 | 104 (70 at twelve lanes) | bench run `workload`, `FIGURE cu16_cycles` |
 | Reconstruction blocks and line-buffer words | one a cycle while nothing holds them | 1.000 and 1.000 | bench run `latency`, `FIGURE recon_blocks_per_cycle`, `FIGURE lb_words_per_cycle` |
 | Inputs registered at the port | every input of the three streams straight to a register | pass (11 ports; `pred_ready` through the one AND gate that interface.rst gives) | `make check-port-registers` |
-| Scan enable timed in shift mode | every SE pin timed from `scan_en` | pass, 26,001 pins | `make check-scan-enable` on the stitched database, runs/pass13.rst |
-| Coverage | 90% lines and branches | 99.5% lines, 99.1% branches | `make function`, runs/function.rst |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `make function`, runs/function.rst |
+| Scan enable timed in shift mode | every SE pin timed from `scan_en` | pass, 26,252 pins; worst setup +2,142.4 ps, hold +73.7 ps with ideal clocks | `make check-scan-enable` on the stitched database of the `make final` run, runs/pass13.rst |
+| Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | `make ci` on a clean clone of commit c60cc48, runs/function.rst |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (survivors 1, 29, 97, 110; 110 answered by a case since) | `make ci` on a clean clone of commit c60cc48, runs/function.rst |
 | Lanes a bank | 6, 8 or 12, nearest 50,000 cells | 8 | runs/synth_lanes8.rst |
 | Size | about 50,000 cells | 138,292 cells, 18,967 um2 of standard cells (off plan) | synthesis of the `make final` run at commit 6ecbfb0 |
-PLACED_ROWS
+| Setup slack after detailed placement, func, SS, ideal clocks | at least 0 at sign-off; reported here | -155.3 ps (TNS -67.8 ns), at the u_best_two result_cost2 copies (80.6 ps of wire into the worst one); a scratch trial of nearly the same RTL at eight threads -70.9 ps | run p14 (`make final` at commit 6ecbfb0) and p14_trial, runs/pass13.rst |
+
 Release 1.0 (run p13_eco_fix2, RTL of commit 318b938):
 
 | Target | Specification | Measured | Run |
@@ -84,7 +85,8 @@ and cause):
   ends in a fill cycle one cycle longer, which delays only a CU without template blocks (25 to 26 cycles against
   50) and the release of a held first block; no figure of the specification bounds those cycles. #1 survives and
   is proved harmless by `make check-seq-reload`. #97 of the control draw (an unused queue slot's address load in
-  u_recon_in) is proved equivalent by the sign-off in some runs and left undecided in others.
+  u_recon_in) is proved equivalent by the sign-off in some runs and left undecided in others. #110 (the fetch's
+  word limits taken from the next CU) has a case in `cands` since, checked on a hand-built mutant only.
 - Router memory: 44.7 GB at most in the eco_fix routes of release 1.0, near the machine's 48 GB.
 - Clock gate input slew: u_filter_table's clock gate takes its clock over 67 um of wire (83.1 ps at SS on the fill
   stage's extraction of release 1.0, runs/pass9.rst); the sign-off's clocks check passes.
@@ -112,12 +114,12 @@ position. The outline is sized for 52% utilization over the L from the measured 
 
     make ci
 
-On a clean clone with an empty HOME it took 22 minutes at eight threads (commit d904afc), 21 minutes at three
-threads (commit 639023c), and 24 minutes at three threads beside a routing run (commits 89548b4 and 9c9102a). It
-runs the model's self-checks, `signoff run signoff/timd.toml --only lock,design,bench,coverage,mutants`, the
-sequencer reload proof and its planted fault (SymbiYosys), synthesis and the physical flow through scan stitching,
-the floorplan check, and `signoff run --early` on the placed database. `.ci/run` installs what it needs and calls
-it.
+On a clean clone with an empty HOME it took 38 minutes at commit c60cc48, beside a flow run at 14 threads (17 to
+22 minutes alone on earlier commits). It runs the model's self-checks, `signoff run signoff/timd.toml --only
+lock,design,bench,coverage,mutants`, the port-register check and its planted fault, the sequencer reload proof and
+its planted fault (SymbiYosys), synthesis and the physical flow through scan stitching, the floorplan check, the
+scan-enable check and their planted faults, and `signoff run --early` on the placed database. `.ci/run` installs
+what it needs and calls it.
 
 ## Tools
 
@@ -156,10 +158,11 @@ violations remain, which peaked at 41.6 GB at 14 threads (run p5_route, runs/pas
 | `make place` | floorplan, power grid, scan swap, global placement, cloning, scan stitching, repair, detailed placement |
 | `make check-floorplan` | the floorplan and scan check on the placed design |
 | `make early` | `signoff run --early` on the placed database |
-| `make ci-flow` | the floorplan check, its fault test and `signoff run --early` on the stitched database (CI) |
+| `make ci-flow` | the floorplan check, the scan-enable check (every SE pin timed from `scan_en` in shift mode), their fault tests and `signoff run --early` on the stitched database (CI) |
+| `make check-port-registers` | every input of the three streams drives only register D pins, `pred_ready` one AND gate (tb/port_registers.py); `make fault-port-registers` plants a gate |
 | `make cts` | clock tree with SRAM clock buffers, fanout copies and branch balancing, register copy names, scan chains reordered by leaf, then setup and hold repair |
 | `make global-route` | hold repair, global route, slew and setup repair on the routed parasitics, antenna check |
-| `make route` | detailed route in steps (flow/route_steps.tcl) |
+| `make route` | detailed route in steps (flow/route_steps.tcl), ended after iteration 24 unless clean before |
 | `make final` | fill and extraction; on the extracted wires, Vt swaps, useful skew by buffer chains at capture registers, hold delay cells and wide tie nets split (eco_vt); then the ECO stage: scan enable port buffer, slew and hold repair, comb guides for detoured clock and scan enable nets (flow/detour.tcl), routing of what changed (eco.odb and its extraction); last, on that extraction, delay cells at the hold misses, buffers at the far loads of nets whose slew the wire makes, edits at the causes that the failing setup paths show (taps off winding buffer runs, midpoint buffers, buffer sizes, Vt swaps; flow/eco_fix_setup.py), the u_desc_in/header[58] copy's loads moved onto the original, and their routing, Vt swaps made before the incremental global route so that they keep their wires (eco_fix, writing eco_fix.odb and its extraction); then a second round of the same on that extraction, without taps (eco_fix2); it writes build/flow/final.odb, .def, .v and final.png |
 | `make clone-report` | each cloned register's loads and slack on the final database |
 | `make gds` | build/flow/final.gds by KLayout, checked against the DEF |
