@@ -19,7 +19,9 @@ Release 1.0 is the layout of run p13_eco_fix2 (runs/pass12.rst) of the RTL at co
 (runs/release.rst). It is not what `make` rebuilds. Its detailed route (run p5_route) was ended by hand at iteration
 24, and the routes of its ECO stage (run p10_eco) by a stop file after iteration 6. The committed flow ends those
 routes after the same iterations by its own schedule (flow/route_steps.tcl), with the thread count of those runs,
-but on the current RTL.
+but on the current RTL. One edit of the eco_fix stage serves only the release's netlist: the loads of the
+u_desc_in/header[58] copy moved onto the original (flow/eco_fix_plan.tcl, run at commit 768a89d). The current RTL's
+synthesis makes no such copy, and the step says so and goes on.
 
 ## Targets and results
 
