@@ -77,7 +77,7 @@ $(FLOW_BUILD)/scan_stitch.hash: $(FLOW_BUILD)/clone.hash flow-stamps
 $(FLOW_BUILD)/place_repair.hash: $(FLOW_BUILD)/scan_stitch.hash flow-stamps
 	$(call stamp,$< flow/place_repair.tcl)
 $(FLOW_BUILD)/detail_place.hash: $(FLOW_BUILD)/place_repair.hash flow-stamps
-	$(call stamp,$< flow/detail_place.tcl)
+	$(call stamp,$< flow/detail_place.tcl flow/balance_copies.tcl)
 $(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/detail_place.hash flow-stamps
 	$(call stamp,$< flow/cts.tcl flow/clone_names.tcl flow/scan_reorder.tcl)
 $(FLOW_BUILD)/global_route.hash: $(FLOW_BUILD)/cts.hash flow-stamps
