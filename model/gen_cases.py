@@ -892,8 +892,9 @@ def latency_codes(bx0, by0):
 def latency():
     case = Case("latency", 108, "One CTU whose 1,024 blocks (block 0 first) and 512 line-buffer words "
                                 "are sent back to back, then 4x4 CUs with eight candidates at all 1,024 "
-                                "positions, each alone (QUIET and MEASURE). The codes are listed under "
-                                "Latency positions and codes.")
+                                "positions, each alone (QUIET and MEASURE), and the CU at (0, 4) once "
+                                "more, measured with a CU at y0 = 0 and top_rows 0 queued behind it. The codes "
+                                "are listed under Latency positions and codes.")
     picture = case.picture(2, 2)
     ctu = case.ctu(picture, 1, 1)
     ctu.complete = True
@@ -903,6 +904,13 @@ def latency():
             for top_rows, left_cols, right_units, below_units in latency_codes(bx0, by0):
                 case.cu(ctu, 4 * bx0, 4 * by0, 4, 4, ncand=8, flags=flags, paint=False, top_rows=top_rows,
                         left_cols=left_cols, right_units=right_units, below_units=below_units)
+    # The CU at (0, 4) is raised when its u_lb_a template words fall to the limit of its own job. Here it
+    # is measured with a CU queued behind it at y0 = 0 with top_rows 0, which has no top or corner
+    # template block and a limit of two words: a fetch that took the limit from the queue's head
+    # instead of the CU it loads would hold the raise past the latency bound.
+    case.cu(ctu, 0, 4, 4, 4, ncand=8, flags=flags, paint=False, top_rows=2, left_cols=2, right_units=15,
+            below_units=15)
+    case.cu(ctu, 8, 0, 4, 4, ncand=8, paint=False, top_rows=0, left_cols=2, right_units=15, below_units=15)
     return case
 
 
@@ -985,7 +993,7 @@ def check_contents(stats):
         for r in results:
             require(r.cu.w == 4 == r.cu.h and r.cu.ncand == 8, f"latency: {r.cu.describe()} is not a 4x4 CU of eight")
             seen.setdefault((r.cu.bx0, r.cu.by0), []).append(r.cu)
-        require(len(seen) == 1024 and len(results) == 3380, f"latency: {len(results)} CUs at {len(seen)} positions")
+        require(len(seen) == 1024 and len(results) == 3382, f"latency: {len(results)} CUs at {len(seen)} positions")
         for (bx0, by0), cus in seen.items():
             require(len(cus) >= 2, f"latency: one code at ({4 * bx0}, {4 * by0})")
             if bx0 in EDGE_BLOCKS or by0 in EDGE_BLOCKS:
@@ -1036,7 +1044,7 @@ All higher bits are 0. An empty stream has a count of 0 and a file of one line
 of zeros, which is not read. ``QUIET`` asks the testbench to wait, before it
 offers the beat, until every earlier beat of the three input streams has been
 taken and every expected output beat so far has arrived, and then 20 idle
-cycles (2 in the ``latency`` run, to keep its 3,380 CUs within the time
+cycles (2 in the ``latency`` run, to keep its 3,382 CUs within the time
 budget). ``MEASURE`` marks a beat from which the latency is counted. Only the
 first beat of a CU descriptor carries a flag, and ``MEASURE`` only in
 single-CTU cases.
@@ -1063,6 +1071,10 @@ The ``latency`` run holds a 4x4 CU with eight candidates at every one of the
 1,024 positions of the CTU to ``26 + 192 / LANES`` cycles. Every block and
 word of the CTU is written first and ``pred_ready`` stays high. Each CU is
 offered after two idle cycles that follow the last output beat of the one before, so it is alone in the block.
+At the end, the CU at (0, 4) with full availability is measured once more,
+with the 4x4 CU at (8, 0) with ``top_rows`` 0 queued right behind it. The CU
+behind has no top or corner template block, and its template limits are the
+smallest of any CU.
 
 Running every code at every position would take far longer than the bench's
 time budget, so the case takes a fixed set. The codes are those that a picture

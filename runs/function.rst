@@ -178,13 +178,28 @@ Mutant      What it changes                                       Answer
             (timd_recon_in.sv)                                    and rewritten before it is
                                                                   read; proved equivalent in
                                                                   an earlier draw
-110         the fetch's template word limits taken from the       case in ``cands`` (commit
-            next CU in every cycle (timd_fetch.sv)                fac870d)
+110         the fetch's ``u_lb_a`` template word limit taken    the ``latency`` run's
+            from the next CU in every cycle (timd_fetch.sv)       queued pair (below)
 ==========  ====================================================  ==========================
 
-The ``cands`` case for mutant 110 holds an 8x4 CU at (4, 0) with ``top_rows``
-1 behind a quiet pause, with a 32x8 CU queued behind it, in both job slots.
-With the mutant, the CU is raised while nine template words are left in
-``u_lb_b`` against its own limit of eight, and its first output beat differs
-from the model. The case was checked on a mutant built by hand; the mutants
-check has not been run again since.
+The ``cands`` case that commit fac870d added for mutant 110 holds an 8x4 CU at
+(4, 0) with ``top_rows`` 1 behind a quiet pause, with a 32x8 CU queued behind
+it, in both job slots. On a mutant built by hand that takes both template
+limits from the next CU, the CU is raised while nine template words are left
+in ``u_lb_b`` against its own limit of eight, and its first output beat
+differs from the model. The sign-off's mutant 110 changes only the enable of
+the ``u_lb_a`` limit (``a_limit``, rtl/timd_fetch.sv:581), and it survived the
+mutants check on the clean clone of commit 9124ce7 (``build/signoff/function``
+of that run). For CUs at ``x0 = 0`` the ``u_lb_a`` limit meets the other
+raise conditions (the template lines and the words per macro) in the same
+cycle, so a larger limit changes nothing; only a smaller one does, and it
+then holds the raise later.
+
+The ``latency`` run therefore ends with the CU at (0, 4), full availability,
+measured with the 4x4 CU at (8, 0), ``top_rows`` 0, queued right behind it:
+that CU has no top or corner template block and a limit of two words. The
+run with the new case, on the sign-off's bench build of commit 9124ce7 (the
+same RTL) with ``+signoff_mutant=110``, ends in ``BENCH FAIL 1 of 3381 CUs
+over the latency limit, worst 52 cycles at the 4x4 CU at (0, 4)``; without
+the mutant it passes, worst 49 cycles. The mutants check as a whole has not
+been run again on this case.

@@ -136,7 +136,9 @@ Two mutants of the full draw survive, and two of the control draw:
   in every cycle) lets a CU be raised with nine template words left in
   ``u_lb_b`` against its limit of eight when a 32x8 CU waits behind it. The
   ``cands`` case now holds that sequence in both job slots and fails on a
-  mutant built by hand; the mutants check was not run again.
+  mutant built by hand that changes both limits. The sign-off's mutant 110
+  changes only the ``u_lb_a`` limit, and it survived the mutants check of
+  commit 9124ce7 (runs/function.rst).
 
 Placement of the new RTL
 ------------------------

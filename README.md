@@ -30,7 +30,7 @@ The current RTL, bench and constraints:
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Bench, 12 runs, bit-exact against the model | pass | pass | `make ci` on a clean clone of commit c60cc48, runs/function.rst |
-| Latency, 4x4 CU, 8 candidates, every position | at most 26 + 192/LANES = 50 | 49 over 3,380 CUs at all 1,024 positions with codes that cut the lines short | bench run `latency`, `FIGURE latency4_cycles` |
+| Latency, 4x4 CU, 8 candidates, every position | at most 26 + 192/LANES = 50 | 49 over 3,381 measured CUs at all 1,024 positions with codes that cut the lines short, one of them with a CU queued behind | bench run `latency`, `FIGURE latency4_cycles` |
 | Latency at six and twelve lanes | at most 58 and 42 | 58 and 42 | bench run `latency` with `LANES` changed in a copy, runs/pass13.rst |
 | 16x16 CUs with 8 candidates | 832/LANES, rounded up: 104 | 104 (70 at twelve lanes) | bench run `workload`, `FIGURE cu16_cycles` |
 | Reconstruction blocks and line-buffer words | one a cycle while nothing holds them | 1.000 and 1.000 | bench run `latency`, `FIGURE recon_blocks_per_cycle`, `FIGURE lb_words_per_cycle` |
@@ -88,7 +88,9 @@ and cause):
   50) and the release of a held first block; no figure of the specification bounds those cycles. #1 survives and
   is proved harmless by `make check-seq-reload`. #97 of the control draw (an unused queue slot's address load in
   u_recon_in) is proved equivalent by the sign-off in some runs and left undecided in others. #110 (the fetch's
-  word limits taken from the next CU) has a case in `cands` since, checked on a hand-built mutant only.
+  u_lb_a word limit taken from the next CU) survived the mutants check at commit 9124ce7; the `latency` run now
+  measures a CU with one queued behind it whose limit is smaller, and fails at 52 cycles on the sign-off's build of
+  that mutant (runs/function.rst). The mutants check has not been run since on a clean clone.
 - Router memory: 44.7 GB at most in the eco_fix routes of release 1.0, near the machine's 48 GB.
 - Clock gate input slew: u_filter_table's clock gate takes its clock over 67 um of wire (83.1 ps at SS on the fill
   stage's extraction of release 1.0, runs/pass9.rst); the sign-off's clocks check passes.
