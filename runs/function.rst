@@ -201,5 +201,22 @@ that CU has no top or corner template block and a limit of two words. The
 run with the new case, on the sign-off's bench build of commit 9124ce7 (the
 same RTL) with ``+signoff_mutant=110``, ends in ``BENCH FAIL 1 of 3381 CUs
 over the latency limit, worst 52 cycles at the 4x4 CU at (0, 4)``; without
-the mutant it passes, worst 49 cycles. The mutants check as a whole has not
-been run again on this case.
+the mutant it passes, worst 49 cycles.
+
+Fourteenth pass
+---------------
+
+``make ci`` on a clean clone of commit abec009 (the ``latency`` run with the
+queued pair above), with an empty HOME:
+
+::
+
+   PASS  design       14 of 14 items passed, 10 s
+   PASS  bench        15 of 15 items passed, 138 s
+   PASS  coverage     3 of 3 items passed, 211 s
+   PASS  mutants      2 of 2 items passed, 478 s
+   figures: bench_recon_blocks_per_cycle=1 bench_lb_words_per_cycle=1 bench_latency4_cycles=49 bench_cu16_cycles=104 bench_lanes=8
+
+Coverage 99.6% of lines and 99.3% of branches. Mutants: 28 of 30 over all
+modules and 19 of 20 in control logic. Mutant 110 is caught by
+``test=latency``; 1, 29 and 97 survive, with the answers in the table above.

@@ -29,15 +29,15 @@ The current RTL, bench and constraints:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench, 12 runs, bit-exact against the model | pass | pass | `make ci` on a clean clone of commit c60cc48, runs/function.rst |
+| Bench, 12 runs, bit-exact against the model | pass | pass | `make ci` on a clean clone of commit abec009, runs/function.rst |
 | Latency, 4x4 CU, 8 candidates, every position | at most 26 + 192/LANES = 50 | 49 over 3,381 measured CUs at all 1,024 positions with codes that cut the lines short, one of them with a CU queued behind | bench run `latency`, `FIGURE latency4_cycles` |
 | Latency at six and twelve lanes | at most 58 and 42 | 58 and 42 | bench run `latency` with `LANES` changed in a copy, runs/pass13.rst |
 | 16x16 CUs with 8 candidates | 832/LANES, rounded up: 104 | 104 (70 at twelve lanes) | bench run `workload`, `FIGURE cu16_cycles` |
 | Reconstruction blocks and line-buffer words | one a cycle while nothing holds them | 1.000 and 1.000 | bench run `latency`, `FIGURE recon_blocks_per_cycle`, `FIGURE lb_words_per_cycle` |
 | Inputs registered at the port | every input of the three streams straight to a register | pass (11 ports; `pred_ready` through the one AND gate that interface.rst gives) | `make check-port-registers` |
 | Scan enable timed in shift mode | every SE pin timed from `scan_en` | pass, 26,252 pins; worst setup +2,142.4 ps, hold +73.7 ps with ideal clocks | `make check-scan-enable` on the stitched database of the `make final` run, runs/pass13.rst |
-| Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | `make ci` on a clean clone of commit c60cc48, runs/function.rst |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (survivors 1, 29, 97, 110; 110 answered by a case since) | `make ci` on a clean clone of commit c60cc48, runs/function.rst |
+| Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | `make ci` on a clean clone of commit abec009, runs/function.rst |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors 1, 29, 97) | `make ci` on a clean clone of commit abec009, runs/function.rst |
 | Lanes a bank | 6, 8 or 12, nearest 50,000 cells | 8 | runs/synth_lanes8.rst |
 | Size | about 50,000 cells | 138,292 cells, 18,967 um2 of standard cells (off plan) | synthesis of the `make final` run at commit 6ecbfb0 |
 | Setup slack after detailed placement, func, SS, ideal clocks | at least 0 at sign-off; reported here | -155.3 ps (TNS -67.8 ns), at the u_best_two result_cost2 copies (80.6 ps of wire into the worst one); a scratch trial of nearly the same RTL at eight threads -70.9 ps | run p14 (`make final` at commit 6ecbfb0) and p14_trial, runs/pass13.rst |
@@ -87,10 +87,7 @@ and cause):
   ends in a fill cycle one cycle longer, which delays only a CU without template blocks (25 to 26 cycles against
   50) and the release of a held first block; no figure of the specification bounds those cycles. #1 survives and
   is proved harmless by `make check-seq-reload`. #97 of the control draw (an unused queue slot's address load in
-  u_recon_in) is proved equivalent by the sign-off in some runs and left undecided in others. #110 (the fetch's
-  u_lb_a word limit taken from the next CU) survived the mutants check at commit 9124ce7; the `latency` run now
-  measures a CU with one queued behind it whose limit is smaller, and fails at 52 cycles on the sign-off's build of
-  that mutant (runs/function.rst). The mutants check has not been run since on a clean clone.
+  u_recon_in) is proved equivalent by the sign-off in some runs and left undecided in others.
 - Router memory: 44.7 GB at most in the eco_fix routes of release 1.0, near the machine's 48 GB.
 - Clock gate input slew: u_filter_table's clock gate takes its clock over 67 um of wire (83.1 ps at SS on the fill
   stage's extraction of release 1.0, runs/pass9.rst); the sign-off's clocks check passes.
