@@ -57,3 +57,10 @@ p13_eco_fix,lanes8_reduced,eco_fix (first round),-67.9,-682.0,1.0,,64,,"flow/eco
 p13_eco_fix2,lanes8_reduced,final,-64.4,-374.0,1.0,,50,,"second eco_fix round on p13_eco_fix's database and extraction (TIMD_FIX_TAPS=0): 77 edits (1 delay cell, 5 midpoint buffers, 7 resizes, 64 Vt swaps; 4 taps named and left); 26 nets without wires; route 965, 185, 50 violations (14, 14, 7-gcell clips; 20.1, 24.1, 6.9 min); own extraction: setup -64.4 ps (u_fetch state[1] copy to cand_addr[16] copy through the last winding BUFx12f run), TNS -0.374 ns, 53 failing endpoints; hold +8.4 ps at SS, +1.0 ps at FF; 1 h 0 min 54 s, 42.6 GB high-water, no swap; release run at 768a89d: 46 markers, 16 shorts, LVS 13, DRC 3, setup -64.4 ps (111 endpoints, TNS -0.941 ns)"
 p14_trial,lanes8_ports,detail_place,-70.9,-17730.9,,,,,"new port registers and the early raise with fills (before the top-edge template order), committed scripts at eight threads in a scratch build: repair_design -667.2 ps (6,597 failing), bounded repair -129.8 ps (1,395 failing), legalized -70.9 ps; SLVT 4.5%; stopped in the clock tree stage for the make run"
 p14_place,lanes8_ports,detail_place,-155.3,-67752.3,,,,,"make final from a clean clone of commit 6ecbfb0 at 14 threads: synthesis 138,292 cells, 18,967 um2 of standard cells; bounded repair -240.5 ps (3,688 failing); legalized -155.3 ps at the u_best_two result_cost2 copies; SLVT 3.0%"
+p14_cts,lanes8_ports,cts,-160.5,,,,,,"run p14 (make final at commit 6ecbfb0, 14 threads) after the clock tree; placement estimates"
+p14_grt,lanes8_ports,global_route,-212.2,-69316.6,,0,,,"run p14: 1,668 hold cells on placement parasitics; no overflow after 64 + 27 extra iterations (1 h 51 min), 37.2% of M2-M7 tracks; -998.7 ps before repair (883 slew misses), then 1,442 buffers by repair_design and repair_timing on 1,562 failing endpoints; worst g_bank[1].u_satd cost_block to a u_best_two result_cost2 copy; detailed route stopped by the machine"
+p15a_gpl,lanes8_ports,global_place (trial),,,,,,,"global placement of commit 6ecbfb0 at eight threads in a scratch build: HPWL equal to p14's at 14 threads; stopped after it"
+p15b_trial,lanes8_ports,detail_place (trial),-92.2,-39854.2,,,,,"flow/balance_copies.tcl on p14's place_repair database at eight threads, scratch build: 348 of 1,495 copies moved (64.1 um on average), 163 D-side buffers taken out; repair start -241.8 ps; SLVT 3.5%"
+p15_place,lanes8_ports,detail_place,-92.2,-38293.6,,,,,"make final at commit 586c4c2 in p14's build (stages to place_repair unchanged and kept), 14 threads; LVT 44.7%, RVT 50.9%, SLVT 4.4%"
+p15_cts,lanes8_ports,cts,-144.7,-91811.8,4.6,,,,"run p15 after the clock tree, placement estimates; worst path g_bank[1].u_satd cost_block to u_best_two result_cost2 (launch latency 615.9 ps, capture 496.1 ps)"
+p15_grt,lanes8_ports,global_route (not ended),-277.5,-81436.1,,0,,,"run p15: 1,732 hold cells; no overflow after 72 extra iterations (2 h 32 min), 39.1% of M2-M7 tracks; -1,063.7 ps before repair; repair_design 1,868 buffers in 1,069 nets; repair_timing -277.5 ps (end-point TNS, 1,888 failing) at u_fetch/a_addr[3]; the incremental route after it ended with overflow 1 in two gcells at u_fetch's line registers (GRT-0116), and the full route again was running when recorded"

@@ -11,8 +11,9 @@ The design is not signed off. The RTL and constraints at this commit differ from
 every input of the descriptor, reconstruction and line-buffer streams is now captured by a register with nothing in
 front of it, reconstruction blocks move at one a cycle, the fetch no longer holds back 4x4 CUs whose reference lines
 need substitution, and the scan enable is timed in shift mode (runs/pass13.rst). The bench, coverage and mutants
-pass on it. It has not been laid out to the end: `make final` from a clean checkout of commit 6ecbfb0 was started
-and had reached the clock tree stage when this commit was made, so every layout figure below is of release 1.0.
+pass on it. It has not been laid out to the end: run p15, `make final` at commit 586c4c2, had passed its clock tree
+stage and was in global routing when this commit was made (runs/pass14.rst). The current RTL's table gives its
+figures so far; every other layout figure below is of release 1.0.
 
 Release 1.0 is the layout of run p13_eco_fix2 (runs/pass12.rst) of the RTL at commit 318b938, judged by
 `signoff run signoff/timd.toml --release`: SIGNOFF FAIL, 25 checks pass; routing, drc, lvs and slack fail
@@ -40,7 +41,9 @@ The current RTL, bench and constraints:
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors 1, 29, 97) | `make ci` on a clean clone of commit abec009, runs/function.rst |
 | Lanes a bank | 6, 8 or 12, nearest 50,000 cells | 8 | runs/synth_lanes8.rst |
 | Size | about 50,000 cells | 138,292 cells, 18,967 um2 of standard cells (off plan) | synthesis of the `make final` run at commit 6ecbfb0 |
-| Setup slack after detailed placement, func, SS, ideal clocks | at least 0 at sign-off; reported here | -155.3 ps (TNS -67.8 ns), at the u_best_two result_cost2 copies (80.6 ps of wire into the worst one); a scratch trial of nearly the same RTL at eight threads -70.9 ps | run p14 (`make final` at commit 6ecbfb0) and p14_trial, runs/pass13.rst |
+| Setup slack after detailed placement, func, SS, ideal clocks | at least 0 at sign-off; reported here | -92.2 ps (TNS -38.3 ns) with the register copies balanced; -155.3 ps (TNS -67.8 ns) before that change | run p15 (`make final` at commit 586c4c2), run p14 (commit 6ecbfb0), runs/pass14.rst |
+| Setup and hold slack after the clock tree, func, placement estimates | at least 0 at sign-off; reported here | setup -144.7 ps (TNS -91.8 ns), g_bank[1].u_satd to u_best_two; hold +4.6 ps | run p15, runs/pass14.rst |
+| Setup slack at global route, func, SS, routed estimates | at least 0 at sign-off; reported here | -277.5 ps (TNS -81.4 ns over endpoints) at u_fetch/a_addr[3], the repair's last line; the stage had not ended (its incremental route left two gcells over by one track at u_fetch's line registers, and the block was being routed again in full) | run p15, runs/pass14.rst |
 
 Release 1.0 (run p13_eco_fix2, RTL of commit 318b938):
 
@@ -61,7 +64,7 @@ Release 1.0 (run p13_eco_fix2, RTL of commit 318b938):
 | Utilization over the L | 52% at the floorplan; the final figure is reported | floorplan 52.39% (taps included), final 60.08% | `make own-checks` |
 | Scan shift through 16 chains, final netlist | pass | pass, 25,768 flops | `make own-checks`, runs/own_checks.rst |
 
-runs/runs.csv has every run of the flow and runs/pass2.rst to runs/pass13.rst the passes that led here.
+runs/runs.csv has every run of the flow and runs/pass2.rst to runs/pass14.rst the passes that led here.
 
 What is closed: on the current RTL, the bench, coverage and mutants, the latency at every position and the
 throughput at six, eight and twelve lanes, the port registers, the port rates and the scan enable's constraints; on
@@ -70,9 +73,9 @@ static IR drop, power, the grid, placement and parasitics checks, the GDS and th
 check, and our own scripts but register loads. What is open (signoff/pending has each sign-off miss with its figure
 and cause):
 
-- A layout of the current RTL. `make final` from a clean checkout was started (runs/pass13.rst); the detailed route
+- A layout of the current RTL. Run p15 of `make final` reached global routing (runs/pass14.rst); the detailed route
   alone took 5 hours on p5_route, and the whole chain to sign-off takes at least 12 hours on this machine, more than
-  a session. The hand-off views, the clone report and the own checks are of release 1.0 until that layout exists.
+  a session. `make` goes on from the last stage whose inputs are unchanged. The hand-off views, the clone report and the own checks are of release 1.0 until that layout exists.
 - Release 1.0 misses: setup -64.4 ps at SS (nine attempts in signoff/pending; the fix at the cause is u_fetch's
   placement); routing 46 markers and 16 shorts, LVS 13 and DRC 3 at the coef nets of the u_pred_bank of both banks,
   where the pin density is highest (five attempts; the fix at the cause is a lower density there at placement);
