@@ -96,8 +96,15 @@ The same few gcells among u_fetch's line registers are the likely cause of
 the long overflow removal in both runs (72 and 91 extra iterations, against
 27 on the released RTL's p4_grt, runs/pass4.rst): p14's router dropped the
 non-default rule of one of these row clocks to end. This is read from the
-congestion report of the failed incremental route and the nets it names; the
-density there was not measured. The fix at the cause is in placement or the
+congestion report of the failed incremental route and the nets it names. On
+p15's clock-tree database, the standard-cell area in 5 um bins is 62% of the
+bin at the median and 79% at the 90th percentile; in x = 190 to 235 um,
+y = 85 to 100 um it is 69 to 100%, and the bin at x = 210 to 215 um,
+y = 95 to 100 um, where the overflow was, is full (100%). The 25 by 15 um
+window at x = 200 to 225 um, y = 90 to 105 um holds 603 u_fetch/u_t_lines
+and 538 u_fetch/u_c_lines cells, 225 of u_line_select, 64 of u_seq and 97
+clock tree cells; 486 nets of the block carry the tree's non-default rule
+(a scratch script on the database, not kept). The fix at the cause is in placement or the
 tree (less cell density at u_fetch's line registers, or no double spacing on
 the gated clocks' root nets), and it reruns the stages from placement or the
 clock tree; not run.
