@@ -109,6 +109,17 @@ tree (less cell density at u_fetch's line registers, or no double spacing on
 the gated clocks' root nets), and it reruns the stages from placement or the
 clock tree; not run.
 
+One step towards it was tried (trial p15c, scratch build, eight threads):
+``set_placement_padding -left 1 -right 1`` on the 15,431 cells of
+u_fetch/u_t_lines and u_fetch/u_c_lines ahead of flow/global_place.tcl's two
+placements. Global placement ended with the same HPWL (882943170) and the same
+5 um bin densities as p15's, so this placer does not take instance padding,
+and another means is needed (a lower target density there, or padding at
+legalization). In p15 those bins sit at 65% median and 78% at most after
+global placement and at 72% and 100% after the clock tree, while the whole
+block goes from 59% to 62% median: the repair and tree cells fill that area
+more than others.
+
 The picture runs/placed_p15.png is the layout after detailed placement, as
 flow/detail_place.tcl wrote it in run p15.
 

@@ -64,3 +64,4 @@ p15b_trial,lanes8_ports,detail_place (trial),-92.2,-39854.2,,,,,"flow/balance_co
 p15_place,lanes8_ports,detail_place,-92.2,-38293.6,,,,,"make final at commit 586c4c2 in p14's build (stages to place_repair unchanged and kept), 14 threads; LVT 44.7%, RVT 50.9%, SLVT 4.4%"
 p15_cts,lanes8_ports,cts,-144.7,-91811.8,4.6,,,,"run p15 after the clock tree, placement estimates; worst path g_bank[1].u_satd cost_block to u_best_two result_cost2 (launch latency 615.9 ps, capture 496.1 ps)"
 p15_grt,lanes8_ports,global_route (not ended),-277.5,-81436.1,,0,,,"run p15: 1,732 hold cells; no overflow after 72 extra iterations (2 h 32 min), 39.1% of M2-M7 tracks; -1,063.7 ps before repair; repair_design 1,868 buffers in 1,069 nets; repair_timing -277.5 ps (end-point TNS, 1,888 failing) at u_fetch/a_addr[3]; the incremental route after it ended with overflow 1 in two gcells at u_fetch's line registers (GRT-0116), and the full route again was running when recorded"
+p15c_gpl,lanes8_ports,global_place (trial),,,,,,,"set_placement_padding -left 1 -right 1 on the 15,431 u_fetch line cells before global placement, scratch build, eight threads: HPWL and 5 um bin densities equal to p15's, so the padding had no effect on the global placer"
