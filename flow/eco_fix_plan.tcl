@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/timer_names.tcl
 # The stage runs in rounds, each on the database and extraction that the one before wrote
 # (TIMD_FIX_IN), under a name of its own (TIMD_FIX_NAME) for its plan and its new cells.
 set fix_in [env_or_default TIMD_FIX_IN eco]
@@ -44,20 +45,12 @@ set plan {}
 set slew_bound_ps [env_or_default TIMD_FIX_SLEW_BOUND 300]
 set split_span [expr {20 * [$block getDbUnitsPerMicron]}]
 set split_cell BUFx4f_ASAP7_75t_SL
-set_max_transition $slew_bound_ps [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators -corner slow
-set slew_log [sta::redirect_string_end]
 set slew_nets {}
-foreach line [split $slew_log \n] {
-    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+} $line -> pin_name limit slew]} continue
-    set pin [sta::find_pin $pin_name]
-    if {$pin eq "NULL" || $pin eq ""} {
-        error "slew: pin $pin_name not found"
-    }
-    set net [get_nets -quiet -of_objects $pin]
+foreach item [slew_violations $slew_bound_ps slow] {
+    lassign $item pin slew
+    set net [timer_net $pin]
     if {$net eq ""} {
-        puts "eco_fix_plan: slew left: $pin_name $slew ps, no net"
+        puts "eco_fix_plan: slew left: [get_full_name $pin] $slew ps, no net"
         continue
     }
     set name [get_full_name $net]
@@ -237,18 +230,10 @@ proc hold_through {pins} {
     return $worst
 }
 proc db_pin {name} {
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} {
-        error "setup: pin $name not found"
-    }
-    return [sta::sta_to_db_pin $pin]
+    return [sta::sta_to_db_pin [timer_pin $name]]
 }
 proc db_inst {name} {
-    set inst [sta::find_instance $name]
-    if {$inst eq "NULL" || $inst eq ""} {
-        error "setup: instance $name not found"
-    }
-    return [sta::sta_to_db_inst $inst]
+    return [sta::sta_to_db_inst [timer_instance $name]]
 }
 proc pin_name {iterm} {
     return [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
@@ -284,7 +269,7 @@ foreach line $setup_lines {
             }
             set iterm [db_pin $inst_name/$pin_name]
             set driver [db_pin $driver_name/$driver_pin]
-            set hold [hold_through [sta::find_pin $inst_name/$pin_name]]
+            set hold [hold_through [timer_pin $inst_name/$pin_name]]
             if {$hold < $gain + 5} {
                 puts [format "eco_fix_plan: setup left: tap %s/%s, hold %.1f ps under %.1f ps" \
                     $inst_name $pin_name $hold [expr {$gain + 5}]]
@@ -318,7 +303,7 @@ foreach line $setup_lines {
                     lappend far $iterm
                 }
             }
-            set far_pins [lmap iterm $far {sta::find_pin [join [pin_name $iterm] /]}]
+            set far_pins [lmap iterm $far {iterm_pin $iterm}]
             set hold [hold_through $far_pins]
             if {$hold < $wire / 2 + 5} {
                 puts [format "eco_fix_plan: setup left: repeat %s to %s, hold %.1f ps under %.1f ps" \
@@ -348,7 +333,7 @@ foreach line $setup_lines {
             if {![regexp {^BUFx[0-9]+f?(_ASAP7_75t_[A-Z]+)$} $master -> flavor]} {
                 error "setup: $inst_name is $master, not a buffer"
             }
-            set output [sta::find_pin $inst_name/Y]
+            set output [timer_pin $inst_name/Y]
             set hold [hold_through $output]
             if {$hold < $stage / 2 + 5} {
                 puts [format "eco_fix_plan: setup left: resize %s, hold %.1f ps under %.1f ps" \
@@ -356,7 +341,7 @@ foreach line $setup_lines {
                 continue
             }
             set cell BUFx6f$flavor
-            replace_cell [sta::find_instance $inst_name] $cell
+            swap_master $inst_name $cell
             incr resizes
             lappend plan [list resize [$inst getName] $cell]
             puts [format "eco_fix_plan: setup: %s from %s to %s (stage %.1f ps), hold %.1f ps" \
@@ -374,14 +359,14 @@ foreach line $setup_lines {
                 puts "eco_fix_plan: setup left: vt $inst_name, no $cell"
                 continue
             }
-            set output [get_pins -quiet -of_objects [sta::find_instance $inst_name] -filter "direction==output"]
+            set output [get_pins -quiet -of_objects [timer_instance $inst_name] -filter "direction==output"]
             set hold [hold_through $output]
             if {$hold < 0.35 * $stage + 5} {
                 puts [format "eco_fix_plan: setup left: vt %s, hold %.1f ps under %.1f ps" \
                     $inst_name $hold [expr {0.35 * $stage + 5}]]
                 continue
             }
-            replace_cell [sta::find_instance $inst_name] $cell
+            swap_master $inst_name $cell
             incr vts
             lappend plan [list vt [$inst getName] $cell]
             puts [format "eco_fix_plan: setup: %s from %s to %s (stage %.1f ps), hold %.1f ps" \
@@ -410,7 +395,7 @@ puts [format "eco_fix_plan: setup: %d edits named, %d taps, %d midpoint buffers,
 set merged_copies {{u_desc_in/header[58]$_SDFFCE_PN0P_$clone0} {u_desc_in/header[58]$_SDFFCE_PN0P_}}
 set merge_cell BUFx4f_ASAP7_75t_SL
 foreach {copy_name original_name} $merged_copies {
-    if {[sta::find_instance $copy_name] eq "NULL" || [sta::find_instance $copy_name] eq ""} {
+    if {[timer_instance_or_none $copy_name] eq ""} {
         puts "eco_fix_plan: merge: $copy_name is not in this design"
         continue
     }

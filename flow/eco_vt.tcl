@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/detour.tcl
+source flow/timer_names.tcl
 load_stage fill
 set ::clock_tree_built 1
 read_constraints $func_sdc
@@ -76,7 +77,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     set round_swaps 0
     dict for {name cell} $picked {
         if {$round_swaps >= $room} break
-        replace_cell $name $cell
+        swap_master $name $cell
         incr round_swaps
     }
     incr slvt $round_swaps
@@ -148,22 +149,14 @@ set ::eco_moved {}
 # The drivers of the pins over a bound, with the worst slew at each, and the pins' count
 # and worst slew.
 proc slew_drivers {bound_ps} {
-    set_max_transition $bound_ps [current_design]
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators -corner slow
-    set slew_log [sta::redirect_string_end]
     set drivers {}
     set over 0
     set worst 0
-    foreach line [split $slew_log \n] {
-        if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+} $line -> pin_name limit slew]} continue
+    foreach item [slew_violations $bound_ps slow] {
+        lassign $item pin slew
         incr over
         set worst [expr {max($worst, $slew)}]
-        set pin [sta::find_pin $pin_name]
-        if {$pin eq "NULL" || $pin eq ""} {
-            error "slew: pin $pin_name not found"
-        }
-        set net [get_nets -quiet -of_objects $pin]
+        set net [timer_net $pin]
         if {$net eq ""} continue
         foreach other [get_pins -quiet -of_objects $net -filter "direction==output"] {
             set sta_inst [$other instance]
@@ -212,7 +205,7 @@ proc slew_phase {phase bound} {
                 if {$cell eq ""} continue
                 lappend ::eco_moved $name
             }
-            replace_cell $name $cell
+            swap_master $name $cell
             if {$flavor_to ne $flavor} {
                 incr slvt
             }
@@ -403,16 +396,16 @@ proc reg_slacks {name} {
     set hold_in 1e6
     set setup_out 1e6
     # The scan input's hold is left to the delay cells below, which cost it no setup.
-    set pin [sta::find_pin $name/D]
-    if {$pin ne "NULL" && $pin ne ""} {
+    set pin [timer_pin_or_none $name/D]
+    if {$pin ne ""} {
         set setup_in [get_property $pin slack_max]
         set hold_in [get_property $pin slack_min]
     }
     if {![string is double -strict $setup_in]} { set setup_in 1e6 }
     if {![string is double -strict $hold_in]} { set hold_in 1e6 }
     foreach port {Q QN} {
-        set pin [sta::find_pin $name/$port]
-        if {$pin eq "NULL" || $pin eq ""} continue
+        set pin [timer_pin_or_none $name/$port]
+        if {$pin eq ""} continue
         set s [get_property $pin slack_max]
         if {[string is double -strict $s]} { set setup_out [expr {min($setup_out, $s)}] }
     }
