@@ -390,8 +390,9 @@ puts [format "eco_fix_plan: setup: %d edits named, %d taps, %d midpoint buffers,
 # power-up value until then, and the check cannot pair a copy that differs from the
 # original only in that value. Its function loads go onto the original's output through
 # a buffer at their centre; the copy keeps its place in the scan chain and nothing else.
-# The copy exists in the netlist of the RTL of commit 318b938 (release 1.0). The current
-# port unit's register is not copied, so on its layouts the step names the copy as absent.
+# The clone stage copies this register in the netlists of both the RTL of commit 318b938
+# (release 1.0) and the current RTL. A design without the copy is named as such, and the
+# step goes on.
 set merged_copies {{u_desc_in/header[58]$_SDFFCE_PN0P_$clone0} {u_desc_in/header[58]$_SDFFCE_PN0P_}}
 set merge_cell BUFx4f_ASAP7_75t_SL
 foreach {copy_name original_name} $merged_copies {

@@ -72,3 +72,6 @@ p16_grt,lanes8_ports,global_route,-216.1,-106757.3,-199.6,0,,,"run p16: 1,598 ho
 p16b_trial,lanes8_ports,global_route (trial),-196.2,-127576.7,-98.4,0,,,"density 0.65 without pads through the committed stages, scratch build, four threads: detail_place -147.6 ps (TNS -133.8 ns), cts -180.4 ps (TNS -224.0 ns), no overflow after 27 extra iterations"
 p16_route,lanes8_ports,detail_route,,,,0,3,,"run p16, make route at commit 65c2bf2, 14 threads, committed schedule: 62,994, 21,510, 2,439 and 938 violations after iterations 0 to 3, 7-gcell clips from iteration 4, 3 after iteration 24 (M4 spacing at three SRAM output pins); 2 h 13 min, 38.8 GB at most; no antenna violation"
 p16_fill,lanes8_ports,fill,-143.9,-76431.4,-136.9,,3,,"run p16: fillers and own extraction (flow/fill.tcl); setup skew 322.1 ps from the detoured gated tree of u_fetch/u_t_lines/g_slot[1].g_group[4] (791.6 ps of clock latency)"
+p17_place,lanes8_ports,detail_place,-259.2,-142496.0,,,,,"run p17, make from synthesis at a730c95's scripts on a clean build, 14 threads; the same figures as p16"
+p17_cts,lanes8_ports,cts,-159.6,-162974.0,,,,,"run p17: 1,086 hold buffers; the same figures as p16"
+p17_dry_eco_vt,lanes8_ports,eco_vt (trial),-151.9,,-3.7,,,,"eco_vt.tcl with the name lookups of flow/timer_names.tcl in a scratch copy on p17's CTS database, placement estimates for the extraction, no incremental global route: ran to its end (slew, clock slew, useful skew 147 registers behind 47 buffers, 1,030 delay cells, 7 tie nets); checks the lookups, not the figures"

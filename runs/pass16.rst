@@ -1,0 +1,85 @@
+Sixteenth pass
+==============
+
+``make signoff`` from a clean checkout of commit a730c95 stopped in the
+eco_vt stage, the first stage after fill, on two machines::
+
+    [WARNING STA-0101] object 'NULL' not found.
+    Error: eco_vt.tcl, 228 slew: pin clkbuf_2_1_0_u_fetch/u_t_lines/g_slot[1].g_group[3].col_clk/A not found
+
+This pass finds the cause, mends it in the ECO stages' name lookups, and lays
+the current RTL out again with ``make`` (run p17).
+
+Name lookups by the timer's printed names
+-----------------------------------------
+
+The database keeps flat names with escapes (``g_bank\[1\].u_pred_bank\/_5_``);
+the timer prints them without (``g_bank[1].u_pred_bank/_5_``). The eco_vt and
+eco_fix_plan stages read the pins over a slew bound from the text of
+``report_check_types`` and looked each up with ``sta::find_pin``. On this
+machine's OpenROAD (26Q2), ``sta::find_pin`` and ``sta::find_instance`` return
+NULL for every printed name that holds a bracket, and for ports, while
+``get_pins``, ``get_ports`` and ``get_cells`` find the same names (a scratch
+test on a netlist of such names; the lookup of 1,000 pins by ``get_pins`` took
+35 ms on a flat netlist of 100,000 cells). On run p16's layout the fill
+extraction puts a pin of the detoured gated tree of u_fetch/u_t_lines over the
+250 ps bound, and the stage stopped there. The same lookup sat in four more
+places:
+
+* eco_vt's register slacks for useful skew, where a register whose name holds
+  a bracket read as having no pins, hence 1e6 ps of slack on every side,
+  without an error;
+* eco_fix_plan's slew step, its setup edits (names from the timer's JSON path
+  report) and its merge of the u_desc_in/header[58] copy, which named the copy
+  as absent from any design, since its name holds a bracket.
+
+The warning STA-0101 comes from an output pin over the bound that has no net:
+``get_nets -of_objects`` answers NULL for it, and the next ``get_pins
+-of_objects NULL`` warns.
+
+flow/timer_names.tcl now holds the lookups: the name without escapes through
+``get_pins`` (then ``get_ports``) or ``get_cells``, stopping the stage unless
+exactly one object answers; ``slew_violations``, which stops on a violation line
+that it cannot parse; ``timer_net``, which gives no net for an open pin and the
+net of a port; and ``swap_master``, which stops where ``replace_cell`` changes
+nothing (it answers 0 for a cell with other ports). ``make check-timer-names``
+runs them on tests/cases/flow/timer_names.v (57 checks, 12 s), and ``make
+fault-timer-names`` runs the same test with the lookups by ``sta::find_pin``
+and ``sta::find_instance``, which must fail; both are in ``make ci``.
+
+Trial runs of the two stages on run p17's tree
+-----------------------------------------------
+
+Before run p17 reached the fill stage, both stages ran on its CTS database in
+scratch copies (not kept) that differ only in reading placement estimates for
+the extraction and in leaving out the incremental global route; they check the
+lookups on the design's own names, not the figures:
+
+* eco_vt (8 min 11 s, 3.5 GB): slew rounds to 380 drivers in SLVT and 6 larger
+  sizes, 403 pins left over 250 ps on the estimates; 10 clock-slew buffers;
+  useful skew at 147 registers behind 47 buffers in 23 groups, most of them
+  with bracketed names; 1,030 delay cells for hold; 7 tie nets split. It ran to
+  its end.
+* eco_fix_plan on that database (1 min 19 s): 475 delay cells; the merge step
+  found the u_desc_in/header[58] copy and moved its 17 function loads onto the
+  original. The current RTL's clone stage copies that register too (one copy,
+  44 sinks, in run p17's clone report), which the README had denied on the
+  strength of the failed lookup. No setup edit and no slew net came up on the
+  estimates, so those two lookups were not reached in the trial.
+
+Run p17
+-------
+
+``make FLOW_THREADS=14`` from synthesis on a clean build of commit a730c95's
+scripts, with the fixed ECO scripts taken in before the eco_vt stage. The
+stages up to the tree give p16's figures exactly:
+
+=================  ===========  ===========  ==============
+Stage              Ended        Setup (ps)   TNS (ns)
+=================  ===========  ===========  ==============
+place_repair       19:44        -349.9       -443.4
+detail_place       19:57        -259.2       -142.5
+cts                20:14        -159.6       -163.0
+=================  ===========  ===========  ==============
+
+The run started at 19:18.

@@ -24,8 +24,9 @@ Release 1.0 is the layout of run p13_eco_fix2 (runs/pass12.rst) of the RTL at co
 24, and the routes of its ECO stage (run p10_eco) by a stop file after iteration 6. The committed flow ends those
 routes after the same iterations by its own schedule (flow/route_steps.tcl), with the thread count of those runs,
 but on the current RTL. One edit of the eco_fix stage serves only the release's netlist: the loads of the
-u_desc_in/header[58] copy moved onto the original (flow/eco_fix_plan.tcl, run at commit 768a89d). The current RTL's
-synthesis makes no such copy, and the step says so and goes on.
+u_desc_in/header[58] copy moved onto the original (flow/eco_fix_plan.tcl, run at commit 768a89d). The clone stage of
+the current RTL copies the same register (one copy, 44 sinks, in run p17's clone report), and the step moves that copy's
+loads in the same way.
 
 ## Targets and results
 
@@ -92,7 +93,9 @@ and cause):
   it against its own bar of 50 ps; the project has no check of its own at 30 ps, so the figure stands here as a miss.
 - Register loads: u_desc_in/header[58] drives 42 loads on release 1.0 (our register-loads check fails on it). Its
   copy made equiv leave 149 registers undecided (runs/pass7.rst), and the eleventh pass moved the copy's loads onto
-  the original. Both hold only with an RTL change (the bit need not be stored), which was not part of this pass.
+  the original. Both hold only with an RTL change (the bit need not be stored), which was not part of this pass. The
+  current RTL's clone stage makes the same copy and the eco_fix stage moves its loads the same way, so the same miss
+  is to be expected on its layout; whether equiv needs the move on the current RTL has not been checked.
 - Mutants: #29 (rtl/timd_fetch.sv, the CU lines' second fill cycle always taken) survives. It makes a fetch that
   ends in a fill cycle one cycle longer, which delays only a CU without template blocks (25 to 26 cycles against
   50) and the release of a held first block; no figure of the specification bounds those cycles. #1 survives and
