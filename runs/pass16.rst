@@ -83,3 +83,12 @@ cts                20:14        -159.6       -163.0
 =================  ===========  ===========  ==============
 
 The run started at 19:18.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit b83acbb with an empty HOME passed in
+1,502 s, beside run p17's global route at 14 threads. The new name-lookup test
+passed and its planted fault failed as it must. The function checks gave the
+same bench and mutants as before: latency4 49 cycles, survivors 1 and 29 in
+the ``all`` draw.
