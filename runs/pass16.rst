@@ -92,3 +92,29 @@ CI
 passed and its planted fault failed as it must. The function checks gave the
 same bench and mutants as before: latency4 49 cycles, survivors 1 and 29 in
 the ``all`` draw.
+
+Own checks on p17's tree
+------------------------
+
+``make own-checks`` and ``make own-checks-faults`` ran on p17's CTS database
+(``CHECKS_DB=build/flow/cts.odb``, a scratch output folder), to see the rest of
+``make signoff``'s path work on this machine before the layout is finished:
+
+* scan shift: pass, 16 chains, 26,019 flops (134 s);
+* reset X: fail. Its netlist leg passes (no control output unknown after reset,
+  2 prediction beats); its RTL leg does not compile with Icarus Verilog 13.0::
+
+      rtl/timd_fetch_pkg.sv:337: error: A reference to a net or variable (`p') is not allowed in a constant expression.
+      rtl/timd_fetch_pkg.sv:337: error: Array/part index expressions must be constant here.
+      rtl/timd_fetch_pkg.sv:337: assert: ../elab_lval.cc:1406: failed assertion rc
+
+  Line 337 assigns ``plan.fill_one[p]`` in a loop of an automatic function;
+  it came with the fetch changes of commit 1b9bd7d, after the last run of this
+  check (release 1.0's RTL). Icarus 12.0 in /usr/bin stops earlier, on the
+  constant functions of rtl/timd_ref_shift.sv. The RTL is frozen, so the miss
+  stands;
+* register loads: pass, no register over 24 loads (the eco_fix stage's merge of
+  the header[58] copy comes later);
+* SLVT share 5.39%, utilization 59.94% of the L: pass;
+* every planted fault made its check fail (scan bypass, scan report, reset,
+  register loads, clone report, SLVT share, utilization notch and start).

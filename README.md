@@ -84,6 +84,13 @@ and cause):
   synthesis to global routing and 2 hours 13 minutes of detailed routing. The ECO stages and the sign-off run take
   about three hours more and were not run. `make` goes on from the last stage whose inputs are unchanged. The
   hand-off views, the clone report and the own checks are of release 1.0 until that layout exists.
+- The four-state reset check on the current RTL: its RTL leg fails, since Icarus Verilog 13.0 cannot compile
+  rtl/timd_fetch_pkg.sv (line 337, a bit of a struct variable's member selected by a loop variable inside a
+  function: two errors, then an assertion in its elaborator). Icarus 12.0 in /usr/bin stops earlier, on
+  rtl/timd_ref_shift.sv. The RTL is frozen, so `make own-checks` fails reset-x on any layout of the current RTL. Its
+  netlist leg passed on run p17's clock-tree database, as did scan shift (16 chains, 26,019 flops), register loads,
+  SLVT share and utilization, and every planted fault of `make own-checks-faults` made its check fail
+  (runs/pass16.rst); none of these has been run on a finished layout of the current RTL.
 - Release 1.0 misses: setup -64.4 ps at SS (nine attempts in signoff/pending; the fix at the cause is u_fetch's
   placement); routing 46 markers and 16 shorts, LVS 13 and DRC 3 at the coef nets of the u_pred_bank of both banks,
   where the pin density is highest (five attempts; the fix at the cause is a lower density there at placement);
