@@ -1,6 +1,8 @@
 source flow/setup.tcl
 source flow/route_steps.tcl
 source flow/detour.tcl
+source flow/timer_names.tcl
+source flow/route_access.tcl
 load_stage eco_vt
 set ::clock_tree_built 1
 read_constraints $func_sdc
@@ -178,7 +180,7 @@ proc unrouted_nets {block} {
 set unrouted [unrouted_nets $block]
 puts "ECO: [llength $unrouted] nets without wires"
 if {[llength $unrouted] > 0} {
-    route_in_steps $build_dir/reports/eco_route_drc.rpt 1
+    route_with_access_retry ECO {route_in_steps $build_dir/reports/eco_route_drc.rpt 1}
     set unrouted [unrouted_nets $block]
     if {[llength $unrouted] > 0} {
         error "[llength $unrouted] nets have no wires after the ECO route: [lrange $unrouted 0 9]"

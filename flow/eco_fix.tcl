@@ -1,5 +1,7 @@
 source flow/setup.tcl
 source flow/route_steps.tcl
+source flow/timer_names.tcl
+source flow/route_access.tcl
 # One round of the stage: it reads the database that TIMD_FIX_IN names and the plan that
 # flow/eco_fix_plan.tcl wrote on its extraction, names its cells and plan by TIMD_FIX_NAME,
 # and writes the database, netlist, picture and extraction that TIMD_FIX_OUT names.
@@ -252,7 +254,7 @@ proc fix_route {report end_iteration} {
 # 7-gcell step then took 27 minutes for 83; the schedule ends after iteration 2.
 if {[llength $unrouted] > 0} {
     file mkdir $build_dir/reports
-    fix_route $build_dir/reports/${fix_name}_route_drc.rpt [env_or_default TIMD_FIX_END_ITER 2]
+    route_with_access_retry eco_fix {fix_route $build_dir/reports/${fix_name}_route_drc.rpt [env_or_default TIMD_FIX_END_ITER 2]}
 }
 connect_supplies
 check_placement -verbose

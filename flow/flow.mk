@@ -89,9 +89,9 @@ $(FLOW_BUILD)/fill.hash: $(FLOW_BUILD)/detail_route.hash flow-stamps
 $(FLOW_BUILD)/eco_vt.hash: $(FLOW_BUILD)/fill.hash flow-stamps
 	$(call stamp,$< flow/eco_vt.tcl flow/detour.tcl flow/timer_names.tcl)
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/eco_vt.hash flow-stamps
-	$(call stamp,$< flow/eco.tcl flow/route_steps.tcl flow/detour.tcl,$(TIMD_ECO_END_ITER) $(TIMD_ROUTE_CLIP) $(FLOW_THREADS))
+	$(call stamp,$< flow/eco.tcl flow/route_steps.tcl flow/detour.tcl flow/timer_names.tcl flow/route_access.tcl,$(TIMD_ECO_END_ITER) $(TIMD_ROUTE_CLIP) $(FLOW_THREADS))
 $(FLOW_BUILD)/eco_fix.hash: $(FLOW_BUILD)/eco.hash flow-stamps
-	$(call stamp,$< flow/eco_fix_plan.tcl flow/eco_fix_setup.py flow/eco_fix.tcl flow/route_steps.tcl flow/timer_names.tcl,$(TIMD_FIX_END_ITER) $(TIMD_ROUTE_CLIP) $(FLOW_THREADS))
+	$(call stamp,$< flow/eco_fix_plan.tcl flow/eco_fix_setup.py flow/eco_fix.tcl flow/route_steps.tcl flow/timer_names.tcl flow/route_access.tcl,$(TIMD_FIX_END_ITER) $(TIMD_ROUTE_CLIP) $(FLOW_THREADS))
 $(FLOW_BUILD)/eco_fix2.hash: $(FLOW_BUILD)/eco_fix.hash flow-stamps
 	$(call stamp,$<,second round)
 
