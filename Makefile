@@ -7,9 +7,9 @@ JOBS ?= 4
 export TMPDIR := /tmp
 export TERM ?= xterm
 
-.PHONY: ci model cases bench function check-port-registers fault-port-registers check-timer-names fault-timer-names early check-floorplan signoff
+.PHONY: ci model cases bench function check-port-registers fault-port-registers check-timer-names fault-timer-names check-route-access fault-route-access early check-floorplan signoff
 
-ci: model function check-port-registers fault-port-registers check-seq-reload fault-seq-reload check-timer-names fault-timer-names ci-flow
+ci: model function check-port-registers fault-port-registers check-seq-reload fault-seq-reload check-timer-names fault-timer-names check-route-access fault-route-access ci-flow
 
 # MODEL AND CASES
 model:
@@ -39,23 +39,40 @@ fault-port-registers:
 		{ tail -n 5 build/port_registers/fault.log; echo "fault-port-registers: the check failed, but not on its fault"; exit 1; }
 	@echo "fault-port-registers: failed as it must: $$(grep -m 1 'planted_gate' build/port_registers/fault.log)"
 
-# NAME LOOKUPS OF THE ECO STAGES
-# flow/timer_names.tcl finds pins and instances by the names that the timer prints, on a
-# netlist with the flow's kinds of names. With the lookup by sta::find_pin, which finds no
-# name with a bracket, the test must fail on such a name.
-check-timer-names:
-	@mkdir -p build/timer_names
-	@openroad -no_init -exit -threads 1 tests/flow/timer_names.tcl > build/timer_names/check.log 2>&1; status=$$?; \
-		grep -E '^(FAIL|TIMER NAMES)' build/timer_names/check.log; \
-		grep -q '^TIMER NAMES PASS' build/timer_names/check.log && exit $$status; tail -3 build/timer_names/check.log; exit 1
+# TESTS OF THE ECO STAGES' HELPERS
+# tests/flow/NAME.tcl prints ok or FAIL lines and one line with its verdict. With its planted
+# fault (TIMD_TEST_FAULT) it must fail on the FAIL line named. $(1) the test, $(2) its
+# verdict's first words, $(3) the fault, $(4) the start of that FAIL line.
+define flow_test
+	@mkdir -p build/$(1)
+	@openroad -no_init -exit -threads 1 tests/flow/$(1).tcl > build/$(1)/check.log 2>&1; status=$$?; \
+		grep -E '^(FAIL|$(2))' build/$(1)/check.log; \
+		grep -q '^$(2) PASS' build/$(1)/check.log && exit $$status; tail -3 build/$(1)/check.log; exit 1
+endef
+define flow_test_fault
+	@mkdir -p build/$(1)
+	@if TIMD_TEST_FAULT=$(3) openroad -no_init -exit -threads 1 tests/flow/$(1).tcl > build/$(1)/fault.log 2>&1; then \
+		echo "$(1): the test passed its fault $(3)"; exit 1; fi
+	@grep -q '^FAIL: $(4)' build/$(1)/fault.log || \
+		{ tail -5 build/$(1)/fault.log; echo "$(1): the test failed, but not on its fault $(3)"; exit 1; }
+	@echo "$(1): failed on its fault $(3), as it must: $$(grep -m 1 '^FAIL' build/$(1)/fault.log)"
+endef
 
+# flow/timer_names.tcl finds pins and instances by the names that the timer prints, on a
+# netlist with the flow's kinds of names. With the lookups by sta::find_pin and
+# sta::find_instance, which find no name with a bracket, the test must fail on such a name.
+check-timer-names:
+	$(call flow_test,timer_names,TIMER NAMES)
 fault-timer-names:
-	@mkdir -p build/timer_names
-	@if TIMD_TEST_FAULT=find_pin openroad -no_init -exit -threads 1 tests/flow/timer_names.tcl > build/timer_names/fault.log 2>&1; then \
-		echo "fault-timer-names: the test passed the lookup by sta::find_pin"; exit 1; fi
-	@grep -q '^FAIL: printed name g_bank\[1\].u_pred_bank/_5_/A' build/timer_names/fault.log || \
-		{ tail -5 build/timer_names/fault.log; echo "fault-timer-names: the test failed, but not on a bracketed name"; exit 1; }
-	@echo "fault-timer-names: failed as it must: $$(grep -m 1 '^FAIL' build/timer_names/fault.log)"
+	$(call flow_test_fault,timer_names,TIMER NAMES,find_pin,printed name g_bank\[1\].u_pred_bank/_5_/A)
+
+# A route of the ECO stages that stops at a pin without an access point runs again with
+# that pin's net unrouted (flow/route_access.tcl), here with a stand-in for the router.
+# Without the retry the test must fail.
+check-route-access:
+	$(call flow_test,route_access,ROUTE ACCESS)
+fault-route-access:
+	$(call flow_test_fault,route_access,ROUTE ACCESS,no_retry,two stops, then a route)
 
 # SIGN-OFF
 # Every stage from synthesis to the GDS and the views runs again where its inputs changed.

@@ -6,15 +6,7 @@
 source flow/setup.tcl
 source flow/timer_names.tcl
 
-set failures 0
-proc expect {what ok} {
-    if {$ok} {
-        puts "ok: $what"
-    } else {
-        puts "FAIL: $what"
-        incr ::failures
-    }
-}
+source tests/flow/expect.tcl
 
 if {[env_or_default TIMD_TEST_FAULT ""] eq "find_pin"} {
     proc timer_find {what name} {
@@ -106,8 +98,4 @@ expect "an ambiguous name stops the lookup" [catch {timer_pin u_fetch/*/A}]
 expect "g_bank1 and g_bank\[1\] stay apart" \
     [expr {[timer_instance g_bank1.u_pred_bank/_5_] ne [timer_instance g_bank\[1\].u_pred_bank/_5_]}]
 
-if {$failures > 0} {
-    puts "TIMER NAMES FAIL: $failures"
-    exit 1
-}
-puts "TIMER NAMES PASS"
+verdict "TIMER NAMES"
