@@ -82,7 +82,44 @@ detail_place       19:57        -259.2       -142.5
 cts                20:14        -159.6       -163.0
 =================  ===========  ===========  ==============
 
-The run started at 19:18.
+=================  ===========  ===========  ==============
+Stage              Ended        Setup (ps)   TNS (ns)
+=================  ===========  ===========  ==============
+global_route       21:37        -216.1       -106.8
+detail_route       23:19        4 violations after 25 iterations
+fill               23:21        -152.0       -75.6
+eco_vt             23:37        -133.0       -7.8 (useful skew step)
+=================  ===========  ===========  ==============
+
+The run started at 19:18. Global routing took 1 h 23 min with the same end
+figures as p16. The detailed route took 1 h 41 min (p16: 2 h 13 min, beside
+other runs) and peaked at 39.3 GB; its violations went 63,112, 20,892, 2,297
+and 692 after iterations 0 to 3 (p16: 62,994, 21,510, 2,439, 938), so the route
+is not the same as p16's although its input gave the same figures; it ends
+with 4 violations. The fill stage's extraction reads setup -152.0 ps at SS (TNS
+-75.6 ns) and 323.2 ps of setup skew.
+
+The eco_vt stage, with the fixed lookups, ran through on the extraction:
+7,515 cells to SLVT in eight rounds (setup -152.0 to -129.6 ps); 4,372 pins
+over 250 ps at SS, of which 445 drivers went to SLVT and 86 to a larger size
+(1,073 pins left over 250 ps, the worst 1,197 ps); 39 clock-slew buffers for
+155 register clock pins on 37 nets; useful skew at 202 registers behind 105
+buffers; 205 delay cells, after which 269 inputs still miss hold (-40.1 ps at
+SS, -50.4 ps at FF), which the stage leaves to the later ones; 42 tie cells.
+
+The ECO stage then stopped ten minutes into its route::
+
+    [ERROR DRT-1231] Pin u_filter_table/coef\[106\]$_SDFF_PP1_/SE does not have access point
+
+A scratch copy of the stage up to its route, written to a database, shows that
+pin's net (scan_en_net_3, 23 pins) unchanged and still routed, and no new or
+moved cell beside the register: the stage had changed 195 nets and left 847
+without wires. The router gives no cause. flow/route_access.tcl now tees the
+router's log; on that error the pin's net loses its wire and the stage's route
+runs again in the same session, up to six times, and any other error still
+stops the stage. The eco_fix rounds' route takes the same wrapper. ``make
+check-route-access`` tests it with a stand-in router that raises the error,
+and ``make fault-route-access`` runs the test without the retry, which fails.
 
 CI
 --

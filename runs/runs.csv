@@ -75,3 +75,8 @@ p16_fill,lanes8_ports,fill,-143.9,-76431.4,-136.9,,3,,"run p16: fillers and own 
 p17_place,lanes8_ports,detail_place,-259.2,-142496.0,,,,,"run p17, make from synthesis at a730c95's scripts on a clean build, 14 threads; the same figures as p16"
 p17_cts,lanes8_ports,cts,-159.6,-162974.0,,,,,"run p17: 1,086 hold buffers; the same figures as p16"
 p17_dry_eco_vt,lanes8_ports,eco_vt (trial),-151.9,,-3.7,,,,"eco_vt.tcl with the name lookups of flow/timer_names.tcl in a scratch copy on p17's CTS database, placement estimates for the extraction, no incremental global route: ran to its end (slew, clock slew, useful skew 147 registers behind 47 buffers, 1,030 delay cells, 7 tie nets); checks the lookups, not the figures"
+p17_grt,lanes8_ports,global_route,-216.1,-106757.3,,0,,,"run p17: the same end figures as p16; stage 1 h 23 min"
+p17_route,lanes8_ports,detail_route,,,,0,4,,"run p17, committed schedule, 14 threads: 63,112, 20,892, 2,297 and 692 violations after iterations 0 to 3, 4 after iteration 24; 1 h 41 min, 39.3 GB at most"
+p17_fill,lanes8_ports,fill,-152.0,-75580.7,,,4,,"run p17: own extraction; 323.2 ps of setup skew"
+p17_eco_vt,lanes8_ports,eco_vt,-133.0,,-50.4,,,,"run p17 with flow/timer_names.tcl: 7,515 cells to SLVT, 445 slew drivers to SLVT and 86 resized (1,073 pins left over 250 ps), 39 clock-slew buffers, useful skew at 202 registers behind 105 buffers, 205 delay cells with 269 hold misses left, 42 tie cells"
+p17_eco,lanes8_ports,eco (stopped),,,,,,,"run p17: 195 nets changed, 847 without wires; the route stopped 10 minutes in with DRT-1231 at u_filter_table/coef[106] SE, whose net kept its wire; flow/route_access.tcl added after it"
