@@ -11,9 +11,11 @@ The design is not signed off, and no layout of the RTL at this commit has been f
 differ from those of the released layout: every input of the descriptor, reconstruction and line-buffer streams is
 captured by a register with nothing in front of it, reconstruction blocks move at one a cycle, the fetch no longer
 holds back 4x4 CUs whose reference lines need substitution, and the scan enable is timed in shift mode
-(runs/pass13.rst). The bench, coverage and mutants pass on it. Run p16, `make` from synthesis at commit 65c2bf2,
-reached the fill stage: the detailed route ended with 3 violations, and the ECO stages and the sign-off run have
-not been run on it (runs/pass15.rst). The current RTL's table gives its figures so far. The last finished layout is release 1.0, of the RTL at commit 318b938. It lacks all
+(runs/pass13.rst). The bench, coverage and mutants pass on it. Run p17, `make signoff` from synthesis on a clean
+build, reached the ECO stage: the detailed route ended with 4 violations, the fill stage's extraction reads setup
+-152.0 ps at SS, and the eco_vt stage ran through; the ECO stage's route, the two eco_fix rounds, the GDS, the views
+and the sign-off run have not finished on it (runs/pass16.rst). The current RTL's table gives the figures of run p16,
+which the stages up to the clock tree of p17 repeat exactly (runs/pass15.rst). The last finished layout is release 1.0, of the RTL at commit 318b938. It lacks all
 five changes: its port paths pass through logic, its reconstruction port takes a block every other cycle, its
 edge CUs take up to 58 cycles, its scan enable is untimed, and `make` does not rebuild it. Every other layout figure
 below is of release 1.0.
@@ -39,9 +41,7 @@ The current RTL, bench and constraints:
 | Latency at six and twelve lanes | at most 58 and 42 | 58 and 42 | bench run `latency` with `LANES` changed in a copy, runs/pass13.rst |
 | 16x16 CUs with 8 candidates | 832/LANES, rounded up: 104 | 104 (70 at twelve lanes) | bench run `workload`, `FIGURE cu16_cycles` |
 | Reconstruction blocks and line-buffer words | one a cycle while nothing holds them | 1.000 and 1.000 | bench run `latency`, `FIGURE recon_blocks_per_cycle`, `FIGURE lb_words_per_cycle` |
-| Inputs registered at the port | every input of the three streams straight to a register | pass (11 ports; `pred_ready` through the one AND gate that interface.rst gives) | `make check-timer-names` | the ECO stages' lookups of pins, ports and instances by the names that the timer prints (flow/timer_names.tcl) on tests/cases/flow/timer_names.v, and the slew report read back whole; `make fault-timer-names` runs it with the lookup by `sta::find_pin`, which must fail |
-| `make check-route-access` | the ECO routes' retry after a pin without an access point (flow/route_access.tcl), with a stand-in for the router; `make fault-route-access` runs it without the retry, which must fail |
-| `make check-port-registers` |
+| Inputs registered at the port | every input of the three streams straight to a register | pass (11 ports; `pred_ready` through the one AND gate that interface.rst gives) | `make check-port-registers` |
 | Scan enable timed in shift mode | every SE pin timed from `scan_en` | pass, 26,252 pins; worst setup +2,142.4 ps, hold +73.7 ps with ideal clocks | `make check-scan-enable` on the stitched database of the `make final` run, runs/pass13.rst |
 | Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | `make ci` on a clean clone of commits abec009 and 22cb968, runs/function.rst |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors 1, 29, 97) | `make ci` on a clean clone of commits abec009 and 22cb968, runs/function.rst |
@@ -81,10 +81,11 @@ static IR drop, power, the grid, placement and parasitics checks, the GDS and th
 check, and our own scripts but register loads. What is open (signoff/pending has each sign-off miss with its figure
 and cause):
 
-- A layout of the current RTL. Run p16 of `make` reached the fill stage (runs/pass15.rst): three hours from
-  synthesis to global routing and 2 hours 13 minutes of detailed routing. The ECO stages and the sign-off run take
-  about three hours more and were not run. `make` goes on from the last stage whose inputs are unchanged. The
-  hand-off views, the clone report and the own checks are of release 1.0 until that layout exists.
+- A layout of the current RTL. Run p17 of `make signoff` reached the ECO stage (runs/pass16.rst): 56 minutes
+  from synthesis to the clock tree, 1 hour 23 minutes of global and 1 hour 41 minutes of detailed routing, the fill
+  stage in 2 minutes and the eco_vt stage in 13. The ECO route, the two eco_fix rounds, the GDS, the views and the
+  sign-off run take about four hours more and did not finish. `make` goes on from the last stage whose inputs are
+  unchanged. The hand-off views, the clone report and the own checks are of release 1.0 until that layout exists.
 - The four-state reset check on the current RTL: its RTL leg fails, since Icarus Verilog 13.0 cannot compile
   rtl/timd_fetch_pkg.sv (line 337, a bit of a struct variable's member selected by a loop variable inside a
   function: two errors, then an assertion in its elaborator). Icarus 12.0 in /usr/bin stops earlier, on
@@ -182,6 +183,8 @@ violations remain, which peaked at 41.6 GB at 14 threads (run p5_route, runs/pas
 | `make check-floorplan` | the floorplan and scan check on the placed design |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci-flow` | the floorplan check, the scan-enable check (every SE pin timed from `scan_en` in shift mode), their fault tests and `signoff run --early` on the stitched database (CI) |
+| `make check-timer-names` | the ECO stages' lookups of pins, ports and instances by the names that the timer prints (flow/timer_names.tcl) on tests/cases/flow/timer_names.v, and the slew report read back whole; `make fault-timer-names` runs it with the lookups by `sta::find_pin` and `sta::find_instance`, which must fail |
+| `make check-route-access` | the ECO routes' retry after a pin without an access point (flow/route_access.tcl), with a stand-in for the router; `make fault-route-access` runs it without the retry, which must fail |
 | `make check-port-registers` | every input of the three streams drives only register D pins, `pred_ready` one AND gate (tb/port_registers.py); `make fault-port-registers` plants a gate |
 | `make cts` | clock tree with SRAM clock buffers, fanout copies and branch balancing, register copy names, scan chains reordered by leaf, then setup and hold repair |
 | `make global-route` | hold repair, global route, slew and setup repair on the routed parasitics, antenna check |
@@ -193,4 +196,4 @@ violations remain, which peaked at 41.6 GB at 14 threads (run p5_route, runs/pas
 | `make views-fault` | the views check on planted faults |
 | `make own-checks` | our own scripts on the final layout: scan shift, four-state reset, register loads, SLVT share, utilization |
 | `make own-checks-faults` | our own scripts on planted faults, each of which must fail |
-| `make signoff` | everything above from a clean checkout, `signoff run signoff/timd.toml` and our own scripts; from a clean checkout at least 10 hours on this machine (detailed route 5 h 7 min at 14 threads, eco_vt and ECO stages 3 h 8 min on run p9, the two eco_fix rounds 2 h 13 min on run p13, sign-off run about 1.5 h at -j 7), not yet run from one |
+| `make signoff` | everything above from a clean checkout, `signoff run signoff/timd.toml` and our own scripts; from a clean checkout at least 10 hours on this machine (detailed route 5 h 7 min at 14 threads, eco_vt and ECO stages 3 h 8 min on run p9, the two eco_fix rounds 2 h 13 min on run p13, sign-off run about 1.5 h at -j 7); run p17 started from one and reached the ECO stage's route (runs/pass16.rst) |
