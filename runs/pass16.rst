@@ -121,6 +121,12 @@ stops the stage. The eco_fix rounds' route takes the same wrapper. ``make
 check-route-access`` tests it with a stand-in router that raises the error,
 and ``make fault-route-access`` runs the test without the retry, which fails.
 
+In run p17 the second attempt of the ECO route, in the same session, took the
+wire off scan_en_net_3, set up the router again and ended its first iteration
+with 4,438 violations; the stage was still routing when this record was
+written, and the eco_fix rounds, the GDS, the views, the sign-off run and the
+own checks on the finished layout did not run in this pass.
+
 CI
 --
 
@@ -129,6 +135,10 @@ CI
 passed and its planted fault failed as it must. The function checks gave the
 same bench and mutants as before: latency4 49 cycles, survivors 1 and 29 in
 the ``all`` draw.
+
+On a clean clone of commit 216f6fc, with both flow tests and their faults, it
+passed in 1,649 s beside run p17's ECO route at 14 threads; the two commits
+after it change only runs/ and the README.
 
 Own checks on p17's tree
 ------------------------

@@ -137,7 +137,7 @@ position. The outline is sized for 52% utilization over the L from the measured 
 
     make ci
 
-On a clean clone with an empty HOME it took 25 minutes at commit b83acbb, beside a global route at 14 threads (17 to
+On a clean clone with an empty HOME it took 27 minutes at commit 216f6fc, beside an ECO route at 14 threads (17 to
 22 minutes alone on earlier commits). It runs the model's self-checks, `signoff run signoff/timd.toml --only
 lock,design,bench,coverage,mutants`, the port-register check and its planted fault, the sequencer reload proof and
 its planted fault (SymbiYosys), the name lookups of the ECO stages and their routes' retry after a pin without an access point, on a small netlist, each with its planted fault, synthesis and the physical flow through scan stitching, the floorplan check, the
