@@ -9,7 +9,7 @@ export TERM ?= xterm
 
 .PHONY: ci model cases bench function check-port-registers fault-port-registers check-timer-names fault-timer-names check-route-access fault-route-access early check-floorplan signoff
 
-ci: model function check-port-registers fault-port-registers check-seq-reload fault-seq-reload check-timer-names fault-timer-names check-route-access fault-route-access ci-flow
+ci: model function check-port-registers fault-port-registers check-reset-x-rtl fault-reset-x-rtl check-seq-reload fault-seq-reload check-timer-names fault-timer-names check-route-access fault-route-access ci-flow
 
 # MODEL AND CASES
 model:
@@ -30,7 +30,8 @@ function:
 check-port-registers:
 	python3 tb/port_registers.py --out build/port_registers
 
-# A gate planted behind desc_valid on the design as read must show as a miss.
+# A gate planted behind desc_valid on the design as read must show as a miss, and so must a
+# register outside the output FIFO that pred_ready reaches in the same cycle.
 fault-port-registers:
 	@mkdir -p build/port_registers/fault
 	@if python3 tb/port_registers.py --plant desc_valid --out build/port_registers/fault > build/port_registers/fault.log 2>&1; then \
@@ -38,6 +39,11 @@ fault-port-registers:
 	@grep -q 'desc_valid.* of planted_gate' build/port_registers/fault.log || \
 		{ tail -n 5 build/port_registers/fault.log; echo "fault-port-registers: the check failed, but not on its fault"; exit 1; }
 	@echo "fault-port-registers: failed as it must: $$(grep -m 1 'planted_gate' build/port_registers/fault.log)"
+	@if python3 tb/port_registers.py --plant-register --out build/port_registers/fault > build/port_registers/fault_register.log 2>&1; then \
+		echo "fault-port-registers: the check passed a planted register behind pred_ready"; exit 1; fi
+	@grep -q 'outside the output FIFO: planted_register' build/port_registers/fault_register.log || \
+		{ tail -n 5 build/port_registers/fault_register.log; echo "fault-port-registers: the check failed, but not on its planted register"; exit 1; }
+	@echo "fault-port-registers: failed as it must: $$(grep -m 1 'outside the output FIFO' build/port_registers/fault_register.log)"
 
 # TESTS OF THE ECO STAGES' HELPERS
 # tests/flow/NAME.tcl prints ok or FAIL lines and one line with its verdict. With its planted

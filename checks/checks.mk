@@ -104,6 +104,23 @@ own-checks-faults:
 	if [ -n "$$failed" ]; then echo "fault tests failed:$$failed"; exit 1; fi; \
 	echo "every own check failed on its planted faults"
 
+# RESET X ON THE RTL
+# The reset simulation's RTL leg needs only the sources, so it runs in CI, where an RTL
+# change that Icarus cannot compile, or that leaves a control output unknown, fails.
+.PHONY: check-reset-x-rtl fault-reset-x-rtl
+
+check-reset-x-rtl:
+	@mkdir -p $(CHECKS_BUILD)
+	@checks/reset_x --target rtl --out $(CHECKS_BUILD)/reset_x_rtl > $(CHECKS_BUILD)/reset_x_rtl.log 2>&1; status=$$?; \
+		grep -E '^(ok|MISS|FAIL|RESET X)' $(CHECKS_BUILD)/reset_x_rtl.log; exit $$status
+
+# A copy of the RTL whose pred_valid passes an unreset register must fail.
+fault-reset-x-rtl:
+	@rm -rf $(FAULTS)/reset_rtl && mkdir -p $(FAULTS)/reset_rtl/tb
+	@cp -r design.json rtl $(FAULTS)/reset_rtl/ && cp -r tb/models $(FAULTS)/reset_rtl/tb/
+	@checks/plant_reset_fault --rtl rtl/timd.sv $(FAULTS)/reset_rtl/rtl/timd.sv
+	$(call expect_failure,reset_x_rtl,MISS rtl: pred_valid unknown,sh -c 'cd $(FAULTS)/reset_rtl && $(CURDIR)/checks/reset_x --target rtl --out fault')
+
 # SEQUENCER REFERENCE PROOF
 # Needs only the RTL, so it runs in CI. The cover task fails when the proof's steps are not reached.
 SEQ_RELOAD = checks/seq_reload.sby

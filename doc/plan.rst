@@ -235,7 +235,8 @@ Ports       Outside (each    Inside, less    Edge
 Every input of the three input streams is captured at the port by a register
 with nothing in front of it, and every output comes from a register, so the
 inside budget holds one wire and a buffer. ``pred_ready`` alone passes the reset
-gate's AND and the output register's load decision (interface.rst, Ports). Phase, offset, coefficient,
+gate's AND and the output register's load decision (interface.rst, Ports); the
+sequencer counts a beat's departure one cycle later, from a register. Phase, offset, coefficient,
 weight and mode-select registers are cloned after global placement, grouped by
 sink location, so that no register drives more than 24 loads. Synthesis maps
 LVT and RVT cells, and repair may use SLVT up to 25% of the cells.

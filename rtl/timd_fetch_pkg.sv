@@ -180,6 +180,8 @@ package timd_fetch_pkg;
     logic [B_SEGMENTS-1:0][5:0] b_index;
     logic [3:0]      line_valid;
     logic [4:0]      extent;
+    logic [1:0]      fill_one;
+    logic [1:0]      fill_two;
 
     plan = '0;
     width_units = 6'd1 << wcode;
@@ -334,10 +336,12 @@ package timd_fetch_pkg;
     // only when one line is missing and the other starts after its first unit.
     for (int p = 0; p < 2; p++) begin
       extent = 5'(width_units + height_units) + ((p == 0) ? 5'd4 : 5'd2);
-      plan.fill_one[p] = !present[2 * p] || hi[2 * p] < extent || !present[2 * p + 1] || hi[2 * p + 1] < extent;
-      plan.fill_two[p] = (present[2 * p] && !present[2 * p + 1] && lo[2 * p] > 5'd1)
-                      || (present[2 * p + 1] && !present[2 * p] && lo[2 * p + 1] > 5'd1);
+      fill_one[p] = !present[2 * p] || hi[2 * p] < extent || !present[2 * p + 1] || hi[2 * p + 1] < extent;
+      fill_two[p] = (present[2 * p] && !present[2 * p + 1] && lo[2 * p] > 5'd1)
+                 || (present[2 * p + 1] && !present[2 * p] && lo[2 * p + 1] > 5'd1);
     end
+    plan.fill_one = fill_one;
+    plan.fill_two = fill_two;
     return plan;
   endfunction
 

@@ -14,7 +14,7 @@ module timd_out_fifo
   output logic             pred_valid_q,
   output logic [79:0]      pred_data_q,
   output logic             pred_last_q,
-  output logic             beat_taken
+  output logic             beat_taken      // a beat left the port register in the cycle before
 );
 
   // The port register is one of the 24 places, so the store holds 23.
@@ -46,7 +46,6 @@ module timd_out_fifo
   assign from_store = count != 5'd0;
   assign pushes = 2'(in_valid[0]) + 2'(second);
   assign into_store = (refill && !from_store && in_valid[0]) ? pushes - 2'd1 : pushes;
-  assign beat_taken = pop;
 
   // STORE
   logic [STORE-1:0][80:0] store;
@@ -153,6 +152,18 @@ module timd_out_fifo
         head <= wrap(head, 2'd1);
       end
       count <= count + 5'(into_store) - 5'(refill && from_store);
+    end
+  end
+
+  // DEPARTURES
+  // The sequencer counts a beat's departure from this register, a cycle after the beat moves, so that
+  // pred_ready reaches no register beyond the port register's load decision. Its count of free places
+  // is then one short for that cycle, which never lets the FIFO overflow.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_taken <= 1'b0;
+    end else begin
+      beat_taken <= pop;
     end
   end
 

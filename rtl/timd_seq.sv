@@ -29,7 +29,7 @@ module timd_seq
   input  logic            best_final_second,
 
   // OUTPUT CREDITS
-  input  logic            beat_taken,
+  input  logic            beat_taken,        // a beat left the output FIFO in the cycle before
 
   // STEP
   output logic            step_valid,

@@ -1,0 +1,71 @@
+Seventeenth pass
+================
+
+Two RTL changes that answer reports on the current RTL, their tests, and a new
+layout of the RTL with them by ``make signoff`` from a clean checkout (run p18).
+
+pred_ready into the sequencer's credit count
+--------------------------------------------
+
+interface.rst (Ports) and plan.rst (Timing plan) let ``pred_ready`` pass the
+reset gate's AND and the output register's load decision, and nothing else, in
+the cycle in which it arrives. In the RTL before this pass the output FIFO gave
+``beat_taken = pop`` to the sequencer, whose ``credits`` register counted it at
+the same edge, so ``pred_ready`` reached ``u_seq.credits`` through the AND
+gate, the pop and the credit sum. On run p16's global-route estimates this was
+the one input path that missed setup: -117.7 ps at SS into u_seq/credits[4].
+
+The output FIFO now registers the pop (``beat_taken``, reset to 0), and the
+sequencer counts a departure one cycle after the beat moves. For that cycle its
+count of free places is one short, which cannot overfill the FIFO.
+
+tb/port_registers.py now follows the cone of ``pred_ready`` through the
+flattened RTL (Yosys ``proc; flatten``) to the first registers, latches and
+memories, and fails where one of them lies outside ``u_blend.u_fifo``; a kind
+of cell that it does not know stops it. On the RTL before the change::
+
+    MISS pred_ready reaches in the same cycle 1 registers outside the output FIFO: u_seq.credits (rtl/timd_seq.sv:267.3)
+
+After it, ``pred_ready`` reaches nine registers, all of the output FIFO:
+``beat_taken``, ``count``, ``head``, ``pred_last_q``, ``pred_valid_q``,
+``staged_write``, ``tail`` and the latches of the port and stage clock gates.
+``make fault-port-registers`` now also hangs a register outside the FIFO on
+the gate's output, and the check fails on it.
+
+Bench figures on the changed RTL (tb/run_local.sh, all twelve runs pass at
+each lane count, ``LANES`` changed in a copy for six and twelve):
+
+=====  ====================  ======================  ==================
+Lanes  ``latency4_cycles``   bound 26 + 192/LANES    ``cu16_cycles``
+=====  ====================  ======================  ==================
+6      58                    58                      139 (bound 139)
+8      49                    50                      104 (bound 104)
+12     42                    42                      70 (bound 70)
+=====  ====================  ======================  ==================
+
+``make function`` at eight lanes: bench 15 of 15 items, coverage 99.55% of
+lines and 99.26% of branches, mutants 28 of 30 caught (survivors 1 and 29) and
+20 of 20 in the control draw (97 proved equivalent in this run).
+
+The fetch plan in Icarus Verilog
+--------------------------------
+
+The reset check's RTL leg stopped in compilation with Icarus Verilog 13.0::
+
+    rtl/timd_fetch_pkg.sv:337: A reference to a net or variable (`p') is not allowed in a constant expression.
+    rtl/timd_fetch_pkg.sv:337: Array/part index expressions must be constant here.
+
+The function ``make_plan`` set ``plan.fill_one[p]`` and ``plan.fill_two[p]``,
+bits of members of a packed struct selected by the loop variable. It now sets
+two local two-bit variables in the loop and assigns the members whole after
+it. No other line of the RTL stops Icarus 13.0; its remaining messages are the
+"sorry" notes on constant selects in ``always_*`` blocks, which only widen a
+block's sensitivity. Icarus 12.0 (/usr/bin) still cannot compile
+rtl/timd_ref_shift.sv, whose constant functions call the package's; the
+project uses 13.0.
+
+``make check-reset-x-rtl`` runs the RTL leg alone and is part of ``make ci``:
+no control output unknown in 503 cycles, 2 prediction beats. ``make
+fault-reset-x-rtl`` folds an unreset toggling register into ``pred_valid`` in
+a copy of rtl/timd.sv, and the check fails on it (pred_valid unknown in 503 of
+503 cycles).

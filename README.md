@@ -11,8 +11,10 @@ The design is not signed off, and no layout of the RTL at this commit has been f
 differ from those of the released layout: every input of the descriptor, reconstruction and line-buffer streams is
 captured by a register with nothing in front of it, reconstruction blocks move at one a cycle, the fetch no longer
 holds back 4x4 CUs whose reference lines need substitution, and the scan enable is timed in shift mode
-(runs/pass13.rst). The bench, coverage and mutants pass on it. Run p17, `make signoff` from synthesis on a clean
-build, reached the ECO stage: the detailed route ended with 4 violations, the fill stage's extraction reads setup
+(runs/pass13.rst); the sequencer counts a beat's departure from the output FIFO one cycle later, from a register, so
+that `pred_ready` reaches only the output FIFO's registers in the same cycle, and the fetch plan compiles in Icarus
+Verilog, so that the four-state reset check runs on the RTL (runs/pass17.rst). The bench, coverage and mutants pass on it. Run p17, `make signoff` from synthesis on a clean
+build of the RTL before those two changes, reached the ECO stage: the detailed route ended with 4 violations, the fill stage's extraction reads setup
 -152.0 ps at SS, and the eco_vt stage ran through; the ECO stage's route, the two eco_fix rounds, the GDS, the views
 and the sign-off run have not finished on it (runs/pass16.rst). The current RTL's table gives the figures of run p16,
 which the stages up to the clock tree of p17 repeat exactly (runs/pass15.rst). The last finished layout is release 1.0, of the RTL at commit 318b938. It lacks all
@@ -38,10 +40,11 @@ The current RTL, bench and constraints:
 |---|---|---|---|
 | Bench, 12 runs, bit-exact against the model | pass | pass | `make ci` on a clean clone of commits abec009 and 22cb968, runs/function.rst |
 | Latency, 4x4 CU, 8 candidates, every position | at most 26 + 192/LANES = 50 | 49 over 3,381 measured CUs at all 1,024 positions with codes that cut the lines short, one of them with a CU queued behind | bench run `latency`, `FIGURE latency4_cycles` |
-| Latency at six and twelve lanes | at most 58 and 42 | 58 and 42 | bench run `latency` with `LANES` changed in a copy, runs/pass13.rst |
-| 16x16 CUs with 8 candidates | 832/LANES, rounded up: 104 | 104 (70 at twelve lanes) | bench run `workload`, `FIGURE cu16_cycles` |
+| Latency at six and twelve lanes | at most 58 and 42 | 58 and 42 | bench run `latency` with `LANES` changed in a copy, runs/pass17.rst |
+| 16x16 CUs with 8 candidates | 832/LANES, rounded up: 104 (139 at six, 70 at twelve lanes) | 104 (139 at six, 70 at twelve lanes) | bench run `workload`, `FIGURE cu16_cycles`, runs/pass17.rst |
 | Reconstruction blocks and line-buffer words | one a cycle while nothing holds them | 1.000 and 1.000 | bench run `latency`, `FIGURE recon_blocks_per_cycle`, `FIGURE lb_words_per_cycle` |
-| Inputs registered at the port | every input of the three streams straight to a register | pass (11 ports; `pred_ready` through the one AND gate that interface.rst gives) | `make check-port-registers` |
+| Inputs registered at the port | every input of the three streams straight to a register | pass (11 ports; `pred_ready` through the one AND gate that interface.rst gives, and in the same cycle into the output FIFO's registers only) | `make check-port-registers` |
+| No control output unknown after reset, four-state RTL simulation | pass | pass: none unknown in 503 cycles, 2 prediction beats (Icarus Verilog 13.0) | `make check-reset-x-rtl` |
 | Scan enable timed in shift mode | every SE pin timed from `scan_en` | pass, 26,252 pins; worst setup +2,142.4 ps, hold +73.7 ps with ideal clocks | `make check-scan-enable` on the stitched database of the `make final` run, runs/pass13.rst |
 | Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | `make ci` on a clean clone of commits abec009 and 22cb968, runs/function.rst |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors 1, 29, 97) | `make ci` on a clean clone of commits abec009 and 22cb968, runs/function.rst |
@@ -86,13 +89,6 @@ and cause):
   stage in 2 minutes and the eco_vt stage in 13. The ECO route, the two eco_fix rounds, the GDS, the views and the
   sign-off run take about four hours more and did not finish. `make` goes on from the last stage whose inputs are
   unchanged. The hand-off views, the clone report and the own checks are of release 1.0 until that layout exists.
-- The four-state reset check on the current RTL: its RTL leg fails, since Icarus Verilog 13.0 cannot compile
-  rtl/timd_fetch_pkg.sv (line 337, a bit of a struct variable's member selected by a loop variable inside a
-  function: two errors, then an assertion in its elaborator). Icarus 12.0 in /usr/bin stops earlier, on
-  rtl/timd_ref_shift.sv. The RTL is frozen, so `make own-checks` fails reset-x on any layout of the current RTL. Its
-  netlist leg passed on run p17's clock-tree database, as did scan shift (16 chains, 26,019 flops), register loads,
-  SLVT share and utilization, and every planted fault of `make own-checks-faults` made its check fail
-  (runs/pass16.rst); none of these has been run on a finished layout of the current RTL.
 - Release 1.0 misses: setup -64.4 ps at SS (nine attempts in signoff/pending; the fix at the cause is u_fetch's
   placement); routing 46 markers and 16 shorts, LVS 13 and DRC 3 at the coef nets of the u_pred_bank of both banks,
   where the pin density is highest (five attempts; the fix at the cause is a lower density there at placement);
@@ -139,7 +135,8 @@ position. The outline is sized for 52% utilization over the L from the measured 
 
 On a clean clone with an empty HOME it took 27 minutes at commit 216f6fc, beside an ECO route at 14 threads (17 to
 22 minutes alone on earlier commits). It runs the model's self-checks, `signoff run signoff/timd.toml --only
-lock,design,bench,coverage,mutants`, the port-register check and its planted fault, the sequencer reload proof and
+lock,design,bench,coverage,mutants`, the port-register check and its planted faults, the four-state reset
+simulation of the RTL and its planted fault, the sequencer reload proof and
 its planted fault (SymbiYosys), the name lookups of the ECO stages and their routes' retry after a pin without an access point, on a small netlist, each with its planted fault, synthesis and the physical flow through scan stitching, the floorplan check, the
 scan-enable check and their planted faults, and `signoff run --early` on the placed database. `.ci/run` installs
 what it needs and calls it.
@@ -148,7 +145,8 @@ what it needs and calls it.
 
 The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, SymbiYosys,
-Verilator, Icarus Verilog, KLayout and Python 3.
+Verilator, Icarus Verilog 13.0 (first on the path; 12.0 cannot compile rtl/timd_ref_shift.sv, whose constant
+functions call the package's), KLayout and Python 3.
 
 The detailed router's memory does not depend on its thread count. With the router's usual clips of 7 gcells it
 needed 48 GB in its first iteration; flow/route_steps.tcl runs it in steps on clips of 14 gcells while 2,000 or more
@@ -185,7 +183,8 @@ violations remain, which peaked at 41.6 GB at 14 threads (run p5_route, runs/pas
 | `make ci-flow` | the floorplan check, the scan-enable check (every SE pin timed from `scan_en` in shift mode), their fault tests and `signoff run --early` on the stitched database (CI) |
 | `make check-timer-names` | the ECO stages' lookups of pins, ports and instances by the names that the timer prints (flow/timer_names.tcl) on tests/cases/flow/timer_names.v, and the slew report read back whole; `make fault-timer-names` runs it with the lookups by `sta::find_pin` and `sta::find_instance`, which must fail |
 | `make check-route-access` | the ECO routes' retry after a pin without an access point (flow/route_access.tcl), with a stand-in for the router; `make fault-route-access` runs it without the retry, which must fail |
-| `make check-port-registers` | every input of the three streams drives only register D pins, `pred_ready` one AND gate (tb/port_registers.py); `make fault-port-registers` plants a gate |
+| `make check-port-registers` | every input of the three streams drives only register D pins, `pred_ready` one AND gate, and through it in the same cycle only the output FIFO's registers (tb/port_registers.py); `make fault-port-registers` plants a gate behind `desc_valid` and a register behind `pred_ready`'s gate |
+| `make check-reset-x-rtl` | the four-state reset simulation (Icarus Verilog) of the RTL: no control output unknown after reset; `make fault-reset-x-rtl` runs it on a copy whose `pred_valid` passes an unreset register |
 | `make cts` | clock tree with SRAM clock buffers, fanout copies and branch balancing, register copy names, scan chains reordered by leaf, then setup and hold repair |
 | `make global-route` | hold repair, global route, slew and setup repair on the routed parasitics, antenna check |
 | `make route` | detailed route in steps (flow/route_steps.tcl), ended after iteration 24 unless clean before |
