@@ -69,3 +69,32 @@ no control output unknown in 503 cycles, 2 prediction beats. ``make
 fault-reset-x-rtl`` folds an unreset toggling register into ``pred_valid`` in
 a copy of rtl/timd.sv, and the check fails on it (pred_valid unknown in 503 of
 503 cycles).
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit d8ad2d6 with an empty HOME passed in
+1,720 s, beside runs p17 and p18 at 14 threads each: the bench, coverage and
+mutants as above, the port-register check with both planted faults, the RTL's
+reset check with its planted fault, the reload proof, the flow tests, and the
+flow through scan stitching with ``signoff run --early``.
+
+The rest of run p17
+-------------------
+
+Run p17 (the RTL before this pass) went on by ``make FLOW_THREADS=14 JOBS=7
+signoff`` in its build at commit 7f54baa, from its eco_vt database; from the
+start of run p18 it ran at the lowest CPU priority. The ECO stage ran again
+from its start. Its route stopped once more at
+``u_filter_table/coef\[106\]$_SDFF_PP1_/SE`` (DRT-1231); the retry took the
+wire off scan_en_net_3 and the second attempt ended with 4 violations after 7
+iterations, 45 minutes for the stage, 39.8 GB at most. Its extraction reads
+setup -117.3 ps at SS (TNS -5.15 ns), hold -42.5 ps at SS and -52.4 ps at FF.
+
+The first eco_fix round planned 494 edits on that extraction: 14 slew buffers,
+240 delay cells, 9 midpoint buffers, 38 resizes and 192 Vt swaps from the
+setup paths (whose names, with brackets, were all found), and the 17 function
+loads of the u_desc_in/header[58] copy moved onto the original. Its route of
+600 nets ended with 16 violations after 3 iterations; setup -111.5 ps at SS
+(TNS -4.63 ns), hold -23.8 ps at SS and -42.5 ps at FF, 322.9 ps of setup
+skew.

@@ -80,3 +80,5 @@ p17_route,lanes8_ports,detail_route,,,,0,4,,"run p17, committed schedule, 14 thr
 p17_fill,lanes8_ports,fill,-152.0,-75580.7,,,4,,"run p17: own extraction; 323.2 ps of setup skew"
 p17_eco_vt,lanes8_ports,eco_vt,-133.0,,-50.4,,,,"run p17 with flow/timer_names.tcl: 7,515 cells to SLVT, 445 slew drivers to SLVT and 86 resized (1,073 pins left over 250 ps), 39 clock-slew buffers, useful skew at 202 registers behind 105 buffers, 205 delay cells with 269 hold misses left, 42 tie cells"
 p17_eco,lanes8_ports,eco (stopped),,,,,,,"run p17: 195 nets changed, 847 without wires; the route stopped 10 minutes in with DRT-1231 at u_filter_table/coef[106] SE, whose net kept its wire; flow/route_access.tcl added after it"
+p17_eco2,lanes8_ports,eco,-117.3,-5152.9,-52.4,,4,,"run p17, the ECO stage again by make at commit 7f54baa (route retry of flow/route_access.tcl): attempt 1 stopped at the same pin, attempt 2 routed with scan_en_net_3's wire taken off; 4 violations after 7 iterations; 45 min, 39.8 GB at most; hold -42.5 ps at SS and -52.4 ps at FF on its extraction"
+p17_eco_fix,lanes8_ports,eco_fix,-111.5,-4633.5,-42.5,,16,,"run p17: 494 edits (14 slew buffers, 240 delay cells, 9 midpoint buffers, 38 resized, 192 Vt swaps, the header[58] copy's 17 loads merged); 600 nets routed, 16 violations after 3 iterations; hold -23.8 ps at SS; 322.9 ps of setup skew"

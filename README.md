@@ -133,8 +133,8 @@ position. The outline is sized for 52% utilization over the L from the measured 
 
     make ci
 
-On a clean clone with an empty HOME it took 27 minutes at commit 216f6fc, beside an ECO route at 14 threads (17 to
-22 minutes alone on earlier commits). It runs the model's self-checks, `signoff run signoff/timd.toml --only
+On a clean clone with an empty HOME it took 29 minutes at commit d8ad2d6, beside two layout runs at 14 threads (17
+to 22 minutes alone on earlier commits). It runs the model's self-checks, `signoff run signoff/timd.toml --only
 lock,design,bench,coverage,mutants`, the port-register check and its planted faults, the four-state reset
 simulation of the RTL and its planted fault, the sequencer reload proof and
 its planted fault (SymbiYosys), the name lookups of the ECO stages and their routes' retry after a pin without an access point, on a small netlist, each with its planted fault, synthesis and the physical flow through scan stitching, the floorplan check, the
