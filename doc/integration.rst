@@ -12,9 +12,12 @@ Views
 
 ``make views gds`` writes the views from the final database into
 ``build/flow/views/`` and ``build/flow/final.gds``, and checks them
-(flow/check_handoff.py; ``make views-fault`` plants seven faults, each of
-which the check must catch; all seven were caught). Run p13_eco_fix2's views
-(commit 768a89d) passed that check::
+(flow/check_handoff.py; ``make views-fault`` plants eight faults, each of
+which the check must catch). The check wants ``scan_en`` held at 0 in the
+functional SDC and timed from the port, with no case analysis, in the
+shift-mode SDC. Run p13_eco_fix2's views (commit 768a89d) passed the check of
+that commit, which wanted ``scan_en`` held at 1 in shift mode, as its SDC
+had it, and seven planted faults were caught::
 
     lef: SIZE 303.48 x 216.81 um, notch 121.392 x 108.540 um, 435 pins, OBS on 15 layers
     lib slow: 714 arcs, 435 pins, nominal 0.63 V, mean clock to output 740.6 ps over 101 arcs

@@ -309,6 +309,7 @@ def check_spef(path):
 
 
 def check_sdc(path, committed, case_value):
+    """case_value: the value at which the mode holds scan_en, or None where the mode times it from the port."""
     text = read_text(path)
     source = read_text(committed)
     if text is None or source is None:
@@ -319,8 +320,17 @@ def check_sdc(path, committed, case_value):
         miss(f"{path}: clock clk not as in {committed}")
     if "set_propagated_clock" not in text:
         miss(f"{path}: clock not propagated")
-    if not re.search(rf"set_case_analysis {case_value} \[get_ports {{?scan_en}}?\]", text):
-        miss(f"{path}: scan_en not held at {case_value}")
+    held = re.search(r"set_case_analysis (\S+) \[get_ports {?scan_en}?\]", text)
+    if case_value is not None:
+        if not held or held.group(1) != str(case_value):
+            miss(f"{path}: scan_en not held at {case_value}")
+    else:
+        if held:
+            miss(f"{path}: scan_en held at {held.group(1)}, where this mode times it")
+        for bound in ("max", "min"):
+            if not re.search(rf"set_input_delay \S+ -clock \[get_clocks {{?clk}}?\] -{bound} .*\[get_ports {{?scan_en}}?\]",
+                             text):
+                miss(f"{path}: scan_en has no -{bound} input delay, so it is not timed")
     if "at_mean_arrival" in text or re.search(r"^\s*source\s", text, re.M):
         miss(f"{path}: the port budgets' reference is not resolved")
     print(f"sdc {os.path.basename(path)}: period {written.group(1) if written else None}, {len(text.splitlines())} lines")
@@ -355,7 +365,8 @@ def check_views(args):
             miss(f"nominal voltages are not slow < typical < fast: {volts}")
     check_netlists(os.path.join(directory, "timd.v"), os.path.join(directory, "timd_pg.v"), pins)
     check_sdc(os.path.join(directory, "timd_func.sdc"), "constraints/timd_func.sdc", 0)
-    check_sdc(os.path.join(directory, "timd_shift.sdc"), "constraints/timd_shift.sdc", 1)
+    # Shift mode times the scan enable's tree from the port.
+    check_sdc(os.path.join(directory, "timd_shift.sdc"), "constraints/timd_shift.sdc", None)
     finish("views")
 
 

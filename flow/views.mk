@@ -147,6 +147,9 @@ views-fault: $(VIEWS_RUN)/views.checked $(FINAL_GDS)
 	$(call fault_views,slow_as_fast,timd_fast.lib)
 	@sed 's/^library (timd_slow)/library (timd_fast)/' $(VIEWS_DIR)/timd_slow.lib > $(VIEWS_FAULTS)/slow_as_fast/timd_fast.lib
 	$(call expect_handoff_failure,slow_as_fast,is not slow > typical > fast,$(CHECK_HANDOFF) views --views $(VIEWS_FAULTS)/slow_as_fast --outline $(VIEWS_RUN)/outline.txt)
+	$(call fault_views,held_scan_en,timd_shift.sdc)
+	@{ cat $(VIEWS_DIR)/timd_shift.sdc; echo "set_case_analysis 1 [get_ports {scan_en}]"; } > $(VIEWS_FAULTS)/held_scan_en/timd_shift.sdc
+	$(call expect_handoff_failure,held_scan_en,scan_en held at 1,$(CHECK_HANDOFF) views --views $(VIEWS_FAULTS)/held_scan_en --outline $(VIEWS_RUN)/outline.txt)
 	$(call fault_views,missing_sdc,timd_shift.sdc)
 	$(call expect_handoff_failure,missing_sdc,timd_shift.sdc is missing,$(CHECK_HANDOFF) views --views $(VIEWS_FAULTS)/missing_sdc --outline $(VIEWS_RUN)/outline.txt)
 	@# The router's vias come from the technology LEF. Streamed from another folder, the
