@@ -98,3 +98,23 @@ loads of the u_desc_in/header[58] copy moved onto the original. Its route of
 600 nets ended with 16 violations after 3 iterations; setup -111.5 ps at SS
 (TNS -4.63 ns), hold -23.8 ps at SS and -42.5 ps at FF, 322.9 ps of setup
 skew.
+
+The second eco_fix round planned 228 edits (5 slew buffers, 136 delay cells,
+1 midpoint buffer, 13 resizes, 73 Vt swaps; the header[58] copy had no
+function load left to move) and routed 298 nets to 4 violations after 3
+iterations in 36 minutes (37.0 GB at most): setup -111.5 ps at SS (TNS -3.94
+ns), hold +11.1 ps at SS and -24.7 ps at FF. The GDS was written and passed
+its check, and every view was written; then ``make`` stopped at the views
+check::
+
+    MISS build/flow/views/timd_shift.sdc: scan_en not held at 1
+
+The check still wanted the case analysis on ``scan_en`` that commit 5f14dcc
+had taken out of the shift-mode constraints. It now wants ``scan_en`` free in
+the shift SDC, with both input delays, and held at 0 in the functional SDC;
+run p17's views pass it, and ``make views-fault`` plants the old case
+analysis, which fails. Pulling that mend into run p17's build also brought in
+this pass's RTL, whose new synthesis stamp would have rebuilt the layout from
+synthesis; that make was ended within seconds, in synthesis. ``signoff run``
+was then started by hand on run p17's final database, at the RTL of commit
+7f54baa that it was built from, with its own ``--out``.

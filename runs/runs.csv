@@ -82,3 +82,5 @@ p17_eco_vt,lanes8_ports,eco_vt,-133.0,,-50.4,,,,"run p17 with flow/timer_names.t
 p17_eco,lanes8_ports,eco (stopped),,,,,,,"run p17: 195 nets changed, 847 without wires; the route stopped 10 minutes in with DRT-1231 at u_filter_table/coef[106] SE, whose net kept its wire; flow/route_access.tcl added after it"
 p17_eco2,lanes8_ports,eco,-117.3,-5152.9,-52.4,,4,,"run p17, the ECO stage again by make at commit 7f54baa (route retry of flow/route_access.tcl): attempt 1 stopped at the same pin, attempt 2 routed with scan_en_net_3's wire taken off; 4 violations after 7 iterations; 45 min, 39.8 GB at most; hold -42.5 ps at SS and -52.4 ps at FF on its extraction"
 p17_eco_fix,lanes8_ports,eco_fix,-111.5,-4633.5,-42.5,,16,,"run p17: 494 edits (14 slew buffers, 240 delay cells, 9 midpoint buffers, 38 resized, 192 Vt swaps, the header[58] copy's 17 loads merged); 600 nets routed, 16 violations after 3 iterations; hold -23.8 ps at SS; 322.9 ps of setup skew"
+p17_eco_fix2,lanes8_ports,eco_fix2,-111.5,-3943.1,-24.7,,4,,"run p17: 228 edits (5 slew buffers, 136 delay cells, 1 midpoint buffer, 13 resized, 73 Vt swaps; the header[58] copy drives no function load); 298 nets routed, 4 violations after 3 iterations; hold +11.1 ps at SS, -24.7 ps at FF; 36 min, 37.0 GB at most; writes final.odb"
+p17_views,lanes8_ports,gds and views (stopped),,,,,,,"run p17: GDS written and checked (271 cells, 814,322 placed cells); every view written; make stopped at the views check, which still wanted scan_en held at 1 in the shift SDC (mended in commit 3cfc6c7, after which the check passes on these views)"
