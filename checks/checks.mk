@@ -81,7 +81,14 @@ endif
 fault-register-loads:
 	@mkdir -p $(FAULTS)
 	@CHECK_FAULT=loads CHECK_FAULT_DB=$(FAULTS)/loads.odb $(PLANT) > $(FAULTS)/plant_loads.log 2>&1 || { tail $(FAULTS)/plant_loads.log; exit 1; }
-	$(call expect_failure,register_loads,REGISTER LOADS FAIL: 1 registers,checks/register_loads --db $(FAULTS)/loads.odb --clones $(CHECKS_CLONES) --out $(FAULTS)/register_loads)
+	@# The check must name the planted register, whatever misses the layout has of its own.
+	@register=$$(sed -n 's/^fault: \(.*\) drives 30 more loads through two buffers$$/\1/p' $(FAULTS)/plant_loads.log); \
+		[ -n "$$register" ] || { echo "register_loads: the planted register is not named in $(FAULTS)/plant_loads.log"; exit 1; }; \
+		if checks/register_loads --db $(FAULTS)/loads.odb --clones $(CHECKS_CLONES) --out $(FAULTS)/register_loads > $(FAULTS)/register_loads.log 2>&1; then \
+			echo "register_loads: the check passed a planted fault"; exit 1; fi; \
+		grep -qF -- "MISS $$register " $(FAULTS)/register_loads.log || \
+			{ tail -n 5 $(FAULTS)/register_loads.log; echo "register_loads: the check failed, but not on its fault"; exit 1; }; \
+		echo "register_loads: failed as it must: $$(grep -m 1 -F -- "MISS $$register " $(FAULTS)/register_loads.log)"
 	@{ cat $(CHECKS_CLONES); echo "u_seq/step_cu SDFHx1 many"; } > $(FAULTS)/clone.txt
 	$(call expect_failure,clone_report,unparsed line,checks/register_loads --db $(CHECKS_DB) --clones $(FAULTS)/clone.txt --out $(FAULTS)/clone_report)
 
