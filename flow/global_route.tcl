@@ -13,9 +13,12 @@ repair_timing -hold -hold_margin 15 -max_buffer_percent 10 -verbose
 detailed_placement
 
 # GLOBAL ROUTE
-# A quarter of each layer's tracks is held back for the detailed router's detours and
-# pin access. M2 takes the standard cells' pins, so it keeps a third.
-set_global_routing_layer_adjustment M2-$max_signal_layer 0.25
+# A fifth of the tracks of M3 to M7 is held back for the detailed router's detours, and a
+# third of M2, which takes the standard cells' pins. The overflow sits in a few horizontal
+# gcells (M2, M4, M6) at the L's inner corner and among u_fetch's line registers, with 38%
+# of the tracks used overall; with a quarter held back on M3 to M7 the router needed from
+# 27 to over 73 extra iterations, by the draw of the placement.
+set_global_routing_layer_adjustment M2-$max_signal_layer 0.20
 set_global_routing_layer_adjustment M2 0.33
 global_route -congestion_iterations 100 \
     -congestion_report_file $build_dir/reports/congestion.rpt \
