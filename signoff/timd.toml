@@ -36,6 +36,14 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset from outside, released through timd_reset_sync"
 
+# Shift mode times scan_en rather than holding it, so the synchronizer's scan flops take
+# rst_n at their functional input there as well.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "asynchronous reset from outside, released through timd_reset_sync; in shift mode scan_en is free, so its flops' functional inputs are live too"
+
 [[allow]]
 what = "unread_input"
 names = ["lb_data[40]", "lb_data[41]", "lb_data[42]", "lb_data[43]", "lb_data[44]", "lb_data[45]", "lb_data[46]", "lb_data[47]", "lb_data[48]", "lb_data[49]", "lb_data[50]", "lb_data[51]", "lb_data[52]", "lb_data[53]", "lb_data[54]", "lb_data[55]", "lb_data[56]", "lb_data[57]", "lb_data[58]", "lb_data[59]", "lb_data[60]", "lb_data[61]", "lb_data[62]", "lb_data[63]"]
