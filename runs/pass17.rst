@@ -118,3 +118,100 @@ this pass's RTL, whose new synthesis stamp would have rebuilt the layout from
 synthesis; that make was ended within seconds, in synthesis. ``signoff run``
 was then started by hand on run p17's final database, at the RTL of commit
 7f54baa that it was built from, with its own ``--out``.
+
+Sign-off run on run p17's layout
+--------------------------------
+
+``signoff run signoff/timd.toml -j 7 --out build/signoff/p17`` on run p17's
+final database (RTL of commit 7f54baa, configuration of that commit), at the
+lowest CPU priority beside run p18, started at 05:48. The checks that had
+ended when this record was written (after 5,450 s; routing was still running,
+and levels, goals, faults and record after it):
+
+===========  ======  ==========================================================
+Check        Result  What it says
+===========  ======  ==========================================================
+size         pass
+structure    pass
+design       pass
+bench        pass
+coverage     pass
+placement    pass
+equiv        pass    6 of 6
+gatesim      pass    24 of 24
+mutants      pass
+power        pass
+rtl          pass
+grid         pass
+corners      pass
+parasitics   pass
+macros       pass
+exceptions   pass
+constrained  pass
+sdc          pass
+lvs          fail    only its pending row: nothing fails under timd:lvs
+drc          fail    only its pending row: nothing fails under timd:drc
+crossings    fail    rst_n into u_reset_sync unlisted in shift mode
+ir           fail    VDD 2.11% (14.8 mV at the clock buffer of u_lb_a's macro)
+electrical   fail    slew: 9 pins over 320 ps at SS, worst the gated row
+                     clock of u_fetch/u_t_lines g_slot[1].g_group[4] (519 ps);
+                     setup -111.6 ps at SS (109 endpoints, TNS -3.67 ns),
+                     g_bank[1].u_satd cost_block to u_best_two param2; hold
+                     -8.3 ps at TT (3) and -24.7 ps at FF (70), u_fetch/u_c_lines
+                     to g_bank[1].u_ref_shift/padded[816]
+clocks       fail    port skew 77.0 ps at SS (3 of 453 port registers over
+                     50 ps), u_seq/step_cu copy 85
+===========  ======  ==========================================================
+
+LVS and DRC are clean on this layout, and the pending rows written for
+release 1.0's leftovers now fail as stale; they stay until a layout of the
+current RTL is judged. The crossings miss is answered by a reset entry for
+shift mode in signoff/timd.toml (commit 00cc857): ``signoff run --only
+crossings --out build/signoff/p17_crossings`` on the same layout then passes,
+6 of 6 items.
+
+Own checks on run p17's layout (``make own-checks own-checks-faults`` at
+commit 7f54baa): scan shift passes (16 chains, 26,019 flops), SLVT share
+10.99%, utilization 52.40% at the floorplan and 60.67% final; reset-x fails
+on its RTL leg (the fetch plan of that RTL, mended in this pass; the netlist
+leg passes); register loads fails on u_desc_in/header[58] (45 loads). Of the
+fault tests, register loads failed as a test: the check named the planted
+register, but with the layout's own miss it counted two registers, and the
+test wanted one. Commit 7d4bd64 makes the test look for the planted
+register's line; on run p17's database it passes, and with the unplanted
+database it fails.
+
+Run p18
+-------
+
+``make FLOW_THREADS=14 JOBS=7 signoff`` from a clean checkout of commit
+d8ad2d6, started at 02:43, beside run p17 (lowest priority) and CI:
+
+=================  ===========  ===========  ==============
+Stage              Ended        Setup (ps)   TNS (ns)
+=================  ===========  ===========  ==============
+place_repair       03:15        -272.8       -681.5
+detail_place       03:32        -186.8       -273.9
+cts                03:55        -198.2       -345.3
+global_route       07:38        -174.2       -132.5
+=================  ===========  ===========  ==============
+
+Synthesis gave 138,474 cells (run p17: 138,282). The first global route's
+overflow removal had reached extra iteration 73 of 100 after 2 h 40 min, at
+about four minutes an iteration, when it was stopped. Routed from the same
+clock-tree database without the stage's hold repair and without extra
+iterations, p18's placement starts at 24,310 gcell overflows and p17's at
+14,185, nearly all on the horizontal layers (p18: M2 12,742, M4 8,300, M6
+2,798) and in the tiles at x = 160 to 240 um, y = 40 to 120 um, the L's inner
+corner, among u_ref_shift, u_fetch and repair buffers; 38% of the tracks of
+M2 to M7 are used. With a fifth of M3 to M7 held back, and a third of M2, the
+same route ended without overflow after 16 extra iterations (0.15 and 0.30:
+after 13). Commit 5513038 sets the fifth. The stopped stage's database was
+never written; ``make`` in the same build, at that commit, ran the
+global_route stage again from the clock-tree database: no overflow after 12
+extra iterations, 529 buffers from ``repair_design``, 91 from
+``repair_timing``, 34 minutes, setup -174.2 ps (TNS -132.5 ns) with 298.6 ps
+of setup skew (u_blend/u_fifo's port register against its stage clock gate).
+The detailed route started at 07:38 and was running when this record was
+written; it, the ECO stages, the GDS, the views, the sign-off run and the own
+checks on this layout are still to come.

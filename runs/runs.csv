@@ -84,3 +84,9 @@ p17_eco2,lanes8_ports,eco,-117.3,-5152.9,-52.4,,4,,"run p17, the ECO stage again
 p17_eco_fix,lanes8_ports,eco_fix,-111.5,-4633.5,-42.5,,16,,"run p17: 494 edits (14 slew buffers, 240 delay cells, 9 midpoint buffers, 38 resized, 192 Vt swaps, the header[58] copy's 17 loads merged); 600 nets routed, 16 violations after 3 iterations; hold -23.8 ps at SS; 322.9 ps of setup skew"
 p17_eco_fix2,lanes8_ports,eco_fix2,-111.5,-3943.1,-24.7,,4,,"run p17: 228 edits (5 slew buffers, 136 delay cells, 1 midpoint buffer, 13 resized, 73 Vt swaps; the header[58] copy drives no function load); 298 nets routed, 4 violations after 3 iterations; hold +11.1 ps at SS, -24.7 ps at FF; 36 min, 37.0 GB at most; writes final.odb"
 p17_views,lanes8_ports,gds and views (stopped),,,,,,,"run p17: GDS written and checked (271 cells, 814,322 placed cells); every view written; make stopped at the views check, which still wanted scan_en held at 1 in the shift SDC (mended in commit 3cfc6c7, after which the check passes on these views)"
+p18_place,lanes8_ports,detail_place,-186.8,-273942.1,,,,,"run p18, make signoff from a clean checkout of d8ad2d6 (pred_ready and Icarus mends), 14 threads: 138,474 cells from synthesis; place_repair -272.8 ps (TNS -681.5 ns)"
+p18_cts,lanes8_ports,cts,-198.2,-345274.4,,,,,"run p18: 1,276 hold buffers"
+p18_grt_stopped,lanes8_ports,global_route (stopped),,,,,,,"run p18 at commit d8ad2d6: overflow removal at 73 of 100 extra iterations after 2 h 40 min, about 4 min an iteration; stopped, and the stage run again with a fifth of M3 to M7 held back (commit 5513038); without hold repair the route starts at 24,310 gcell overflows against p17's 14,185"
+gr_diag_adj020,lanes8_ports,global_route (trial),,,,0,,,"p18's clock-tree database, no hold repair, adjustment 0.20 on M3-M7 and 0.33 on M2: no overflow after 16 extra iterations; 0.15 and 0.30: after 13"
+p18_grt,lanes8_ports,global_route,-174.2,-132515.1,,0,,,"run p18 at commit 5513038: no overflow after 12 extra iterations; 529 buffers by repair_design, 91 by repair_timing; 298.6 ps of setup skew at u_blend/u_fifo; stage 34 min"
+p17_signoff,lanes8_ports,signoff run (partial record),-111.6,-3668.0,-24.7,,,,"signoff run by hand on run p17's final layout at commit 7f54baa: lvs and drc clean but for their stale pending rows; crossings (reset in shift mode unlisted; listed in commit 00cc857), ir (VDD 2.11%), electrical (9 slew pins at SS, setup 109 endpoints, hold 70 at FF) and clocks (port skew 77.0 ps) fail; routing and the last checks had not ended when recorded"

@@ -13,18 +13,28 @@ captured by a register with nothing in front of it, reconstruction blocks move a
 holds back 4x4 CUs whose reference lines need substitution, and the scan enable is timed in shift mode
 (runs/pass13.rst); the sequencer counts a beat's departure from the output FIFO one cycle later, from a register, so
 that `pred_ready` reaches only the output FIFO's registers in the same cycle, and the fetch plan compiles in Icarus
-Verilog, so that the four-state reset check runs on the RTL (runs/pass17.rst). The bench, coverage and mutants pass on it. Run p17, `make signoff` from synthesis on a clean
-build of the RTL before those two changes, reached the ECO stage: the detailed route ended with 4 violations, the fill stage's extraction reads setup
--152.0 ps at SS, and the eco_vt stage ran through; the ECO stage's route, the two eco_fix rounds, the GDS, the views
-and the sign-off run have not finished on it (runs/pass16.rst). The current RTL's table gives the figures of run p16,
-which the stages up to the clock tree of p17 repeat exactly (runs/pass15.rst). The last finished layout is release 1.0, of the RTL at commit 318b938. It lacks all
-five changes: its port paths pass through logic, its reconstruction port takes a block every other cycle, its
-edge CUs take up to 58 cycles, its scan enable is untimed, and `make` does not rebuild it. Every other layout figure
-below is of release 1.0.
+Verilog, so that the four-state reset check runs on the RTL (runs/pass17.rst). The bench, coverage and mutants pass on it.
+
+Run p18, `make signoff` from a clean checkout of commit d8ad2d6 (this RTL), is the layout of this RTL under way. Its
+global route did not converge with a quarter of M3 to M7 held back (73 of 100 extra iterations after 2 h 40 min) and
+was run again, by `make`, with the fifth of commit 5513038: no overflow after 12 extra iterations, setup -174.2 ps
+(TNS -132.5 ns) on the routed estimates. Its detailed route was running when this commit was made; the ECO stages,
+the GDS, the views, the sign-off run and the own checks have not run on it (runs/pass17.rst). `make signoff` goes on
+from the last stage whose inputs are unchanged.
+
+The last finished layout is run p17's, `make` from synthesis on a clean build of the RTL at commit 7f54baa. It lacks
+the last two RTL changes: `pred_ready` reaches u_seq's credit register in the same cycle, and the fetch plan does not
+compile in Icarus Verilog. Its `make signoff` went through both eco_fix rounds (setup -111.5 ps at SS, hold -24.7 ps
+at FF on our extraction), the GDS and the views, then stopped at the views check, which wanted the case analysis on
+`scan_en` that the shift constraints no longer have (mended in commit 3cfc6c7; its views pass the mended check). Its
+`signoff run` was started by hand, with its own output folder, and gives SIGNOFF FAIL (runs/pass17.rst). It is not
+released. The current RTL's table gives run p18's figures through the global route and run p17's after it.
 
 Release 1.0 is the layout of run p13_eco_fix2 (runs/pass12.rst) of the RTL at commit 318b938, judged by
 `signoff run signoff/timd.toml --release`: SIGNOFF FAIL, 25 checks pass; routing, drc, lvs and slack fail
-(runs/release.rst). It is not what `make` rebuilds. Its detailed route (run p5_route) was ended by hand at iteration
+(runs/release.rst). It predates the changes above: its port paths pass through logic, `pred_ready` reaches the
+sequencer, its reconstruction port takes a block every other cycle, its edge CUs take up to 58 cycles, its scan enable
+is untimed. It is not what `make` rebuilds. Its detailed route (run p5_route) was ended by hand at iteration
 24, and the routes of its ECO stage (run p10_eco) by a stop file after iteration 6. The committed flow ends those
 routes after the same iterations by its own schedule (flow/route_steps.tcl), with the thread count of those runs,
 but on the current RTL. One edit of the eco_fix stage serves only the release's netlist: the loads of the
@@ -38,7 +48,7 @@ The current RTL, bench and constraints:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench, 12 runs, bit-exact against the model | pass | pass | `make ci` on a clean clone of commits abec009 and 22cb968, runs/function.rst |
+| Bench, 12 runs, bit-exact against the model | pass | pass | `make function` at commit d8ad2d6 and `make ci` on a clean clone of it, runs/pass17.rst |
 | Latency, 4x4 CU, 8 candidates, every position | at most 26 + 192/LANES = 50 | 49 over 3,381 measured CUs at all 1,024 positions with codes that cut the lines short, one of them with a CU queued behind | bench run `latency`, `FIGURE latency4_cycles` |
 | Latency at six and twelve lanes | at most 58 and 42 | 58 and 42 | bench run `latency` with `LANES` changed in a copy, runs/pass17.rst |
 | 16x16 CUs with 8 candidates | 832/LANES, rounded up: 104 (139 at six, 70 at twelve lanes) | 104 (139 at six, 70 at twelve lanes) | bench run `workload`, `FIGURE cu16_cycles`, runs/pass17.rst |
@@ -46,15 +56,15 @@ The current RTL, bench and constraints:
 | Inputs registered at the port | every input of the three streams straight to a register | pass (11 ports; `pred_ready` through the one AND gate that interface.rst gives, and in the same cycle into the output FIFO's registers only) | `make check-port-registers` |
 | No control output unknown after reset, four-state RTL simulation | pass | pass: none unknown in 503 cycles, 2 prediction beats (Icarus Verilog 13.0) | `make check-reset-x-rtl` |
 | Scan enable timed in shift mode | every SE pin timed from `scan_en` | pass, 26,252 pins; worst setup +2,142.4 ps, hold +73.7 ps with ideal clocks | `make check-scan-enable` on the stitched database of the `make final` run, runs/pass13.rst |
-| Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | `make ci` on a clean clone of commits abec009 and 22cb968, runs/function.rst |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors 1, 29, 97) | `make ci` on a clean clone of commits abec009 and 22cb968, runs/function.rst |
+| Coverage | 90% lines and branches | 99.55% lines, 99.26% branches | `make function` at commit d8ad2d6, runs/pass17.rst |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (survivors 1 and 29; 97 proved equivalent in this run, left undecided in some earlier ones) | `make function` at commit d8ad2d6, runs/pass17.rst |
 | Lanes a bank | 6, 8 or 12, nearest 50,000 cells | 8 | runs/synth_lanes8.rst |
-| Size | about 50,000 cells | 138,292 cells, 18,967 um2 of standard cells (off plan) | synthesis of run p16 (`make` at commit 65c2bf2) |
-| Setup slack after detailed placement, func, SS, ideal clocks | at least 0 at sign-off; reported here | -259.2 ps (TNS -142.5 ns) | run p16 (`make` at commit 65c2bf2), runs/pass15.rst |
-| Setup and hold slack after the clock tree, func, placement estimates | at least 0 at sign-off; reported here | setup -159.6 ps (TNS -163.0 ns); hold +5.0 ps | run p16, runs/pass15.rst |
-| Setup and hold slack at global route, func, routed estimates | at least 0 at sign-off; reported here | setup -216.1 ps (TNS -106.8 ns), g_bank[1].u_satd to u_best_two; hold -199.6 ps at FF behind a detoured gated clock root in u_fetch/u_t_lines; no overflow | run p16, runs/pass15.rst |
-| Detailed route | no violation | 3 violations after 25 iterations (M4 spacing at three SRAM output pins), 2 h 13 min at 14 threads | run p16, runs/pass15.rst |
-| Setup and hold slack on the routed wires before the ECO stages, func, own extraction | at least 0 at sign-off; reported here | setup -143.9 ps at SS (TNS -76.4 ns); hold -136.9 ps at FF | fill stage of run p16, runs/pass15.rst |
+| Size | about 50,000 cells | 138,474 cells, 27,235 um2 with the ten macros (about 18,808 um2 of standard cells; off plan) | synthesis of run p18 (`make` at commit d8ad2d6), runs/pass17.rst |
+| Setup slack after detailed placement, func, SS, ideal clocks | at least 0 at sign-off; reported here | -186.8 ps (TNS -273.9 ns) | run p18, runs/pass17.rst |
+| Setup slack after the clock tree, func, placement estimates | at least 0 at sign-off; reported here | -198.2 ps (TNS -345.3 ns); 1,276 hold buffers | run p18, runs/pass17.rst |
+| Setup slack at global route, func, routed estimates | at least 0 at sign-off; reported here | -174.2 ps (TNS -132.5 ns); no overflow after 12 extra iterations | run p18 (`make` at commit 5513038), runs/pass17.rst |
+| Detailed route (RTL before the last two changes) | no violation | 4 violations after 25 iterations, 1 h 41 min at 14 threads | run p17, runs/pass16.rst |
+| Setup and hold slack after both eco_fix rounds (RTL before the last two changes), func, own extraction | at least 0 at sign-off; reported here | setup -111.5 ps at SS (TNS -3.94 ns); hold +11.1 ps at SS, -24.7 ps at FF; the sign-off's own timing: setup -111.6 ps at SS (109 endpoints), hold -24.7 ps at FF (70) | run p17, runs/pass17.rst |
 
 Release 1.0 (run p13_eco_fix2, RTL of commit 318b938):
 
@@ -84,11 +94,13 @@ static IR drop, power, the grid, placement and parasitics checks, the GDS and th
 check, and our own scripts but register loads. What is open (signoff/pending has each sign-off miss with its figure
 and cause):
 
-- A layout of the current RTL. Run p17 of `make signoff` reached the ECO stage (runs/pass16.rst): 56 minutes
-  from synthesis to the clock tree, 1 hour 23 minutes of global and 1 hour 41 minutes of detailed routing, the fill
-  stage in 2 minutes and the eco_vt stage in 13. The ECO route, the two eco_fix rounds, the GDS, the views and the
-  sign-off run take about four hours more and did not finish. `make` goes on from the last stage whose inputs are
-  unchanged. The hand-off views, the clone report and the own checks are of release 1.0 until that layout exists.
+- A layout of the current RTL. Run p18 of `make signoff` reached the detailed route (runs/pass17.rst): 71
+  minutes from synthesis to the clock tree and 34 minutes of global routing with the current settings. On run
+  p17 the stages after it took: detailed route 1 h 41 min, fill 2 min, eco_vt 13 min, ECO 45 min, the two eco_fix
+  rounds 1 h 12 min, GDS and views about 20 min, and the sign-off run over 2 hours at -j 7 beside other runs. The
+  hand-off views, the clone report and the own checks are of release 1.0 until that layout exists; on run p17's
+  layout the own checks fail reset-x (its RTL leg, on that RTL's fetch plan) and register loads
+  (u_desc_in/header[58], 45 loads), and scan shift, SLVT share (10.99%) and utilization (60.67% final) pass.
 - Release 1.0 misses: setup -64.4 ps at SS (nine attempts in signoff/pending; the fix at the cause is u_fetch's
   placement); routing 46 markers and 16 shorts, LVS 13 and DRC 3 at the coef nets of the u_pred_bank of both banks,
   where the pin density is highest (five attempts; the fix at the cause is a lower density there at placement);
@@ -195,4 +207,4 @@ violations remain, which peaked at 41.6 GB at 14 threads (run p5_route, runs/pas
 | `make views-fault` | the views check on planted faults |
 | `make own-checks` | our own scripts on the final layout: scan shift, four-state reset, register loads, SLVT share, utilization |
 | `make own-checks-faults` | our own scripts on planted faults, each of which must fail |
-| `make signoff` | everything above from a clean checkout, `signoff run signoff/timd.toml` and our own scripts; from a clean checkout at least 10 hours on this machine (detailed route 5 h 7 min at 14 threads, eco_vt and ECO stages 3 h 8 min on run p9, the two eco_fix rounds 2 h 13 min on run p13, sign-off run about 1.5 h at -j 7); run p17 started from one and reached the ECO stage's route (runs/pass16.rst) |
+| `make signoff` | everything above from a clean checkout, `signoff run signoff/timd.toml` and our own scripts; from a clean checkout at least 10 hours on this machine (detailed route 5 h 7 min at 14 threads, eco_vt and ECO stages 3 h 8 min on run p9, the two eco_fix rounds 2 h 13 min on run p13, sign-off run about 1.5 h at -j 7); run p17 went from one through the GDS and the views, and run p18 of the current RTL reached the detailed route (runs/pass17.rst) |
