@@ -112,7 +112,8 @@ and cause):
   copy made equiv leave 149 registers undecided (runs/pass7.rst), and the eleventh pass moved the copy's loads onto
   the original. Both hold only with an RTL change (the bit need not be stored), which was not part of this pass. The
   current RTL's clone stage makes the same copy and the eco_fix stage moves its loads the same way, so the same miss
-  is to be expected on its layout; whether equiv needs the move on the current RTL has not been checked.
+  is to be expected on its layout. On run p17's layout, with the move, equiv passes and register loads fails
+  (45 loads); whether equiv would pass without the move has not been tried.
 - Mutants: #29 (rtl/timd_fetch.sv, the CU lines' second fill cycle always taken) survives. It makes a fetch that
   ends in a fill cycle one cycle longer, which delays only a CU without template blocks (25 to 26 cycles against
   50) and the release of a held first block; no figure of the specification bounds those cycles. #1 survives and
